@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each finding below came
+with a failing case, and the plan was changed as shown. A second reading of
+the plan and the requirements added the cases S1 to S6; nothing was run for
+those, so each was checked here against the design with the test named in
+its row. The state column says where each stands at the commit that last
+changed this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 25 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - state
+   * - R1
+     - With no limit on the capture offset, a late capture at 12 lanes writes
+       the shadow after the next strobe, so every gain is a slot late; if the
+       update scales the shadow rather than the gain in force, a 1 dB droop
+       becomes a steady oscillation.
+     - breaks the loop
+     - offset clamped to OFFSET_MAX; the update starts from the gain read back
+       at the capture start
+     - bench run workload (largest offset, several slots, gain converging);
+       register clamp in bench run registers; model check of both update
+       rules
+     - open
+   * - R2
+     - A slot with the transmitter off divides 0 by 0; a delay outside the lag
+       range puts the peak on the edge lag; a window filled by count never
+       ends if valid stays low.
+     - breaks function
+     - abandon checks (energy, threshold, edge lag, curvature, time-out, zero
+       magnitude); the divider is never started on zero; gain saturated and
+       its change limited
+     - bench run abandon; model cases edge and zero reference
+     - open
+   * - R3
+     - A strobe crossed as a toggle is created by a reset of either side; a
+       core reset on the load edge shows a mixture of two gain words.
+     - breaks function
+     - strobe as a one-cycle pulse; crossing launch flops and the shadow reset
+       synchronously; gain_out loads only a new accepted result
+     - bench runs reset_core and reset_dfe, at odd and even strobe counts
+     - open
+   * - R4
+     - A strobe during a measurement captured against a reference ring
+       written after its release.
+     - breaks function
+     - strobes accepted only when idle, others counted; freshness checked at
+       the capture start
+     - bench run strobes
+     - open
+   * - R5
+     - A short core reset cleared the read pointer while the writer kept its
+       old one, and old samples were read again.
+     - breaks function
+     - FIFO reset from either side with a four-phase handshake; empty until
+       the writer's release has crossed
+     - bench runs reset_fb and reset_core, with windows read back and checked
+       for repeats and order
+     - open
+   * - R6
+     - A notch band kept clear of all routing left the ADC pins unroutable.
+     - blocks sign-off
+     - the band holds no cells, fill or met1; met2 to met4 signals and met5
+       straps may cross
+     - floorplan check; sign-off routing
+     - open
+   * - R7
+     - Port budgets written as raw delays with propagated clocks counted
+       from the port, hiding a 0.24 ns DFE hold miss.
+     - hidden from sign-off
+     - port delays through at_mean_arrival; hold buffers expected on the 22
+       DFE outputs
+     - sign-off sdc, clocks and output_hold at ff in func
+     - open
+   * - R8
+     - Port 1's tie pins on the SRAMs' north and east edges had no row or
+       track next to the core edge.
+     - blocks sign-off
+     - a 20 um channel with rows between the SRAMs and the core edges
+     - floorplan check of the channel; sign-off routing and lvs
+     - open
+   * - R9
+     - The SRAM address and mask pins' 0.04 ns transition limit can't be met
+       from logic hundreds of microns away.
+     - blocks sign-off
+     - a 16x inverter within about 25 um of each such pin; a pin that still
+       misses is listed with its figure
+     - sign-off electrical at ss
+     - open
+   * - R10
+     - A lane that used reference words of the previous pass summed fewer
+       products, shifting a peak at a pass boundary.
+     - minor
+     - each pass fills the delay line first
+     - model cases with the peak on the first and last lanes of a pass
+     - open
+   * - R11
+     - The update figure counted to the shadow write, not to the gain at the
+       DFE pins.
+     - minor
+     - the bench checks every new gain at the pins within 4 clk_dfe cycles
+       of the strobe
+     - every bench run
+     - open
+   * - R12
+     - A rate buffer read through a mux was not a single flop-to-flop path in
+       the 3.769 ns from clk_dfe to clk_core.
+     - minor
+     - samples cross flop to flop with a toggle flag
+     - STA of clk_dfe to clk_core paths at ss in func
+     - open
+   * - R13
+     - The placer's and the sign-off command's utilization figures don't
+       measure the plan's 45%.
+     - minor
+     - utilization defined over the L and computed from the DEF
+     - floorplan check, seen to fail on a bad input
+     - open
+   * - S1
+     - Asynchronous reset assertion reaches the synchronously reset crossing
+       flops and the shadow in one edge's setup window, so gain_out can load
+       a mixture.
+     - breaks function
+     - reset of clk_core and clk_dfe synchronized in assertion as well as
+       release, all their flops reset synchronously and timed; minimum reset
+       pulse width given in the interface
+     - bench run reset_core at the load edge; STA of the reset paths
+     - open
+   * - S2
+     - clk_core from a divide-by-3 may be high for two PLL periods, leaving
+       4.069 ns, not 6.10, for SRAM read data.
+     - breaks function
+     - clk_core defined with its falling edge at 8.138 ns; SRAM reads closed
+       against it
+     - STA of the SRAM read registers at ss
+     - open
+   * - S3
+     - At the largest legal offset the ring is released too close to the next
+       strobe, so strobes are ignored and the gain updates every second slot.
+     - costs a target
+     - a strobe is accepted whenever the sequencer is idle; freshness is
+       checked at the capture start, after the offset
+     - bench run workload requires one update per slot at the largest offset
+     - open
+   * - S4
+     - A DFE reset during a measurement resets the gain, but the update
+       computed from the old gain is still applied.
+     - breaks function
+     - a DFE reset from the read-back to the shadow load abandons the
+       measurement or cancels the pending result
+     - bench run reset_dfe, during the search and after the shadow write
+     - open
+   * - S5
+     - With no lower limit on the offset, a window mixes samples sent with
+       the old and the new gain.
+     - costs accuracy
+     - offset clamped from below to 1,400 cycles
+     - bench run registers
+     - open
+   * - S6
+     - Host window reads and the correlator compete for the same SRAM port.
+     - breaks function
+     - the host window is the bank the current measurement does not use,
+       switched at capture start, with bank and sequence number in STATUS
+     - bench run window
+     - open

@@ -1,0 +1,563 @@
+CLPC interface
+==============
+
+This document gives everything that can be seen at the block's ports: the
+pins, the register port protocol, the register map, the DFE and ADC
+protocols, what each reset does, and the outcome wherever two requests meet
+on one register, window or SRAM. The measurement itself is defined in the
+specification, section "Measurement arithmetic".
+
+Ports
+-----
+
+All signals are active high unless the name ends in ``_n``. Widths are in
+bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - clk_core
+     - in
+     - 1
+     -
+     - west
+     - 81.92 MHz core clock, PLL divided by 3
+   * - clk_dfe
+     - in
+     - 1
+     -
+     - west
+     - 61.44 MHz DFE clock, same PLL divided by 4
+   * - clk_fb
+     - in
+     - 1
+     -
+     - notch
+     - 61.44 MHz clock forwarded by the ADC
+   * - clk_host
+     - in
+     - 1
+     -
+     - south
+     - 40 MHz register port clock
+   * - rst_core_n, rst_dfe_n, rst_fb_n, rst_host_n
+     - in
+     - 1 each
+     - asynchronous
+     - south
+     - reset of one clock domain
+   * - dfe_ref_valid
+     - in
+     - 1
+     - clk_dfe
+     - west
+     - a reference sample is present
+   * - dfe_ref_i, dfe_ref_q
+     - in
+     - 16 each
+     - clk_dfe
+     - west
+     - reference sample, two's complement
+   * - dfe_slot
+     - in
+     - 1
+     - clk_dfe
+     - west
+     - slot strobe, high for one clk_dfe cycle
+   * - dfe_gain
+     - out
+     - 16
+     - clk_dfe
+     - west
+     - digital gain word, unsigned, 0x1000 is unity
+   * - dfe_rf_step
+     - out
+     - 6
+     - clk_dfe
+     - west
+     - RF gain step, unsigned
+   * - fb_valid
+     - in
+     - 1
+     - clk_fb
+     - notch
+     - a feedback sample is present
+   * - fb_i, fb_q
+     - in
+     - 12 each
+     - clk_fb
+     - notch
+     - feedback sample, two's complement
+   * - host_req
+     - in
+     - 1
+     - clk_host
+     - south
+     - request, four-phase
+   * - host_we
+     - in
+     - 1
+     - clk_host
+     - south
+     - write when high, read when low
+   * - host_addr
+     - in
+     - 8
+     - clk_host
+     - south
+     - register word address
+   * - host_wdata
+     - in
+     - 32
+     - clk_host
+     - south
+     - write data
+   * - host_ack
+     - out
+     - 1
+     - clk_host
+     - south
+     - acknowledge, four-phase
+   * - host_rdata
+     - out
+     - 32
+     - clk_host
+     - south
+     - read data, valid while host_ack is high
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - south
+     - test mode: reset synchronizers bypassed
+   * - scan_en
+     - in
+     - 1
+     - clk_scan
+     - south
+     - scan shift; also enables every clock gate
+   * - scan_in
+     - in
+     - 8
+     - clk_scan
+     - south
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     - clk_scan
+     - south
+     - scan chain outputs
+
+In functional operation scan_mode and scan_en are held low. Before the
+chains are stitched by the layout flow, scan_in is unread and scan_out is
+driven low.
+
+Timing at the pins
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - reference
+     - input valid window
+     - output window
+   * - dfe\_
+     - mean clk_dfe arrival at the block's registers
+     - 0.3 ns min, 6.5 ns max after the edge
+     - changes at most 6.5 ns after the edge, and not before 0.5 ns after it
+   * - host\_
+     - mean clk_host arrival at the block's registers
+     - 0.5 ns min, 13.0 ns max
+     - 0.5 ns min, 13.0 ns max
+   * - fb\_
+     - rising edge of clk_fb at the pins
+     - data changes 1.0 ns min, 5.7 ns max after the edge
+     -
+
+clk_dfe may arrive up to 0.3 ns after clk_core. The block samples fb_valid,
+fb_i and fb_q on the falling edge of clk_fb.
+
+clk_core is a divide-by-3 of a 245.76 MHz PLL, so its high time may be one or
+two PLL periods (4.069 or 8.138 ns). The block is timed with the falling edge
+at 8.138 ns, the latest it can be, and needs no duty-cycle correction. A
+clock generator that gives a later falling edge breaks the SRAM read timing.
+
+Every reset input must be held low for at least four cycles of its own
+domain's clock to be sure of acting. A domain leaves reset on the third edge
+of its clock after its reset pin rises, so inputs sampled on the first three
+edges after the release are ignored, as during the reset. A shorter pulse either resets the domain
+completely or not at all. The reset of clk_core and clk_dfe is synchronous
+to that clock in both assertion and release, so those two domains need a
+running clock to reset.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on clk_host.
+
+1. The host drives host_we, host_addr and (for a write) host_wdata, and then
+   raises host_req. It holds all of them until host_ack rises.
+2. The block performs the access and raises host_ack. For a read,
+   host_rdata is valid from the edge where host_ack rises until host_ack falls.
+3. The host lowers host_req.
+4. The block lowers host_ack. The host may start the next request in the
+   cycle after it sees host_ack low.
+
+host_req may rise in the same cycle as the address and data. An access takes
+about 6 clk_host cycles from host_req to host_ack, and about 4 more from the
+fall of host_req to the fall of host_ack. Reading WINDOW_DATA takes up to 4
+clk_core cycles longer. Every request is acknowledged exactly once. A
+request is never acknowledged while clk_core or clk_host is in reset; it
+waits, and is performed once both are out of reset.
+
+Register map
+------------
+
+All registers are 32 bits wide and word addressed. Bits not listed read 0
+and ignore writes. Unmapped addresses read 0 and ignore writes, and are
+acknowledged like any other access. Writes to read-only registers are
+ignored. The reset values are those after a clk_core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x434C5043
+     - block identifier ("CLPC")
+   * - 0x01
+     - VERSION
+     - RO
+     - see fields
+     - [7:0] number of correlator lanes, [15:8] revision (1)
+   * - 0x02
+     - CONTROL
+     - RW
+     - 0
+     - [0] ENABLE: accept slot strobes; [1] OPEN_LOOP: measure and report,
+       but never write the shadow
+   * - 0x03
+     - COMMAND
+     - WO
+     - 0
+     - [0] CLEAR_COUNTERS: writing 1 clears the counters at 0x19 to 0x1D
+       and UPDATE_CYCLES_MAX
+   * - 0x04
+     - STATUS
+     - RO
+     - 0
+     - [3:0] STATE (table below); [4] BUSY (STATE not idle);
+       [5] SHADOW_PENDING; [6] DFE_IN_RESET; [7] FB_IN_RESET; [8] HOST_BANK;
+       [23:16] HOST_SEQ; [31:24] SEQ
+   * - 0x05
+     - CAPTURE_OFFSET
+     - RW
+     - 1400
+     - [15:0] clk_core cycles from an accepted strobe to the capture start,
+       clamped on write to OFFSET_MIN..OFFSET_MAX; reads the clamped value
+   * - 0x06
+     - LAG_BASE
+     - RW
+     - 2
+     - [10:0] first lag searched, in samples, clamped on write to 2..767
+   * - 0x07
+     - QUANT_SHIFT
+     - RW
+     - 0x0000_0600
+     - [3:0] FB_SHIFT, [11:8] REF_SHIFT: right shifts ahead of the 6-bit
+       quantizers
+   * - 0x08
+     - PEAK_THRESHOLD
+     - RW
+     - 0x0000_0100
+     - [31:0] least accepted peak magnitude
+   * - 0x09
+     - ENERGY_FLOOR
+     - RW
+     - 0x0000_0100
+     - [31:0] least accepted reference energy (ENERGY units)
+   * - 0x0A
+     - TARGET_GAIN
+     - RW
+     - 0x0100
+     - [15:0] wanted loop gain, feedback over reference, 0x1000 is unity
+   * - 0x0B
+     - GAIN_STEP_LIMIT
+     - RW
+     - 0x0200
+     - [15:0] largest change of the gain word in one update
+   * - 0x0C
+     - GAIN_LIMITS
+     - RW
+     - 0xF000_0400
+     - [15:0] GAIN_MIN, [31:16] GAIN_MAX
+   * - 0x0D
+     - RF_THRESHOLDS
+     - RW
+     - 0x2000_0800
+     - [15:0] RF_LOW, [31:16] RF_HIGH
+   * - 0x10
+     - LAST_GAIN
+     - RO
+     - 0x0000_1000
+     - [15:0] gain word, [21:16] RF step, of the last result written to the
+       shadow (or computed, with OPEN_LOOP)
+   * - 0x11
+     - GAIN_READBACK
+     - RO
+     - 0x0000_1000
+     - [15:0] gain word, [21:16] RF step, in force at the last capture start
+   * - 0x12
+     - LAST_DELAY
+     - RO
+     - 0
+     - [17:0] delay found, in 1/64 sample
+   * - 0x13
+     - LAST_PEAK
+     - RO
+     - 0
+     - [31:0] peak magnitude P
+   * - 0x14
+     - LAST_ENERGY
+     - RO
+     - 0
+     - [31:0] reference energy ENERGY
+   * - 0x15
+     - LAST_RATIO
+     - RO
+     - 0
+     - [31:0] correction ratio RATIO, 0x1000 is unity
+   * - 0x16
+     - UPDATE_CYCLES
+     - RO
+     - 0
+     - [31:0] clk_core cycles from the last accepted strobe to its shadow write
+   * - 0x17
+     - UPDATE_CYCLES_MAX
+     - RO
+     - 0
+     - [31:0] largest UPDATE_CYCLES since the last clear
+   * - 0x18
+     - SEARCH_CYCLES
+     - RO
+     - 0
+     - [31:0] clk_core cycles of the last lag search
+   * - 0x19
+     - COUNT_ACCEPTED
+     - RO
+     - 0
+     - [15:0] strobes accepted
+   * - 0x1A
+     - COUNT_IGNORED
+     - RO
+     - 0
+     - [15:0] strobes ignored
+   * - 0x1B
+     - COUNT_ABANDONED
+     - RO
+     - 0
+     - [15:0] measurements abandoned, and shadow results cancelled
+   * - 0x1C
+     - COUNT_UPDATES
+     - RO
+     - 0
+     - [15:0] results written to the shadow
+   * - 0x1D
+     - COUNT_LOADS
+     - RO
+     - 0
+     - [15:0] shadow loads by the DFE side
+   * - 0x1E
+     - ABANDON_CAUSE
+     - RO
+     - 0
+     - [8:0] causes of the last abandon (table below)
+   * - 0x1F
+     - CAPTURE_STAMP
+     - RO
+     - 0
+     - [15:0] REF_STAMP, [31:16] FB_STAMP at the last capture start
+   * - 0x20
+     - WINDOW_ADDR
+     - RW
+     - 0
+     - [9:0] sample index in the host window
+   * - 0x21
+     - WINDOW_DATA
+     - RO
+     - 0
+     - [11:0] I, [23:12] Q of the host window's sample at WINDOW_ADDR; each
+       read then increments WINDOW_ADDR, wrapping from 1023 to 0
+
+The counters wrap. REF_STAMP counts reference samples received by the core
+since the later of the last clk_core and clk_dfe resets, and FB_STAMP counts
+feedback samples received by the core since the later of the last clk_core
+and clk_fb resets, both modulo 65,536. The first sample received has stamp 0.
+
+STATE values: 0 idle, 1 offset wait, 2 capture, 3 search, 4 refine,
+5 least squares, 6 gain, 7 shadow write.
+
+ABANDON_CAUSE bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - cause
+   * - 0
+     - stale reference: fewer than 1,024 reference samples written since the
+       ring's release at the capture start
+   * - 1
+     - capture time-out: both windows not filled within 2,048 cycles of the
+       capture start
+   * - 2
+     - lost feedback: a gap flag in the feedback window, or a clk_fb reset
+       during the capture
+   * - 3
+     - DFE reset between the gain read-back and the shadow load
+   * - 4
+     - peak magnitude below PEAK_THRESHOLD
+   * - 5
+     - peak on the first or last lag searched
+   * - 6
+     - no downward curvature at the peak
+   * - 7
+     - ENERGY below ENERGY_FLOOR
+   * - 8
+     - zero correlation magnitude in the gain step
+
+A measurement stops at the first cause found. Bit 3 is also set, with
+COUNT_ABANDONED incremented, when a pending shadow result is cancelled.
+
+Offset limits
+-------------
+
+OFFSET_MIN is 1,400 cycles. It covers the largest delay that can be searched
+(1,024 samples, 1,366 cycles), the shadow load two clk_dfe edges after the
+strobe, and the read-back of the loaded gain into clk_core, so a window never
+holds samples sent with the old gain.
+
+OFFSET_MAX is 40,960 - T_MAX - 256 cycles, where T_MAX bounds a measurement
+from capture start to shadow write:
+T_MAX = 2,048 + P x (1,023 + LANES) + 1,536, with P = ceil(256 / LANES)
+correlator passes. At 16 lanes T_MAX = 20,208 and OFFSET_MAX = 20,496. The
+result is therefore written at least 256 cycles before the next strobe.
+
+DFE interface
+-------------
+
+dfe_ref_i and dfe_ref_q are sampled on every clk_dfe edge where
+dfe_ref_valid is high. The reference may run with gaps, but a measurement
+needs 1,024 samples after its capture start within 2,048 clk_core cycles.
+
+dfe_slot is high for exactly one clk_dfe cycle per slot. When the block
+holds a new accepted result, dfe_gain and dfe_rf_step change together on the
+second clk_dfe edge after the edge that samples dfe_slot high, and hold until
+the next such load. With no new result they keep their value. They never show
+a mixture of two words. After a clk_dfe reset they read 0x1000 and 0.
+
+A strobe is accepted when ENABLE is set, the sequencer is idle, and neither
+clk_core nor clk_dfe is in reset. Any other strobe is counted in
+COUNT_IGNORED, except while clk_core is in reset, when nothing is counted.
+
+ADC interface
+-------------
+
+fb_i and fb_q are sampled on the falling edge of clk_fb where fb_valid is
+high, and pass through an 8-entry FIFO into clk_core. The core reads the FIFO
+whenever it is not empty, so it can't fill at 61.44 Msps. If it is full a
+sample is dropped and the next one written carries a gap flag.
+
+Reset of one domain
+-------------------
+
+Each domain's reset clears that domain's logic and nothing else. The other
+domains see that it is in reset and act as below. "Mid-traffic" means with
+strobes, samples and register accesses running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - during the reset
+     - after it ends
+   * - rst_core_n
+     - registers return to their reset values, and any measurement is lost
+       without being counted. The shadow result is dropped and never loaded,
+       so dfe_gain keeps its last value. Strobes are neither accepted nor
+       counted. No host request is acknowledged; a request that is up waits.
+       Feedback samples are discarded by the FIFO reset handshake.
+     - ENABLE is clear, so no strobe is accepted until software sets it
+       again. A host request that waited, or one raised in the first cycle
+       after the release, is performed once the core is out of reset and
+       sees reset values.
+   * - rst_dfe_n
+     - dfe_gain reads 0x1000 and dfe_rf_step 0. Strobes and reference
+       samples are ignored and not counted. A measurement between its gain
+       read-back and its shadow load is abandoned with cause 3, and a
+       pending shadow result is cancelled with cause 3.
+     - the next accepted measurement reads back 0x1000 and starts from it.
+       The reference ring counts as stale until 1,024 new samples have been
+       written. A strobe in the first cycle after the reset ends is ignored
+       and not counted (the domain is still in reset, see above). The first
+       strobe after that is accepted, and since OFFSET_MIN spans 1,050
+       samples its measurement goes ahead when the reference runs without
+       gaps, and is abandoned with cause 0 otherwise.
+   * - rst_fb_n
+     - the FIFO is emptied on both sides; samples are dropped. A capture in
+       progress is abandoned with cause 2.
+     - the reader sees the FIFO empty until the writer's release has
+       crossed; the first sample written after it is the first sample read.
+       No sample from before the reset is ever read.
+   * - rst_host_n
+     - host_ack is low and host_rdata is 0. A request that the core has seen
+       is completed in the core (a write takes effect), but not acknowledged.
+     - the host must start with host_req low. The first request after the
+       release is acknowledged normally.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - host write to a configuration register during a measurement
+     - configuration is copied at strobe acceptance; the write applies from
+       the next accepted strobe
+   * - CLEAR_COUNTERS in the cycle where a counter counts
+     - the clear wins; that event is not counted
+   * - shadow write and shadow load in the same clk_core cycle
+     - can't happen: the shadow is written at least 256 cycles before the
+       next strobe, and the load follows a strobe
+   * - host read of WINDOW_DATA and the correlator
+     - never on one SRAM. The host window is the capture bank that the
+       current measurement does not use. It switches at each capture start,
+       so during a measurement the host reads the previous window. HOST_BANK
+       and HOST_SEQ (SEQ of the measurement that filled it) let software see
+       a switch during a readout.
+   * - host read of WINDOW_DATA and a capture write
+     - never on one SRAM, as above
+   * - reference sample write and correlator read of the ring
+     - never together: the ring holds from 1,024 samples after the capture
+       start until the least-squares pass ends, and samples arriving then
+       are not stored
+   * - two strobes within one measurement
+     - the second is ignored and counted
+   * - host write to CAPTURE_OFFSET or LAG_BASE outside the limits
+     - the value is clamped on write and reads back clamped

@@ -1,0 +1,466 @@
+CLPC specification
+==================
+
+The closed-loop power calibrator (CLPC) sets the transmit power of an LTE
+radio once per 0.5 ms slot. In each slot it captures 1,024 feedback samples
+from the ADC of the feedback receiver and the matching stretch of reference
+samples from the transmit DFE, finds the loop delay between them with a
+256-lag correlator, refines it to 1/64 sample, and forms a least-squares
+estimate of the loop gain. From that estimate it computes a new digital gain
+word and RF gain step, which the DFE applies at the next slot boundary.
+
+There is one CLPC per chip. It is one flat block, ``clpc``, in sky130hd,
+with about 38,000 standard cells and eight 512 x 32 SRAMs. The ports,
+registers and reset behaviour are given in the CLPC interface document;
+this document gives the function, the clocking, the floorplan and the
+budgets that the implementation is held to.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - relation
+     - insertion delay limit
+   * - clk_core
+     - 12.207 ns (81.92 MHz)
+     - PLL (245.76 MHz) divided by 3
+     - master
+     - 3.5 ns
+   * - clk_dfe
+     - 16.276 ns (61.44 MHz)
+     - same PLL divided by 4
+     - synchronous, arrives 0 to 0.3 ns after clk_core
+     - 3.5 ns, within 0.4 ns of clk_core at the crossing flops
+   * - clk_fb
+     - 16.276 ns
+     - forwarded by the ADC
+     - asynchronous
+     - 3.0 ns
+   * - clk_host
+     - 25.0 ns (40 MHz)
+     - host bus
+     - asynchronous
+     - none given
+   * - clk_scan
+     - 40.0 ns (25 MHz)
+     - tester, on all four clock ports
+     - test modes only
+     -
+
+Four clk_core periods equal three clk_dfe periods (48.828 ns). Within that
+frame the clk_core rising edges fall at 0, 12.207, 24.414 and 36.621 ns and
+the clk_dfe edges at 0, 16.276 and 32.552 ns. The closest pairs are
+16.276 - 12.207 = 4.069 ns (core to DFE) and 36.621 - 32.552 = 4.069 ns (DFE
+to core). The clk_dfe offset of up to 0.3 ns is modelled as source latency,
+so a path from clk_dfe to clk_core has 4.069 - 0.3 = 3.769 ns in the worst
+case, and one from clk_core to clk_dfe has 4.069 ns. Every crossing between
+the two is therefore one flop driving one flop, with no logic between.
+
+clk_core comes from a divide-by-3, which may hold the clock high for two of
+the three PLL periods. Its falling edge is then at 8.138 ns rather than
+6.104 ns, and the SRAM read data, which leaves the macro after the falling
+edge, has 12.207 - 8.138 = 4.069 ns to reach its register. The SDC sets the
+falling edge at 8.138 ns.
+
+Setup is signed off at ss (1.60 V, 100 C) with 5% OCV and 0.37 ns of setup
+uncertainty. Hold is signed off at ss, tt (1.80 V, 25 C) and ff (1.95 V,
+-40 C) with 50 ps of hold uncertainty, in every mode. Hold figures come from
+propagated clocks with no latency estimate left in the SDC after the clock
+tree is built; the clk_dfe offset stays, as source latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - scan_mode
+     - scan_en
+     - clocks
+   * - func
+     - 0
+     - 0
+     - clk_core, clk_dfe, clk_fb, clk_host
+   * - shift
+     - 1
+     - 1
+     - clk_scan on all four clock ports
+   * - capture
+     - 1
+     - 0
+     - clk_scan on all four clock ports
+
+Slot timing
+-----------
+
+A slot is 0.5 ms, which is 40,960 clk_core cycles or 30,720 clk_dfe cycles.
+The sample rate of both the reference and the feedback is 61.44 Msps, one
+sample per clk_dfe or clk_fb cycle, which is 0.75 samples per clk_core
+cycle. A 1,024-sample window therefore takes 1,366 clk_core cycles to fill.
+
+A measurement runs in this order.
+
+1. The DFE raises dfe_slot for one cycle. The strobe reaches clk_core
+   through one flop-to-flop crossing, and is accepted when the block is
+   enabled, idle and neither clk_core nor clk_dfe is in reset. The
+   configuration registers are copied at that point.
+2. The sequencer waits CAPTURE_OFFSET cycles. Meanwhile gain_out loads any
+   pending shadow result two clk_dfe edges after the strobe.
+3. Capture start. The gain in force is read back from gain_out. The
+   reference ring must hold at least 1,024 samples written since it was last
+   released, or the measurement is abandoned. The capture bank is switched
+   (A and B alternate), so the host window becomes the other bank. From here
+   the next 1,024 feedback samples out of the FIFO are written to the
+   capture bank, and the reference ring stops accepting samples once 1,024
+   more have been written. The ring then holds the 1,024 reference samples
+   before the capture start and the 1,024 after it.
+4. Lag search: P = ceil(256 / LANES) correlator passes of 1,023 + LANES
+   cycles each, then the peak search finishes on the last pass's unload.
+5. Refinement: one division gives the fractional delay.
+6. Least squares: one pass of 1,024 cycles over the feedback window and the
+   reference through the Farrow interpolator. The ring is released for
+   writing when this pass ends.
+7. Gain: a 16-step magnitude (CORDIC), one division and one multiply give
+   the new gain word and RF step.
+8. The result is written to the shadow register, unless OPEN_LOOP is set,
+   and gain_out loads it after the next strobe.
+
+.. list-table:: Cycle counts at 16 lanes
+   :header-rows: 1
+
+   * - step
+     - clk_core cycles
+   * - capture (both windows full)
+     - about 1,370
+   * - lag search, 16 passes of 1,039
+     - 16,624
+   * - refine
+     - about 40
+   * - least squares
+     - about 1,040
+   * - gain
+     - about 60
+   * - total from capture start to shadow write
+     - about 19,150
+
+The search takes 16,624 cycles (203 us) at 16 lanes and 22 x 1,035 = 22,770
+cycles (278 us) at 12. At 16 lanes with the smallest offset the shadow is
+written about 20,550 cycles after the strobe, half a slot. UPDATE_CYCLES and
+SEARCH_CYCLES report the two figures for every measurement.
+
+Measurement arithmetic
+----------------------
+
+All arithmetic is on two's complement integers. ``a >>> s`` is an arithmetic
+right shift (the floor of a / 2^s), ``sat_n(v)`` clamps v to the n-bit signed
+range, and ``trunc`` rounds toward zero.
+
+Windows. Let x[k], k = -1,024 .. 1,023, be the reference samples in the ring,
+with x[0] the first sample written at or after the capture start, and y[n],
+n = 0 .. 1,023, the feedback samples of the capture window, with y[0] the
+first sample read from the FIFO at or after the capture start. Each sample
+has an I and a Q part (16 bits for x, 12 bits for y).
+
+Quantization. For the correlator only,
+``yq = sat_6(y >>> FB_SHIFT)`` and ``xq = sat_6(x >>> REF_SHIFT)``, on I and
+Q separately.
+
+Correlation. For lag index j = 0 .. 255 and lag d = LAG_BASE + j::
+
+    C_re(d) = sum over n of  yq_i[n] * xq_i[n-d] + yq_q[n] * xq_q[n-d]
+    C_im(d) = sum over n of  yq_q[n] * xq_i[n-d] - yq_i[n] * xq_q[n-d]
+
+Each sum fits in 23 bits. In pass p, lane k computes lag index
+j = p x LANES + k. A pass first fills the reference delay line with
+accumulation off, so every lane sums exactly 1,024 products. Lag indices of
+256 and above (when LANES does not divide 256) are computed and ignored.
+
+Peak search. For each lag index in increasing order,
+``c_i = C_re >>> 7``, ``c_q = C_im >>> 7`` (16 bits each) and
+``M(j) = c_i^2 + c_q^2`` (32 bits, unsigned). The peak j_pk is the first j
+with the largest M. P = M(j_pk), L = M(j_pk - 1) and R = M(j_pk + 1). The
+measurement is abandoned if P < PEAK_THRESHOLD (cause 4), or if j_pk is 0 or
+255 (cause 5).
+
+Refinement. With den = 2P - L - R (abandon if den <= 0, cause 6), the
+fractional offset in 1/64 sample is
+``f = sign(R - L) * floor(32 * |R - L| / den)``, in -32 .. 32. The delay is
+D = 64 x (LAG_BASE + j_pk) + f, which LAST_DELAY reports.
+
+Farrow interpolation. For each n = 0 .. 1,023, let Q = 64n - D,
+m = Q >>> 6 and T = Q - 64m (0 .. 63). With a = x[m-1], b = x[m],
+c = x[m+1], e = x[m+2], on I and Q separately::
+
+    k3 = -a + 3b - 3c + e
+    k2 = 3a - 6b + 3c
+    k1 = -2a - 3b + 6c - e
+    k0 = 6b
+    h  = k3
+    h  = ((h * T) >>> 6) + k2
+    h  = ((h * T) >>> 6) + k1
+    h  = ((h * T) >>> 6) + k0
+    z  = sat_16((h * 10923 + 32768) >>> 16)
+
+This is the cubic Lagrange interpolator through x[m-1] .. x[m+2] at
+m + T/64, in Farrow form, scaled by 6 and divided by 6 at the end
+(10923 / 65536). LAG_BASE is limited to 2 .. 767 so that every tap lies in
+the ring.
+
+Least squares. Over n = 0 .. 1,023, on full-precision y and z::
+
+    NUM_re = sum of  y_i * z_i + y_q * z_q
+    NUM_im = sum of  y_q * z_i - y_i * z_q
+    DEN    = sum of  z_i^2 + z_q^2
+
+NUM fits in 40 bits and DEN in 42. ENERGY = DEN >> 10 (32 bits), which
+LAST_ENERGY reports; the measurement is abandoned if
+ENERGY < ENERGY_FLOOR (cause 7).
+
+Gain. With u = NUM_re >>> 10 and v = NUM_im >>> 10, a 16-step CORDIC gives
+the magnitude: start with X = |u|, Y = v, and for i = 0 .. 15::
+
+    if Y >= 0:  X, Y = X + (Y >>> i), Y - (X >>> i)
+    else:       X, Y = X - (Y >>> i), Y + (X >>> i)
+
+MAG = X, which is |NUM| / 1024 times the CORDIC gain 1.64676. If MAG = 0
+the measurement is abandoned (cause 8). Then::
+
+    N     = (TARGET_GAIN * ENERGY * 26981) >> 14
+    RATIO = min(floor(N / MAG), 2^32 - 1)
+    g     = (G_old * RATIO) >> 12
+
+where 26981 / 16384 is the CORDIC gain and G_old is the gain word read back
+at the capture start. RATIO, which LAST_RATIO reports, is the correction
+factor (0x1000 is none): the loop gain |NUM| / DEN is to become
+TARGET_GAIN / 4096. Since MAG is about 1.64676 x |NUM| / 1024 and ENERGY is
+DEN / 1024, N / MAG is 4096 x (TARGET_GAIN / 4096) / (|NUM| / DEN). Note that
+the loop gain is in raw sample units: a full-scale 12-bit feedback against a
+full-scale 16-bit reference is a loop gain of 1/16 (TARGET_GAIN 0x0100).
+
+The change is then limited and the RF step adjusted, in this order, with
+s_old the RF step read back:
+
+1. g is clamped to G_old - GAIN_STEP_LIMIT .. G_old + GAIN_STEP_LIMIT (and
+   to 0 from below).
+2. If g > RF_HIGH and s_old < 63, the new step is s_old + 1 and g = g >> 1.
+   Otherwise, if g < RF_LOW and s_old > 0, the new step is s_old - 1 and
+   g = g << 1. Otherwise the step is unchanged. One RF step is 6.02 dB, a
+   factor of two in amplitude.
+3. g is clamped to GAIN_MIN .. GAIN_MAX.
+
+The new gain word and RF step go to the shadow register and LAST_GAIN.
+
+Divisions. The two divisions share one sequential divider, which forms
+``min(floor(a / b), 2^32 - 1)`` for a 64-bit dividend and a 40-bit divisor,
+one quotient bit per cycle. It is never started with b = 0.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+   * - fb_capture
+     - clk_fb
+     - samples fb\_ on the falling edge, retimes to the rising edge
+   * - fb_fifo
+     - clk_fb to clk_core
+     - 8 x 25-bit asynchronous FIFO (24 data bits and a gap flag), Gray
+       pointers, reset handshake between the two sides
+   * - ref_tap
+     - clk_dfe to clk_core
+     - boundary registers, one flop-to-flop copy of each sample into
+       clk_core with a toggle flag, strobe and DFE reset state
+   * - mem_ctrl
+     - clk_core
+     - ring and window addressing, write paths, read registers at the SRAM
+       data pins and the pipeline stage after them
+   * - sequencer
+     - clk_core
+     - strobe acceptance, offset, capture, search, refine, least squares,
+       gain, shadow write, status and the abandon checks
+   * - corr_array, corr_lane
+     - clk_core
+     - quantizers, feedback broadcast, reference delay line, LANES
+       multiply-accumulate lanes, accumulator unload
+   * - peak_search
+     - clk_core
+     - magnitude and running peak with its two neighbours
+   * - refine
+     - clk_core
+     - parabolic interpolation through the divider
+   * - farrow
+     - clk_core
+     - cubic interpolation of the reference, I and Q
+   * - ls_accum
+     - clk_core
+     - NUM and DEN
+   * - divider
+     - clk_core
+     - shared sequential divider
+   * - gain_update
+     - clk_core
+     - CORDIC magnitude, ratio, new gain and RF step, shadow register
+   * - gain_out
+     - clk_dfe
+     - loads the shadow two edges after the strobe, drives dfe_gain and
+       dfe_rf_step, returns the load and the gain in force
+   * - host_bridge
+     - clk_host to clk_core
+     - four-phase handshake across the two clocks
+   * - regfile
+     - clk_core
+     - registers, counters and the window port
+
+The SRAMs, clock gates, synchronizers and reset synchronizers sit behind the
+wrappers sram_512x32, clock_gate, sync_bit and reset_sync. Clock gates stop
+the correlator lanes, farrow, ls_accum and the divider while they are idle;
+their test enable is scan_en.
+
+LANES is 16. The plan allowed 12 to 20, and the first synthesis decides it
+(see the run records).
+
+Memories
+--------
+
+All eight SRAMs are sky130_sram_2kbyte_1rw1r_32x512_8 (683.1 x 416.54 um),
+clocked by clk_core, and only their read/write port 0 is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - role
+     - contents
+   * - u_ref_ram0 .. u_ref_ram3
+     - reference ring, 2,048 words
+     - [15:0] I, [31:16] Q; ring index bits [10:9] pick the SRAM
+   * - u_cap_ram0, u_cap_ram1
+     - capture window A, 1,024 words
+     - [11:0] I, [23:12] Q; index bit 9 picks the SRAM
+   * - u_cap_ram2, u_cap_ram3
+     - capture window B
+     - as A
+
+Every SRAM is read or written by one client at a time (see "Requests that
+meet" in the interface document), so no SRAM needs its second port. Read
+data leaves the macro after the falling edge of clk_core and is registered at
+the macro's data pins on the next rising edge, which leaves 4.069 ns less the
+macro's clock-to-output time. A full-cycle stage then carries it to its user.
+The address, mask, enable and data inputs are registered in mem_ctrl, and the
+address and mask pins are each driven by a 16x inverter next to the pin, to
+meet their 0.04 ns transition limit. The SRAM Liberty is typical only, so
+timing at its pins carries a 10% derate and every figure there is an
+estimate.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - clk_fb to clk_core
+     - fb_fifo: Gray pointers through two-flop synchronizers; a data word is
+       read only behind the synchronized write pointer
+   * - clk_dfe to and from clk_core
+     - flop to flop, timed as related clocks: reference samples with a toggle
+       flag, the strobe as a one-cycle pulse, the load pulse, the gain in
+       force, the shadow word and its pending flag, and each side's reset
+       state
+   * - clk_host to and from clk_core
+     - request and acknowledge through two-flop synchronizers; address, data
+       and read data are held while they are sampled
+   * - resets
+     - one reset_sync per domain
+
+Resets of clk_core and clk_dfe are synchronized in both assertion and
+release, and every flop of those domains is reset synchronously to its own
+clock. A reset there is therefore an ordinary timed event on a clock edge,
+and can clear a strobe, a pending flag or the shadow only together and on one
+edge; it can't leave a mixture. Resets of clk_fb and clk_host are asserted
+asynchronously and released through their synchronizers. In test mode the
+synchronizers are bypassed and the reset pins drive the domains directly.
+
+The FIFO is reset from either side with a four-phase handshake. A reset on
+one side holds that side's pointer clear and raises its reset flag; the
+other side clears its own pointer when the synchronized flag arrives and
+answers with an acknowledge flag, raised one cycle after its pointer is
+clear. A side leaves reset only when its own reset is over and the other
+side's acknowledge has arrived, and the reader treats the FIFO as empty until
+the writer's release has crossed. A short reset on one side can therefore
+neither replay old entries nor lose its way.
+
+Floorplan
+---------
+
+The block is L-shaped: its bounding box has a 1.3:1 aspect ratio, and the
+north-east quarter is cut out for the ADC. A 20 um band inside the L along
+both notch edges holds no cells, fill or met1, and is left for the ADC's guard
+ring; met2 to met4 signals and met5 straps may cross it to reach the ADC pins
+on the notch edges.
+
+Utilization is (standard cells + tap cells + SRAMs) / (area of the L), from
+the DEF, and starts at 45%. With about 0.5 mm^2 of standard cells and
+2.28 mm^2 of SRAMs this gives an L of about 6.2 mm^2 and a core of about
+3.27 x 2.52 mm. The exact outline follows the first synthesis, and the run
+records give it.
+
+The eight SRAMs stand in two rows of four in the south arm, their data edges
+facing a shared spine channel of about 150 um, with 60 um between columns
+and a 20 um channel with rows between the SRAMs and the south and east core
+edges for port 1's tie cells. The logic arm above the west part of the south
+arm holds the correlator, the gain path, the registers and the sequencer. The
+DFE pins are on the west edge of the logic arm, the register port, scan and
+resets on the south edge west of the SRAMs, and the ADC pins on the notch
+edges near the inside corner, where the capture logic sits.
+
+Signals use met1 to met4. Power uses met1 rails, met4 vertical straps and
+met5 horizontal straps; the met5 straps cross the SRAMs and join their met4
+supply pins, and the block's supply pins are the met5 strap ends on the
+outline. Static IR drop is held to 3% of the supply on each rail, with 6 mW
+in each SRAM and all eight active.
+
+Scan
+----
+
+Eight chains, balanced to within 5% of their mean length, carry every flop.
+Chains are grouped by domain, and a chain that changes domain passes through
+a lockup latch (sky130_fd_sc_hd__dlxtn). The falling-edge flops of fb_capture
+sit at the head of their chain, and no chain ends on a synchronizer's first
+stage. Flops are swapped to scan flops after the floorplan and stitched by
+location after a first global placement. scan_en is buffered as a tree.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+   * - setup at ss, func
+     - 0 ns worst slack with 5% OCV and 0.37 ns uncertainty
+   * - hold at ss, tt, ff, every mode
+     - 0 ns worst slack with 0.05 ns uncertainty
+   * - hold-fix cells
+     - under 8% of standard-cell area
+   * - skew, each domain
+     - 0.6 ns
+   * - insertion delay
+     - 3.5 ns on clk_core and clk_dfe, matched within 0.4 ns at the crossing
+       flops; 3.0 ns on clk_fb
+   * - scan chains
+     - eight, within 5% of their mean length
+   * - update latency
+     - shadow written within one slot of the accepted strobe; new gain at the
+       DFE pins within 4 clk_dfe cycles of the next strobe
+   * - static IR drop
+     - 3% per rail
