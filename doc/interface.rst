@@ -268,7 +268,8 @@ ignored. The reset values are those after a clk_core reset.
      - RW
      - 1400
      - [15:0] clk_core cycles from an accepted strobe to the capture start,
-       clamped on write to OFFSET_MIN..OFFSET_MAX; reads the clamped value
+       clamped on write to OFFSET_MIN..OFFSET_MAX (the field's 16 bits are
+       taken first); reads the clamped value
    * - 0x06
      - LAG_BASE
      - RW
@@ -434,14 +435,22 @@ ABANDON_CAUSE bits:
    * - 5
      - peak on the first or last lag searched
    * - 6
-     - no downward curvature at the peak
+     - reserved
    * - 7
      - ENERGY below ENERGY_FLOOR
    * - 8
      - zero correlation magnitude in the gain step
 
-A measurement stops at the first cause found. Bit 3 is also set, with
-COUNT_ABANDONED incremented, when a pending shadow result is cancelled.
+A measurement stops at the first cause found, and exactly one bit is set.
+Bit 3 is also set, with COUNT_ABANDONED incremented, when a pending shadow
+result is cancelled. Bit 6 is reserved: the curvature condition holds by
+construction (see the specification, "Measurement arithmetic").
+
+LAST_DELAY, LAST_PEAK, LAST_ENERGY, LAST_RATIO and LAST_GAIN are each written
+when the measurement computes that figure, so an abandoned measurement leaves
+the figures it reached, and the others keep their earlier values.
+SEARCH_CYCLES counts from the first beat of the first correlator pass to the
+cycle where the peak is known.
 
 Offset limits
 -------------

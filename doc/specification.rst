@@ -176,7 +176,8 @@ Correlation. For lag index j = 0 .. 255 and lag d = LAG_BASE + j::
 Each sum fits in 23 bits. In pass p, lane k computes lag index
 j = p x LANES + k. A pass first fills the reference delay line with
 accumulation off, so every lane sums exactly 1,024 products. Lag indices of
-256 and above (when LANES does not divide 256) are computed and ignored.
+256 and above (when LANES does not divide 256) are computed, with the ring
+index wrapping, and ignored.
 
 Peak search. For each lag index in increasing order,
 ``c_i = C_re >>> 7``, ``c_q = C_im >>> 7`` (16 bits each) and
@@ -185,10 +186,12 @@ with the largest M. P = M(j_pk), L = M(j_pk - 1) and R = M(j_pk + 1). The
 measurement is abandoned if P < PEAK_THRESHOLD (cause 4), or if j_pk is 0 or
 255 (cause 5).
 
-Refinement. With den = 2P - L - R (abandon if den <= 0, cause 6), the
-fractional offset in 1/64 sample is
+Refinement. With den = 2P - L - R, the fractional offset in 1/64 sample is
 ``f = sign(R - L) * floor(32 * |R - L| / den)``, in -32 .. 32. The delay is
-D = 64 x (LAG_BASE + j_pk) + f, which LAST_DELAY reports.
+D = 64 x (LAG_BASE + j_pk) + f, which LAST_DELAY reports. Because j_pk is
+the first maximum, L < P and R <= P, so den is at least 1 and the parabola
+always curves downwards; the curvature check of the plan holds by
+construction and is not built (ABANDON_CAUSE bit 6 is reserved).
 
 Farrow interpolation. For each n = 0 .. 1,023, let Q = 64n - D,
 m = Q >>> 6 and T = Q - 64m (0 .. 63). With a = x[m-1], b = x[m],
@@ -206,7 +209,9 @@ c = x[m+1], e = x[m+2], on I and Q separately::
 
 This is the cubic Lagrange interpolator through x[m-1] .. x[m+2] at
 m + T/64, in Farrow form, scaled by 6 and divided by 6 at the end
-(10923 / 65536). LAG_BASE is limited to 2 .. 767 so that every tap lies in
+(10923 / 65536). Since 6 x 10923 is 65,538, z at T = 0 is x[m] + 1 for
+x[m] >= 16,384 and x[m] - 1 below -16,384, an error of one LSB that the
+measurement does not notice. LAG_BASE is limited to 2 .. 767 so that every tap lies in
 the ring.
 
 Least squares. Over n = 0 .. 1,023, on full-precision y and z::
@@ -249,7 +254,8 @@ s_old the RF step read back:
    Otherwise, if g < RF_LOW and s_old > 0, the new step is s_old - 1 and
    g = g << 1. Otherwise the step is unchanged. One RF step is 6.02 dB, a
    factor of two in amplitude.
-3. g is clamped to GAIN_MIN .. GAIN_MAX.
+3. g is clamped to GAIN_MIN .. GAIN_MAX, GAIN_MAX last (so
+   g = min(max(g, GAIN_MIN), GAIN_MAX) if the two are crossed).
 
 The new gain word and RF step go to the shadow register and LAST_GAIN.
 
