@@ -11,7 +11,8 @@ read_liberty $sram_lib
 read_lef -tech $cells/techlef/sky130_fd_sc_hd__nom.tlef
 read_lef $cells/lef/sky130_fd_sc_hd.lef
 
-set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+# Enable flops have no scan twin, so enables become a mux ahead of a plain flop.
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*}
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO} -per_port
 
 # Registers stay as written
