@@ -410,7 +410,9 @@ feedback samples received by the core since the later of the last clk_core
 and clk_fb resets, both modulo 65,536. The first sample received has stamp 0.
 
 STATE values: 0 idle, 1 offset wait, 2 capture, 3 search, 4 refine,
-5 least squares, 6 gain, 7 shadow write.
+5 least squares, 6 gain, 7 shadow write. SEQ counts capture starts, and at
+each capture start HOST_SEQ takes the previous SEQ, which is the measurement
+whose window the host now reads.
 
 ABANDON_CAUSE bits:
 
@@ -441,7 +443,12 @@ ABANDON_CAUSE bits:
    * - 8
      - zero correlation magnitude in the gain step
 
-A measurement stops at the first cause found, and exactly one bit is set.
+A measurement stops at the first cause found, and exactly one bit is set;
+where two causes appear in one cycle the lower bit is the one recorded. A gap
+flag on any sample of the feedback window, the first included, is cause 2.
+A stale ring (cause 0) abandons the measurement before anything of the
+capture start is recorded: GAIN_READBACK, CAPTURE_STAMP, SEQ and the host
+bank change only when a capture starts.
 Bit 3 is also set, with COUNT_ABANDONED incremented, when a pending shadow
 result is cancelled. Bit 6 is reserved: the curvature condition holds by
 construction (see the specification, "Measurement arithmetic").
@@ -463,8 +470,9 @@ holds samples sent with the old gain.
 OFFSET_MAX is 40,960 - T_MAX - 256 cycles, where T_MAX bounds a measurement
 from capture start to shadow write:
 T_MAX = 2,048 + P x (1,023 + LANES) + 1,536, with P = ceil(256 / LANES)
-correlator passes. At 16 lanes T_MAX = 20,208 and OFFSET_MAX = 20,496. The
-result is therefore written at least 256 cycles before the next strobe.
+correlator passes. At 20 lanes (13 passes) T_MAX = 17,143 and
+OFFSET_MAX = 23,561; at 16 lanes they would be 20,208 and 20,496. The result
+is therefore written at least 256 cycles before the next strobe.
 
 DFE interface
 -------------
@@ -531,7 +539,10 @@ strobes, samples and register accesses running.
        progress is abandoned with cause 2.
      - the reader sees the FIFO empty until the writer's release has
        crossed; the first sample written after it is the first sample read.
-       No sample from before the reset is ever read.
+       Up to three clk_core cycles of samples written before the reset can
+       still reach the core, in order, before the core sees the reset (and
+       abandons a capture with cause 2); no sample from before the reset is
+       read after that.
    * - rst_host_n
      - host_ack is low and host_rdata is 0. A request that the core has seen
        is completed in the core (a write takes effect), but not acknowledged.

@@ -109,9 +109,9 @@ A measurement runs in this order.
    configuration registers are copied at that point.
 2. The sequencer waits CAPTURE_OFFSET cycles. Meanwhile gain_out loads any
    pending shadow result two clk_dfe edges after the strobe.
-3. Capture start. The gain in force is read back from gain_out. The
-   reference ring must hold at least 1,024 samples written since it was last
-   released, or the measurement is abandoned. The capture bank is switched
+3. Capture start. The reference ring must hold at least 1,024 samples
+   written since it was last released, or the measurement is abandoned.
+   The gain in force is read back from gain_out. The capture bank is switched
    (A and B alternate), so the host window becomes the other bank. From here
    the next 1,024 feedback samples out of the FIFO are written to the
    capture bank, and the reference ring stops accepting samples once 1,024
@@ -128,28 +128,29 @@ A measurement runs in this order.
 8. The result is written to the shadow register, unless OPEN_LOOP is set,
    and gain_out loads it after the next strobe.
 
-.. list-table:: Cycle counts at 16 lanes
+.. list-table:: Cycle counts at 20 lanes
    :header-rows: 1
 
    * - step
      - clk_core cycles
    * - capture (both windows full)
      - about 1,370
-   * - lag search, 16 passes of 1,039
-     - 16,624
+   * - lag search, 13 passes of 1,043
+     - 13,559
    * - refine
      - about 40
    * - least squares
      - about 1,040
    * - gain
-     - about 60
+     - about 90
    * - total from capture start to shadow write
-     - about 19,150
+     - about 16,100
 
-The search takes 16,624 cycles (203 us) at 16 lanes and 22 x 1,035 = 22,770
-cycles (278 us) at 12. At 16 lanes with the smallest offset the shadow is
-written about 20,550 cycles after the strobe, half a slot. UPDATE_CYCLES and
-SEARCH_CYCLES report the two figures for every measurement.
+The search takes 13,559 cycles (166 us) at 20 lanes, 16,624 (203 us) at 16
+and 22 x 1,035 = 22,770 (278 us) at 12. At 20 lanes with the smallest offset
+the shadow is written about 17,500 cycles after the strobe, well inside the
+slot. UPDATE_CYCLES and SEARCH_CYCLES report the two figures for every
+measurement.
 
 Measurement arithmetic
 ----------------------
@@ -329,8 +330,9 @@ wrappers sram_512x32, clock_gate, sync_bit and reset_sync. Clock gates stop
 the correlator lanes, farrow, ls_accum and the divider while they are idle;
 their test enable is scan_en.
 
-LANES is 16. The plan allowed 12 to 20, and the first synthesis decides it
-(see the run records).
+LANES is 20. The plan allowed 12 to 20 lanes, to bring the block nearest
+38,000 cells; the first synthesis gave 33,625 cells at 20 lanes and fewer at
+every smaller setting (see the run records).
 
 Memories
 --------
