@@ -1,12 +1,12 @@
-// One correlator lag: 6-bit complex multiply-accumulate and its unload register
+// One correlator lag: local copies of its inputs, multiply-accumulate and unload register
 module corr_lane (
     input  logic               clk,
+    input  logic               rst,
     input  logic signed [5:0]  fb_i,
     input  logic signed [5:0]  fb_q,
     input  logic signed [5:0]  ref_i,
     input  logic signed [5:0]  ref_q,
-    input  logic               acc_en,
-    input  logic               acc_load,
+    input  logic               load,
     input  logic               capture,
     input  logic signed [22:0] unload_in_re,
     input  logic signed [22:0] unload_in_im,
@@ -14,38 +14,53 @@ module corr_lane (
     output logic signed [22:0] unload_im
 );
 
+  logic signed [5:0]  local_fb_i;
+  logic signed [5:0]  local_fb_q;
+  logic               local_load;
+  logic               local_capture;
   logic signed [12:0] product_re;
   logic signed [11:0] product_im;
   logic signed [22:0] acc_re;
   logic signed [22:0] acc_im;
-  logic signed [22:0] sum_re;
-  logic signed [22:0] sum_im;
 
-  // y times conj(x)
+  // Local copies
+  // The broadcast sample and the controls are registered in every lane, so the
+  // nets across the array end at one flop per lane and not in the arithmetic.
   always_ff @(posedge clk) begin
-    product_re <= 13'(fb_i) * 13'(ref_i) + 13'(fb_q) * 13'(ref_q);
-    product_im <= 12'(fb_q) * 12'(ref_i) - 12'(fb_i) * 12'(ref_q);
+    local_fb_i <= fb_i;
+    local_fb_q <= fb_q;
   end
 
-  // Accumulate
-  assign sum_re = (acc_load ? 23'sd0 : acc_re) + 23'(product_re);
-  assign sum_im = (acc_load ? 23'sd0 : acc_im) + 23'(product_im);
-
   always_ff @(posedge clk) begin
-    if (acc_en) begin
-      acc_re <= sum_re;
-      acc_im <= sum_im;
+    if (rst) begin
+      local_load <= 1'b0;
+      local_capture <= 1'b0;
+    end else begin
+      local_load <= load;
+      local_capture <= capture;
     end
   end
 
-  // Unload chain
-  // The last sum of a pass goes straight into the unload register, so the
-  // accumulator is free on the next beat. Between captures the chain shifts
-  // toward lane 0 on every cycle.
+  // y times conj(x)
   always_ff @(posedge clk) begin
-    if (capture) begin
-      unload_re <= sum_re;
-      unload_im <= sum_im;
+    product_re <= 13'(local_fb_i) * 13'(ref_i) + 13'(local_fb_q) * 13'(ref_q);
+    product_im <= 12'(local_fb_q) * 12'(ref_i) - 12'(local_fb_i) * 12'(ref_q);
+  end
+
+  // Accumulate
+  // The product is zero outside accumulating beats, so the sum runs on every cycle.
+  always_ff @(posedge clk) begin
+    acc_re <= (local_load ? 23'sd0 : acc_re) + 23'(product_re);
+    acc_im <= (local_load ? 23'sd0 : acc_im) + 23'(product_im);
+  end
+
+  // Unload chain
+  // The pass's sum is taken from the accumulator in the cycle after its last
+  // product. Otherwise the chain shifts toward lane 0.
+  always_ff @(posedge clk) begin
+    if (local_capture) begin
+      unload_re <= acc_re;
+      unload_im <= acc_im;
     end else begin
       unload_re <= unload_in_re;
       unload_im <= unload_in_im;

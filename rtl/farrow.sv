@@ -30,10 +30,8 @@ module farrow (
   logic [STAGES:2]   valid;
   logic [STAGES:2]   last;
   logic [23:0]       fb_delay [1:STAGES];
-  logic signed [6:0] step;
 
   // Three stages read t, so it must hold until the last pair is out.
-  assign step = signed'({1'b0, t});
   assign take = in_valid & in_pair & (fill == 2'd3);
 
   // Tap line
@@ -107,6 +105,7 @@ module farrow (
     logic signed [20:0] three_h;
     logic signed [32:0] total;
     logic signed [15:0] z;
+    logic [5:0]         t_copy [3];
 
     assign a = part == 0 ? window_i[3] : window_q[3];
     assign b = part == 0 ? window_i[2] : window_q[2];
@@ -121,15 +120,24 @@ module farrow (
       k0_2 <= 19'sd6 * 19'(b);
     end
 
+    // Copies of T
+    // t comes from the sequencer and is static in a pass, so each multiply reads
+    // its own registered copy rather than a net from across the block.
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < 3; s++) begin
+        t_copy[s] <= t;
+      end
+    end
+
     // Horner steps
     // Adding k << 6 ahead of the shift is exact, because floor(p / 64) + k = floor((p + 64 k) / 64).
     always_ff @(posedge clk) begin
-      h2 <= 20'((27'(k3) * 27'(step) + (27'(k2) <<< 6)) >>> 6);
+      h2 <= 20'((27'(k3) * 27'(signed'({1'b0, t_copy[0]})) + (27'(k2) <<< 6)) >>> 6);
       k1_3 <= k1_2;
       k0_3 <= k0_2;
-      h1 <= 20'((27'(h2) * 27'(step) + (27'(k1_3) <<< 6)) >>> 6);
+      h1 <= 20'((27'(h2) * 27'(signed'({1'b0, t_copy[1]})) + (27'(k1_3) <<< 6)) >>> 6);
       k0_4 <= k0_3;
-      h0 <= 19'((27'(h1) * 27'(step) + (27'(k0_4) <<< 6)) >>> 6);
+      h0 <= 19'((27'(h1) * 27'(signed'({1'b0, t_copy[2]})) + (27'(k0_4) <<< 6)) >>> 6);
     end
 
     // Scale by 10923 / 65536
