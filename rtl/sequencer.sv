@@ -138,6 +138,8 @@ module sequencer #(
   logic        active_open_loop;
   logic [10:0] active_lag_base;
   logic [31:0] active_energy_floor;
+  logic        energy_low;
+  logic        energy_checked;
 
   logic [15:0] offset_count;
   logic [11:0] capture_timer;
@@ -209,7 +211,7 @@ module sequencer #(
       cause[4] = 1'b1;
     end else if (state == SEARCH && peak_done && peak_edge_lag) begin
       cause[5] = 1'b1;
-    end else if (state == LEAST_SQUARES && ls_done && ls_energy < active_energy_floor) begin
+    end else if (state == GAIN && energy_checked && energy_low) begin
       cause[7] = 1'b1;
     end else if (state == GAIN && gain_done && gain_zero_magnitude) begin
       cause[8] = 1'b1;
@@ -224,6 +226,19 @@ module sequencer #(
   // Delay found by the search and refine
   assign delay_found = 18'({active_lag_base + 11'(peak_index), 6'd0}) + 18'(signed'(refine_fraction));
   assign delay_negated = -signed'(19'(delay));
+
+  // Energy floor
+  // The compare is registered and judged in the first gain cycle, so that it is not in
+  // the same cycle as the abandon and its wide enable fan-out. The gain step started
+  // meanwhile is simply not waited for.
+  always_ff @(posedge clk) begin
+    energy_low <= ls_energy < active_energy_floor;
+    if (rst) begin
+      energy_checked <= 1'b0;
+    end else begin
+      energy_checked <= state == LEAST_SQUARES && ls_done;
+    end
+  end
 
   // Main sequence
   always_ff @(posedge clk) begin
