@@ -409,6 +409,12 @@ since the later of the last clk_core and clk_dfe resets, and FB_STAMP counts
 feedback samples received by the core since the later of the last clk_core
 and clk_fb resets, both modulo 65,536. The first sample received has stamp 0.
 
+After a clk_core reset HOST_BANK is 0 (window A), and the first capture
+fills window A, after which the host window is B.
+
+With OPEN_LOOP set, UPDATE_CYCLES and UPDATE_CYCLES_MAX count to the cycle
+where the shadow would have been written.
+
 STATE values: 0 idle, 1 offset wait, 2 capture, 3 search, 4 refine,
 5 least squares, 6 gain, 7 shadow write. SEQ counts capture starts, and at
 each capture start HOST_SEQ takes the previous SEQ, which is the measurement
@@ -482,7 +488,8 @@ dfe_ref_valid is high. The reference may run with gaps, but a measurement
 needs 1,024 samples after its capture start within 2,048 clk_core cycles.
 
 dfe_slot is high for exactly one clk_dfe cycle per slot. When the block
-holds a new accepted result, dfe_gain and dfe_rf_step change together on the
+holds a new accepted result (whether or not the strobe itself is accepted
+for a measurement), dfe_gain and dfe_rf_step change together on the
 second clk_dfe edge after the edge that samples dfe_slot high, and hold until
 the next such load. With no new result they keep their value. They never show
 a mixture of two words. After a clk_dfe reset they read 0x1000 and 0.

@@ -140,7 +140,8 @@ module mem_ctrl (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      capture_bank <= 1'b0;
+      // The first capture after a reset fills window A
+      capture_bank <= 1'b1;
       filling <= 1'b0;
       fb_count <= '0;
       gap_seen <= 1'b0;

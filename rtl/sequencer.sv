@@ -317,6 +317,12 @@ module sequencer #(
         abandon_cause <= cause | {5'd0, cancel, 3'd0};
       end
 
+      // Peak figures are kept even when the peak then abandons the measurement
+      if (state == SEARCH && peak_done) begin
+        last_peak <= peak_mag;
+        search_cycles <= search_count;
+      end
+
       if (abandon) begin
         state <= IDLE;
         ring_release <= 1'b1;
@@ -356,8 +362,6 @@ module sequencer #(
 
           SEARCH: begin
             if (peak_done) begin
-              last_peak <= peak_mag;
-              search_cycles <= search_count;
               state <= REFINE;
               refine_start <= 1'b1;
             end
