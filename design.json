@@ -68,7 +68,35 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "clpc_tb",
+    "files": [
+      "tb/clpc_arith.sv",
+      "tb/clpc_host_check.sv",
+      "tb/clpc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/meas_x.hex",
+      "tests/cases/meas_y.hex",
+      "tests/cases/meas_cfg.hex",
+      "tests/cases/meas_exp.hex",
+      "tests/cases/meas_m.hex"
+    ],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_dfe",
+      "+test=reset_fb",
+      "+test=reset_host",
+      "+test=abandon",
+      "+test=strobes",
+      "+test=registers",
+      "+test=cases"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/clpc_model.py",
   "macros": [
@@ -78,9 +106,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc",
-      "constraints/capture.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {
