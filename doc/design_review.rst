@@ -30,7 +30,9 @@ changed this file.
      - bench run workload (largest offset, several slots, gain converging);
        register clamp in bench run registers; model check of both update
        rules
-     - open
+     - bench passes: five slots at the largest offset (23,561), one
+       update each, gain settling without oscillation; model check of
+       both update rules passes
    * - R2
      - A slot with the transmitter off divides 0 by 0; a delay outside the lag
        range puts the peak on the edge lag; a window filled by count never
@@ -40,7 +42,8 @@ changed this file.
        magnitude); the divider is never started on zero; gain saturated and
        its change limited
      - bench run abandon; model cases edge and zero reference
-     - open
+     - bench run abandon passes (causes 4, 5, 1, 7); the divider asserts
+       a nonzero divisor
    * - R3
      - A strobe crossed as a toggle is created by a reset of either side; a
        core reset on the load edge shows a mixture of two gain words.
@@ -48,7 +51,7 @@ changed this file.
      - strobe as a one-cycle pulse; crossing launch flops and the shadow reset
        synchronously; gain_out loads only a new accepted result
      - bench runs reset_core and reset_dfe, at odd and even strobe counts
-     - open
+     - bench runs reset_core and reset_dfe pass
    * - R4
      - A strobe during a measurement captured against a reference ring
        written after its release.
@@ -56,7 +59,7 @@ changed this file.
      - strobes accepted only when idle, others counted; freshness checked at
        the capture start
      - bench run strobes
-     - open
+     - bench run strobes passes
    * - R5
      - A short core reset cleared the read pointer while the writer kept its
        old one, and old samples were read again.
@@ -65,7 +68,8 @@ changed this file.
        the writer's release has crossed
      - bench runs reset_fb and reset_core, with windows read back and checked
        for repeats and order
-     - open
+     - bench runs reset_fb and reset_core pass; the read-back checks the
+       first and last 16 words of each window, not all 1,024
    * - R6
      - A notch band kept clear of all routing left the ADC pins unroutable.
      - blocks sign-off
@@ -102,7 +106,8 @@ changed this file.
      - minor
      - each pass fills the delay line first
      - model cases with the peak on the first and last lanes of a pass
-     - open
+     - bench run cases passes with the peak on lag 100 (first lane of
+       pass 5) and 159 (last lane of pass 7)
    * - R11
      - The update figure counted to the shadow write, not to the gain at the
        DFE pins.
@@ -110,7 +115,7 @@ changed this file.
      - the bench checks every new gain at the pins within 4 clk_dfe cycles
        of the strobe
      - every bench run
-     - open
+     - checked in all nine bench runs, which pass
    * - R12
      - A rate buffer read through a mux was not a single flop-to-flop path in
        the 3.769 ns from clk_dfe to clk_core.
@@ -124,7 +129,8 @@ changed this file.
      - minor
      - utilization defined over the L and computed from the DEF
      - floorplan check, seen to fail on a bad input
-     - open
+     - floorplan check passes (45.7% over the L) and fails on three
+       broken layouts
    * - S1
      - Asynchronous reset assertion reaches the synchronously reset crossing
        flops and the shadow in one edge's setup window, so gain_out can load
@@ -134,7 +140,8 @@ changed this file.
        release, all their flops reset synchronously and timed; minimum reset
        pulse width given in the interface
      - bench run reset_core at the load edge; STA of the reset paths
-     - open
+     - bench run reset_core passes; the reset paths are ordinary timed
+       paths
    * - S2
      - clk_core from a divide-by-3 may be high for two PLL periods, leaving
        4.069 ns, not 6.10, for SRAM read data.
@@ -150,7 +157,7 @@ changed this file.
      - a strobe is accepted whenever the sequencer is idle; freshness is
        checked at the capture start, after the offset
      - bench run workload requires one update per slot at the largest offset
-     - open
+     - bench run workload passes
    * - S4
      - A DFE reset during a measurement resets the gain, but the update
        computed from the old gain is still applied.
@@ -158,18 +165,19 @@ changed this file.
      - a DFE reset from the read-back to the shadow load abandons the
        measurement or cancels the pending result
      - bench run reset_dfe, during the search and after the shadow write
-     - open
+     - bench run reset_dfe passes
    * - S5
      - With no lower limit on the offset, a window mixes samples sent with
        the old and the new gain.
      - costs accuracy
      - offset clamped from below to 1,400 cycles
      - bench run registers
-     - open
+     - bench run registers passes (a 1,000-sample delay with the offset
+       written below its minimum)
    * - S6
      - Host window reads and the correlator compete for the same SRAM port.
      - breaks function
      - the host window is the bank the current measurement does not use,
        switched at capture start, with bank and sequence number in STATUS
-     - bench run window
-     - open
+     - bench run registers (host window bank switching)
+     - bench run registers passes

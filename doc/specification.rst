@@ -226,12 +226,12 @@ LAST_ENERGY reports; the measurement is abandoned if
 ENERGY < ENERGY_FLOOR (cause 7).
 
 Gain. With u = NUM_re >>> 10 and v = NUM_im >>> 10, a 16-step CORDIC gives
-the magnitude: start with X = |u|, Y = v, and for i = 0 .. 15::
+the magnitude: start with X = abs(u), Y = v, and for i = 0 .. 15::
 
     if Y >= 0:  X, Y = X + (Y >>> i), Y - (X >>> i)
     else:       X, Y = X - (Y >>> i), Y + (X >>> i)
 
-MAG = X, which is |NUM| / 1024 times the CORDIC gain 1.64676. If MAG = 0
+MAG = X, which is abs(NUM) / 1024 times the CORDIC gain 1.64676. If MAG = 0
 the measurement is abandoned (cause 8). Then::
 
     N     = (TARGET_GAIN * ENERGY * 26981) >> 14
@@ -240,9 +240,9 @@ the measurement is abandoned (cause 8). Then::
 
 where 26981 / 16384 is the CORDIC gain and G_old is the gain word read back
 at the capture start. RATIO, which LAST_RATIO reports, is the correction
-factor (0x1000 is none): the loop gain |NUM| / DEN is to become
-TARGET_GAIN / 4096. Since MAG is about 1.64676 x |NUM| / 1024 and ENERGY is
-DEN / 1024, N / MAG is 4096 x (TARGET_GAIN / 4096) / (|NUM| / DEN). Note that
+factor (0x1000 is none): the loop gain abs(NUM) / DEN is to become
+TARGET_GAIN / 4096. Since MAG is about 1.64676 x abs(NUM) / 1024 and ENERGY is
+DEN / 1024, N / MAG is 4096 x (TARGET_GAIN / 4096) / (abs(NUM) / DEN). Note that
 the loop gain is in raw sample units: a full-scale 12-bit feedback against a
 full-scale 16-bit reference is a loop gain of 1/16 (TARGET_GAIN 0x0100).
 
