@@ -456,6 +456,7 @@ module clpc #(
   logic clk_farrow;
   logic clk_ls;
   logic clk_divider;
+  logic        div_busy;
 
   clock_gate u_corr_gate (
       .clk        (clk_core),
@@ -478,9 +479,11 @@ module clpc #(
       .gated_clk  (clk_ls)
   );
 
+  // A division started just before an abandon must run to its end, or the
+  // frozen divider hands its done pulse to the next measurement's refine.
   clock_gate u_divider_gate (
       .clk        (clk_core),
-      .enable     (divider_clock_enable),
+      .enable     (divider_clock_enable | div_busy),
       .test_enable(scan_en),
       .gated_clk  (clk_divider)
   );
@@ -541,7 +544,7 @@ module clpc #(
       .start   (refine_div_start | gain_div_start),
       .dividend(refine_div_start ? refine_dividend : gain_dividend),
       .divisor (refine_div_start ? refine_divisor : gain_divisor),
-      .busy    (),
+      .busy    (div_busy),
       .done    (div_done),
       .quotient(div_quotient)
   );
