@@ -94,7 +94,8 @@
       "+test=abandon",
       "+test=strobes",
       "+test=registers",
-      "+test=cases"
+      "+test=cases",
+      "+test=divider"
     ]
   },
   "spec": "doc/specification.rst",

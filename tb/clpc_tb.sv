@@ -9,6 +9,14 @@ module clpc_tb;
   localparam int MAX_CASES = 64;
   localparam int RESET_WORD = 'h0_1000;
 
+  // DFE reset points, in clk_core cycles after the capture and the lag search of a strobe in
+  // frame. They were placed in simulation at 20 lanes, 14 cycles before the peak is known and
+  // 28 cycles into the least-squares pass, and move with any change of the step timing.
+  localparam int SEARCH_TAIL = 7;
+  // core cycles from the strobe to the DFE reset of the divider run
+  localparam int GAIN_STEP_RESET = 17436;
+  localparam int EARLY_LEAST_SQUARES = 89;
+
   // Register addresses
   localparam logic [7:0] A_ID = 8'h00;
   localparam logic [7:0] A_VERSION = 8'h01;
@@ -577,6 +585,8 @@ module clpc_tb;
   logic [31:0] exp_last_peak = 0;
   logic [31:0] exp_last_energy = 0;
   logic [31:0] exp_last_ratio = 0;
+  logic [31:0] exp_search_cycles = 0;
+  int search_length = 0;
   int last_seq = -1;
   longint strobe_cycle = 0;
   config_t meas_config;
@@ -752,6 +762,11 @@ module clpc_tb;
         expect_equal({label, ": LAST_PEAK after an abandon before the search"}, d.peak, exp_last_peak);
         expect_equal({label, ": LAST_ENERGY after an abandon before the search"}, d.energy, exp_last_energy);
         expect_equal({label, ": LAST_RATIO after an abandon before the search"}, d.ratio, exp_last_ratio);
+        expect_equal({label, ": SEARCH_CYCLES after an abandon before the search"}, d.search_cycles, exp_search_cycles);
+      end else if (search_length > 0 && d.search_cycles != exp_search_cycles && d.search_cycles != search_length) begin
+        // A DFE reset may come before or after the peak is known, but never leaves a search half counted
+        fail($sformatf("%s: SEARCH_CYCLES %0d after a DFE reset, expected %0d (kept) or %0d (search done)",
+                       label, d.search_cycles, exp_search_cycles, search_length));
       end
       keep_last_results(d);
       $display("  %s: abandoned with cause %0d as expected", label, capture_cause);
@@ -842,6 +857,11 @@ module clpc_tb;
     if (r.cause == CAUSE_NONE || r.cause >= CAUSE_PEAK) begin
       if (d.search_cycles < search_cycles(lanes) || d.search_cycles > search_cycles(lanes) + 64)
         fail($sformatf("%s: SEARCH_CYCLES %0d, expected %0d", label, d.search_cycles, search_cycles(lanes)));
+      else if (search_length == 0)
+        search_length = int'(d.search_cycles);
+      // Every search runs the same passes, so it always takes the same number of cycles
+      else if (d.search_cycles != search_length)
+        fail($sformatf("%s: SEARCH_CYCLES %0d, earlier searches took %0d", label, d.search_cycles, search_length));
       if (d.search_cycles > figure_search) figure_search = d.search_cycles;
     end
   endtask
@@ -851,6 +871,7 @@ module clpc_tb;
     exp_last_peak = d.peak;
     exp_last_energy = d.energy;
     exp_last_ratio = d.ratio;
+    exp_search_cycles = d.search_cycles;
   endfunction
 
   // One accepted measurement, scored
@@ -1108,6 +1129,12 @@ module clpc_tb;
     strobe(accept);
   endtask
 
+  // Accepted strobe on a fixed phase of the 4:3 frame, so that every step of its measurement
+  // falls on the same clk_core cycle from one run to the next
+  task automatic strobe_in_frame();
+    strobe_at(dfe_edge + 6 - dfe_edge % 3, 1);
+  endtask
+
   task automatic wait_fb(input int cycles);
     repeat (cycles) @(posedge clk_fb);
   endtask
@@ -1136,6 +1163,7 @@ module clpc_tb;
     exp_last_peak = 0;
     exp_last_energy = 0;
     exp_last_ratio = 0;
+    exp_search_cycles = 0;
     shadow_pending = 0;
     last_seq = -1;
   endtask
@@ -1366,6 +1394,40 @@ module clpc_tb;
     // Sub-cycle pulse
     core_pulse(0, "sub-cycle core pulse", acted, release_count);
     measure_with_readback("after the sub-cycle pulse", !acted, release_count);
+
+    // One-cycle pulse just ahead of the load of the pending result
+    core_pulse_before_load("one-cycle core pulse at the load");
+  endtask
+
+  // The pulse is placed so that the outputs load just before the second clk_core edge after the
+  // pin rises. The DFE side has not seen the reset yet and loads, but the core samples the load
+  // inside its reset, so COUNT_LOADS must stay 0.
+  task automatic core_pulse_before_load(input string label);
+    logic [31:0] data;
+    realtime period = 3 * tick_ns;
+    realtime core_edge;
+    realtime load_at;
+    realtime low_at;
+    if (!shadow_pending) fail({label, ": no pending result to load"});
+    reg_write(A_CONTROL, 0);
+    @(posedge clk_core);
+    core_edge = $realtime;
+
+    // The strobe goes out on the next DFE edge and the outputs load two edges after it
+    @(posedge clk_dfe);
+    load_at = $realtime + 3 * 4 * tick_ns;
+    slot_request = 1;
+    low_at = core_edge + $ceil((load_at - core_edge) / period) * period - 3 * period + 1.0;
+    #(low_at - $realtime) rst_core_n = 0;
+    #(period) rst_core_n = 1;
+    wait_core(8);
+
+    reg_read(A_CONTROL, data);
+    if (data != 0) fail({label, ": the pulse did not reset the core"});
+    wait (dfe_edge > load_edge);
+    if (gain_word != load_word) fail({label, ": no load at the strobe"});
+    reg_expect(A_COUNT_LOADS, 0, {label, ", COUNT_LOADS"});
+    forget_core_state();
   endtask
 
   // DFE reset, which cancels a pending result or abandons a measurement past its read-back
@@ -1440,6 +1502,25 @@ module clpc_tb;
     wait_dfe(1200);
     measure_once("loop from 0x1000", CAUSE_NONE, d);
     expect_equal("GAIN_READBACK after the cancelled result", d.readback, RESET_WORD);
+
+    // Reset after the last correlator pass, before the peak is known
+    strobe_in_frame();
+    wait_core_until(strobe_cycle + meas_offset + 1366 + search_cycles(lanes) + SEARCH_TAIL);
+    dfe_reset(8, 0, release_edge);
+    resume_reference(5);
+    finish_measurement(d);
+    score(d, CAUSE_DFE_RESET, -1, "DFE reset at the end of the search");
+
+    // Reset early in the least-squares pass, while the divider clock still runs after refine.
+    // The next measurement, at another loop delay, must refine its own peak.
+    strobe_in_frame();
+    wait_core_until(strobe_cycle + meas_offset + 1366 + search_cycles(lanes) + EARLY_LEAST_SQUARES);
+    dfe_reset(8, 0, release_edge);
+    resume_reference(5);
+    finish_measurement(d);
+    score(d, CAUSE_DFE_RESET, -1, "DFE reset early in the least squares");
+    radio_frac = 44;
+    measure_once("new loop delay", CAUSE_NONE, d);
   endtask
 
   // Feedback reset pulse, which restarts the feedback stamps after a gap when clean is set
@@ -1793,6 +1874,28 @@ module clpc_tb;
     return -1;
   endfunction
 
+  // A DFE reset that reaches the core two cycles into the gain step, so that gain_update
+  // starts its division after the abandon. The next measurement must still be exact: a
+  // division cut short by the divider's clock gate would hand refine a stale result. The
+  // point was placed in simulation at 20 lanes and moves with the step timing.
+  task automatic run_divider();
+    readout_t d;
+    int release_edge;
+    radio_loop = 5156;
+    configure();
+    measure_once("first", CAUSE_NONE, d);
+    strobe(1);
+    wait_core_until(strobe_cycle + GAIN_STEP_RESET);
+    dfe_reset(8, 0, release_edge);
+    resume_reference(5);
+    finish_measurement(d);
+    score(d, CAUSE_DFE_RESET, -1, "gain-step abandon");
+    radio_frac = 50;
+    radio_delay = 90;
+    wait_dfe(1200);
+    measure_once("after the abandon", CAUSE_NONE, d);
+  endtask
+
   task automatic run_cases();
     readout_t d;
     config_t c;
@@ -1895,6 +1998,7 @@ module clpc_tb;
       "strobes": run_strobes();
       "registers": run_registers();
       "cases": run_cases();
+      "divider": run_divider();
       default: fail({"unknown test ", test_name});
     endcase
     wait_core(50);
