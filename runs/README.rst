@@ -1,0 +1,57 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Slacks are at ss
+(1.60 V, 100 C) in func; before the clock tree they use ideal clocks. Area is
+standard-cell area without tap cells, from the run's own report. A dash marks
+a figure that the run did not produce. The records beside this file give the
+paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - record
+   * - first synthesis, 12 / 16 / 20 lanes
+     - synthesis
+     - about 0 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 27,991 / 30,585 / 33,625
+     - first-synthesis.rst
+   * - first placement, 16 lanes
+     - placement
+     - -2.757
+     - -400.1
+     - -
+     - 0.12 (placer)
+     - -
+     - 30,585 before repair
+     - placement.rst
+   * - pipelined lanes, Farrow and sums, 20 lanes
+     - placement
+     - -0.244
+     - -1.57
+     - -
+     - -
+     - -
+     - 36,100 before repair
+     - placement.rst
+   * - setup repair in placement
+     - placement
+     - +0.923
+     - 0
+     - -
+     - 0.12 (placer)
+     - -
+     - 45,348
+     - placement.rst

@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# The checks of every landing, in order; each step's log is in build/ci/.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ok      $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAILED  $name ($((SECONDS - start)) s)"
+        tail -n 20 "build/ci/$name.log"
+    fi
+}
+
+step model python3 -m pytest -q model
+step cases python3 tests/cases/gen_cases.py --check
+step function signoff run signoff/clpc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+step flow make ci-flow
+step equiv make equiv
+step early make early EARLY_OUT=build/ci/early
+
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ] || { echo "failed: ${failures[*]}"; exit 1; }
