@@ -14,3 +14,16 @@ layout_stage = $(PNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev
 
 # $(call prove_equal,netlist,sram_lib,sources,stages,folder)
 prove_equal = tools/equiv $(1) $(2) $(4) $(5) $(3)
+
+# Options that only the place-and-route tool knows, handed to the stages by hooks
+export FLOW_HOOKS := tools/hooks
+HOOKS := $(wildcard tools/hooks/*.tcl)
+
+# Checks of the routed layout
+# $(call layout_check,script,log): one timing session of the place-and-route tool
+layout_check = timeout 1200 $(PNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 || { tail -20 $(2); exit 1; }
+
+# $(call gate_sim,top,log,sources,plusargs file)
+# The kit's cell models in their functional form. Flops and latches take one time unit from
+# clock to output, so that a tree of zero-delay clock buffers cannot race the data behind it.
+gate_sim = timeout 1200 $(SIM) sim --top $(1) -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 $(if $(4),-f $(4)) $(3) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
