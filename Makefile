@@ -10,17 +10,41 @@ RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.ar
 include tools/tools.mk
 
 KIT_SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+KIT_SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SRAM_LIB := $(BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_LEF := $(BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+MODE_SDCS := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 FUNC_SDC := constraints/func.sdc
-FLOW_COMMON := flow/settings.tcl flow/views.tcl
+FLOW_COMMON := flow/settings.tcl flow/views.tcl $(SRAM_LEF) $(SRAM_LIB)
+TIMED := flow/scenes.tcl $(MODE_SDCS)
 PLACED_DEF := $(BUILD)/3_place.def
 
-.PHONY: synth floorplan place report ci-flow equiv early check-floorplan test-check-floorplan image clean FORCE
+# Layout views for the GDS
+CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+TECH_LEF := $(CELL_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(CELL_DIR)/lef/sky130_fd_sc_hd.lef
+CELL_GDS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+LAYER_MAP := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+
+VIEW_DIR := $(BUILD)/views
+VIEWS := $(VIEW_DIR)/clpc.gds $(VIEW_DIR)/clpc.lef $(VIEW_DIR)/clpc.v $(VIEW_DIR)/pin_order.txt \
+    $(foreach corner,ss tt ff,$(VIEW_DIR)/clpc_$(corner).lib $(VIEW_DIR)/clpc_$(corner).spef) \
+    $(foreach mode,func shift capture,$(VIEW_DIR)/clpc_$(mode).sdc)
+
+.PHONY: ci synth floorplan place report chains cts route final gds views signoff ci-flow equiv early check-floorplan test-check-floorplan image clean FORCE \
+    scan-sim reset-check clock-check hold-table layout-checks test-checks check-chains test-check-chains
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 place: $(BUILD)/3_place.odb
 report: $(BUILD)/reports/3_place.summary.rpt
+chains: $(BUILD)/3_scan_chains.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.def
+gds: $(BUILD)/6_final.gds
+views: $(VIEWS)
 
 # Content stamps
 # A stage depends on the checksum of its inputs, and the stamp is rewritten only when that
@@ -35,6 +59,13 @@ endef
 $(SRAM_LIB): $(KIT_SRAM_LIB)
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# SRAM abstract with an antenna gate area on each input
+# The kit's LEF gives none, so the antenna check would pass nets into the SRAM that break the
+# rule in the GDS. The figure is a guess at the macro's input gates.
+$(SRAM_LEF): $(KIT_SRAM_LEF)
+	@mkdir -p $(@D)
+	sed -e 's/^VERSION 5\.4 ;/VERSION 5.7 ;/' -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
 # Synthesis
 $(STAMPS)/synth.md5: $(RTL) $(DESIGN_JSON) tools/synth.tcl $(FUNC_SDC) $(SRAM_LIB) FORCE
@@ -73,6 +104,68 @@ $(BUILD)/reports/3_place.summary.rpt: $(STAMPS)/report.md5
 	@if sed -n '/^sdc read begin/,/^sdc read end/p' $(LOGS)/3_report.log | grep -E '^\[WARNING STA-'; then \
 	    echo "Error: a constraint in $(FUNC_SDC) matches nothing"; rm -f $@; exit 1; fi
 
+# Scan chains
+$(STAMPS)/scan_chains.md5: flow/scan_chains.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/3_place.odb FORCE
+	$(stamp)
+$(BUILD)/3_scan_chains.odb $(BUILD)/3_scan_chains.def &: $(STAMPS)/scan_chains.md5
+	$(call layout_stage,flow/scan_chains.tcl,$(LOGS)/3_scan_chains.log)
+
+# Clock trees and timing repair
+$(STAMPS)/cts.md5: flow/cts.tcl $(FLOW_COMMON) $(TIMED) $(HOOKS) $(BUILD)/3_scan_chains.odb FORCE
+	$(stamp)
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.md5
+	$(call layout_stage,flow/cts.tcl,$(LOGS)/4_cts.log)
+
+# Routing
+$(STAMPS)/global_route.md5: flow/global_route.tcl $(FLOW_COMMON) $(TIMED) $(HOOKS) $(BUILD)/4_cts.odb FORCE
+	$(stamp)
+$(BUILD)/5_1_global_route.odb: $(STAMPS)/global_route.md5
+	$(call layout_stage,flow/global_route.tcl,$(LOGS)/5_1_global_route.log)
+
+$(STAMPS)/detail_route.md5: flow/detail_route.tcl $(FLOW_COMMON) $(HOOKS) $(BUILD)/5_1_global_route.odb FORCE
+	$(stamp)
+$(BUILD)/5_2_route.odb: $(STAMPS)/detail_route.md5
+	$(call layout_stage,flow/detail_route.tcl,$(LOGS)/5_2_route.log)
+
+# Fill and final database
+$(STAMPS)/final.md5: flow/final.tcl $(FLOW_COMMON) $(TIMED) $(HOOKS) $(BUILD)/5_2_route.odb FORCE
+	$(stamp)
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/final.md5
+	$(call layout_stage,flow/final.tcl,$(LOGS)/6_final.log)
+
+# GDS
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
+	    --gds $(CELL_GDS) $(SRAM_GDS) --layer-map $(LAYER_MAP) --output $@ > $(LOGS)/6_gds.log 2>&1 \
+	    || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+
+# Hand-off views
+$(VIEW_DIR)/clpc.gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEW_DIR)/clpc.v: $(BUILD)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEW_DIR)/clpc_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEW_DIR)/clpc.lef $(VIEW_DIR)/pin_order.txt &: flow/abstract.tcl scripts/fix_lef_outline.py $(FLOW_COMMON) $(BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	$(call layout_stage,flow/abstract.tcl,$(LOGS)/7_abstract.log)
+	python3 scripts/fix_lef_outline.py --def $(BUILD)/6_final.def $(VIEW_DIR)/clpc.lef
+$(VIEW_DIR)/clpc_%.lib $(VIEW_DIR)/clpc_%.spef &: flow/timing_model.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(call layout_stage,flow/timing_model.tcl,$(LOGS)/7_timing_model_$*.log)
+
+# Sign-off, from a clean build
+# Sign-off, from a clean build: the command, then our own checks (which go on after a miss)
+SIGNOFF_FLAGS ?=
+signoff:
+	$(MAKE) clean
+	$(MAKE) report gds views image
+	signoff run signoff/clpc.toml -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS); \
+	    status=$$?; $(MAKE) -k check-chains layout-checks || status=1; exit $$status
+
 $(BUILD)/placed.png: $(PLACED_DEF) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail $(LOGS)/image.log; exit 1; }
 image: $(BUILD)/placed.png
@@ -84,13 +177,78 @@ check-floorplan: $(PLACED_DEF)
 test-check-floorplan: $(PLACED_DEF)
 	python3 tests/check_floorplan_test.py $(PLACED_DEF) $(BUILD)/tests
 
-ci-flow: report check-floorplan test-check-floorplan
+ci-flow: report check-floorplan test-check-floorplan check-chains test-check-chains
+
+# Scan chains, traced in the stitched layout
+check-chains: $(BUILD)/3_scan_chains.def
+	python3 scripts/check_chains.py --def $<
+
+test-check-chains: $(BUILD)/3_scan_chains.def
+	python3 tests/check_chains_test.py $< $(BUILD)/tests
+
+# Checks of the routed layout
+# They read the flow's final files unless others are named on the command line, so any copy
+# of a run can be checked. Nothing here rebuilds the layout.
+CHECK_NETLIST ?= $(BUILD)/6_final.v
+CHECK_DEF ?= $(BUILD)/6_final.def
+CHECK_CHAINS ?= $(BUILD)/reports/scan_chains.rpt
+CHECK_SPEF_ss ?= $(VIEW_DIR)/clpc_ss.spef
+CHECK_SPEF_tt ?= $(VIEW_DIR)/clpc_tt.spef
+CHECK_SPEF_ff ?= $(VIEW_DIR)/clpc_ff.spef
+CHECK_OUT ?= build/checks
+CHECK_CORNERS := ss tt ff
+CELL_MODELS := $(CELL_DIR)/verilog/primitives.v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+scan-sim:
+	@mkdir -p $(CHECK_OUT)
+	python3 scripts/scan_chain_lengths.py --report $(CHECK_CHAINS) --netlist $(CHECK_NETLIST) --out $(CHECK_OUT)/scan_shift.args
+	$(call gate_sim,scan_shift_tb,$(CHECK_OUT)/scan_shift.log,$(CELL_MODELS) $(CHECK_NETLIST) tests/scan_shift_tb.sv,$(CHECK_OUT)/scan_shift.args)
+	@sed -n '/^scan shift:/,/^scan shift PASSED/p' $(CHECK_OUT)/scan_shift.log
+	@grep -q '^scan shift PASSED' $(CHECK_OUT)/scan_shift.log
+
+reset-check:
+	@mkdir -p $(CHECK_OUT)
+	@echo "reset check of $(CHECK_NETLIST)"
+	$(call gate_sim,reset_tb,$(CHECK_OUT)/reset.log,$(CELL_MODELS) $(CHECK_NETLIST) tests/reset_tb.sv)
+	@sed -n '/^reset check:/,/^reset check PASSED/p' $(CHECK_OUT)/reset.log
+	@grep -q '^reset check PASSED' $(CHECK_OUT)/reset.log
+
+# One timing session per corner
+$(CHECK_OUT)/clock_%.txt: scripts/clock_tree.tcl scripts/load_layout.tcl FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	CHECK_CORNER=$* CHECK_MODES=func CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF_$*) CHECK_FIGURES=$@ \
+	    $(call layout_check,$<,$(CHECK_OUT)/clock_$*.log)
+$(CHECK_OUT)/hold_%.txt: scripts/hold_paths.tcl scripts/load_layout.tcl FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	CHECK_CORNER=$* CHECK_MODES="func shift" CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF_$*) CHECK_FIGURES=$@ \
+	    $(call layout_check,$<,$(CHECK_OUT)/hold_$*.log)
+
+clock-check: $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/clock_$(corner).txt)
+	python3 scripts/clock_check.py $^
+
+hold-table: $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/hold_$(corner).txt)
+	python3 scripts/hold_table.py --table $(CHECK_OUT)/hold_table.rst $^
+
+layout-checks: scan-sim reset-check clock-check hold-table
+
+# Each check must fail on a broken copy of its input
+test-checks:
+	python3 tests/layout_checks_test.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --def $(CHECK_DEF) \
+	    --out $(CHECK_OUT)/tests
 
 equiv: $(BUILD)/3_place.v
 	$(call prove_equal,$(BUILD)/3_place.v,$(SRAM_LIB),$(RTL),$(BUILD)/stages,$(BUILD)/equiv)
 
+EARLY_OUT ?= build/signoff/early
 early: $(PLACED_DEF)
-	signoff run signoff/clpc.toml --early $(PLACED_DEF)
+	signoff run signoff/clpc.toml --early $(PLACED_DEF) --out $(EARLY_OUT)
+
+# The checks of every landing
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

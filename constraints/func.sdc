@@ -100,9 +100,13 @@ set_false_path -hold -from [get_ports rst_*]
 
 # Scan ports
 # In functional mode the scan ports carry no data, and shift mode times them. Here they
-# are timed against clk_core with no budget, which any chain end meets.
-set_input_delay -clock clk_core 0.0 [get_ports scan_in[*]]
-set_output_delay -clock clk_core 0.0 [get_ports scan_out[*]]
+# are timed against the mean clk_core arrival with a 1 ns budget, which any chain end meets.
+# Counted from the clock port instead, the whole tree latency would stand against them.
+set scan_timing [at_mean_arrival clk_core]
+set_input_delay {*}$scan_timing -max 1.0 [get_ports scan_in[*]]
+set_input_delay {*}$scan_timing -min 0.0 [get_ports scan_in[*]]
+set_output_delay {*}$scan_timing -max 1.0 [get_ports scan_out[*]]
+set_output_delay {*}$scan_timing -min 0.0 [get_ports scan_out[*]]
 
 # SRAM port 1
 # Port 1 of every SRAM is tied off in its wrapper, so clk1 is held low and never clocks.

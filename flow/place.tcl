@@ -9,10 +9,36 @@ set_dont_use $dont_use
 # A tie cell abutting some cells breaks the npc.2 rule.
 set_placement_padding -masters $tie_master -left 1 -right 1
 
+# SRAM spine
+# Timing-driven placement pulls sequencer and register logic into the spine, where the SRAM
+# data wires already run, and global routing then overflows there. Density in the spine is
+# capped while the cells spread, and the cap is lifted again for legalization.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set sram_tops {}
+set sram_bottoms {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend sram_tops [[$inst getBBox] yMax]
+    lappend sram_bottoms [[$inst getBBox] yMin]
+}
+set core [$block getCoreArea]
+set spine [create_blockage -max_density $spine_density -region [list \
+    [expr {[$core xMin] / double($dbu)}] [expr {[tcl::mathfunc::min {*}$sram_tops] / double($dbu)}] \
+    [expr {[$core xMax] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$sram_bottoms] / double($dbu)}]]]
+
 global_placement -timing_driven -density $place_density -overflow $place_overflow -skip_io
+odb::dbBlockage_destroy $spine
 
 estimate_parasitics -placement
 repair_design
+
+# Setup repair at ss
+# Synthesis spends all spare time on area, so datapath stages reach placement with about
+# zero slack and wire estimates decide the sign; sizing and buffering take the rest.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
 global_connect
 
 detailed_placement

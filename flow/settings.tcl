@@ -6,12 +6,22 @@ set cell_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lef $cell_dir/lef/sky130_fd_sc_hd.lef
-set sram_lef $sram_dir/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+# Run-time copy of the SRAM abstract with an antenna gate area on each input, made by the Makefile
+set sram_lef $build_dir/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 set slow_lib $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 # Run-time copy of the SRAM view without the 0.04 ns pin limit, made by the Makefile
 set sram_lib $build_dir/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 set func_sdc constraints/func.sdc
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+
+# Corners and modes after the clock tree
+# The SRAM has a typical view only, so every corner times it with that one.
+set corner_libs [dict create \
+    ss $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    tt $cell_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+    ff $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set corner_rc [dict create ss max tt nom ff min]
+set mode_sdcs [dict create func $func_sdc shift constraints/shift.sdc capture constraints/capture.sdc]
 
 set thread_count 8
 
@@ -59,6 +69,9 @@ set south_pin_limit 330.0
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set tie_master sky130_fd_sc_hd__conb_1
+# These break npc.2 where they abut some cells (conb_1 beside o21ai and and3, and2_0 beside
+# o21ai), so every legalization after placement keeps a site free on both sides.
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # Power grid
 set rail_width 0.48
@@ -71,4 +84,57 @@ set macro_halo 2.0
 # Placement
 set place_density 0.55
 set place_overflow 0.12
+set spine_density 50
+set place_setup_margin 0.1
 set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*}
+
+# Scan chains
+set scan_chain_count 8
+# Domains of each chain in order; the others carry clk_core alone. Every change of domain
+# goes to or from clk_core, so the lockup path is bounded in functional mode by the related
+# clocks or by a set_max_delay, which counts from the launch: clk_fb leads (its falling-edge
+# flops at the head, the latch open 8.1 ns after launch), clk_dfe sits inside a chain, and
+# clk_host closes one, since its latch opens 12.5 ns after launch.
+set scan_main_domain clk_core
+set scan_plan [dict create 0 {clk_fb clk_core} 6 {clk_core clk_dfe clk_core} 7 {clk_core clk_host}]
+set lockup_master sky130_fd_sc_hd__dlxtn_1
+set scan_port_buffer sky130_fd_sc_hd__buf_4
+
+# Clock tree
+# Skew is held below the 0.6 ns limit of each domain, with room for routing.
+set clock_skew_target 0.45
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_cluster_size 40
+set clock_cluster_diameter 80
+set clock_buffer_distance 1000
+# clk_dfe has a far smaller tree than clk_core, so its root gets a chain of these until the
+# two arrive together at the crossing flops.
+set clock_delay_buffer sky130_fd_sc_hd__clkbuf_4
+set crossing_match_step 0.15
+set insertion_limits [dict create clk_core 3.5 clk_dfe 3.5 clk_fb 3.0]
+set crossing_insertion_match 0.4
+set clock_port_reach 300.0
+
+# Timing repair
+# Hold is repaired with a margin at every corner and mode, because the estimate after the
+# tree reads the fast corner somewhat kinder than extraction does.
+set hold_margin 0.08
+set hold_fix_limit_pct 8.0
+
+# Global route
+# Lower layers give up more capacity, which keeps met1 and met2 free for pin access.
+set route_adjustments [dict create met1 0.15 met2 0.15 met3 0.05 met4 0.0]
+set clock_layers met3-met4
+# Extraction at ss reads slews on long nets up to three times the global-route estimate, so
+# the repair on routed wires keeps this much of each limit in hand (percent).
+set slew_margin 30
+set cap_margin 20
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# Detailed route and fill
+set route_threads 8
+set filler_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set fill_rules $::env(FLOW_HOME)/platforms/sky130hd/fill.json
+set metal_fill 1

@@ -1,0 +1,196 @@
+#!/usr/bin/env python3
+"""The layout checks must pass good input and fail each broken copy of it."""
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+CORNERS = ("ss", "tt", "ff")
+
+
+def make(target, folder, **variables):
+    command = ["make", "-s", target, f"CHECK_OUT={folder}"] + [f"{name}={value}" for name, value in variables.items()]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def instance_span(text, name):
+    # From the cell name before an instance to the end of its pin list
+    start = re.search(rf"^\s*sky130_fd_sc_hd__\w+\s+\\?{re.escape(name)}\s+\(", text, re.M)
+    if start is None:
+        sys.exit(f"no instance {name} in the netlist")
+    return start.start(), text.index(");", start.end()) + 2
+
+
+def set_pin(text, name, pin, net):
+    start, end = instance_span(text, name)
+    body, count = re.subn(rf"\.{pin}\([^)]*\)", f".{pin}({net})", text[start:end])
+    if count != 1:
+        sys.exit(f"{name} has no pin {pin}")
+    return text[:start] + body + text[end:]
+
+
+# Broken netlists
+def swap_scan_inputs(text):
+    # Two scan flops far apart take each other's scan input.
+    pins = list(re.finditer(r"\.SCD\(([^)]*)\)", text))
+    first, second = pins[len(pins) // 3], pins[2 * len(pins) // 3]
+    return (text[:first.start(1)] + second.group(1) + text[first.end(1):second.start(1)] + first.group(1)
+            + text[second.end(1):])
+
+
+def cut_scan_input(text):
+    pins = list(re.finditer(r"\.SCD\([^)]*\)", text))
+    cut = pins[len(pins) // 2]
+    return text[:cut.start()] + ".SCD()" + text[cut.end():]
+
+
+def host_rdata_without_reset(text):
+    return set_pin(text, "u_host_bridge.host_rdata[0]$_DFFE_PP0P_", "RESET_B", "1'b1")
+
+
+def dfe_gain_without_reset(text):
+    # The flop holds its own output, as a register with neither reset nor load would.
+    name = "u_gain_out.dfe_gain[0]$_DFFE_PP_"
+    start, end = instance_span(text, name)
+    output = re.search(r"\.Q\(([^)]*)\)", text[start:end]).group(1)
+    return set_pin(text, name, "D", output)
+
+
+# Figures of the timing checks
+def clock_figures(corner, **change):
+    # A layout within every limit: trees of 2.0 ns with 0.3 ns of skew, matched crossings.
+    values = {"tree": (1.8, 2.0, 2.1), "sram": 2.0, "launch": 2.0, "capture": 1.9}
+    values.update(change)
+    low, mean, high = values["tree"]
+    lines = [f"corner\t{corner}\tgood.def\tgood_{corner}.spef"]
+    lines += [f"tree\t{clock}\t100\t{low}\t{mean}\t{high}\tfirst/CLK\tlast/CLK"
+              for clock in ("clk_core", "clk_dfe", "clk_fb", "clk_host")]
+    lines += [f"sram\tclk_core\t{values['sram']}\tu_ram{k}/clk0" for k in range(8)]
+    lines += [f"crossing\tclk_core\tclk_dfe\t{values['launch']}\t{values['capture']}\tshadow\tseen",
+              "crossing\tclk_dfe\tclk_core\t1.9\t2.0\tref\tcopy"]
+    return "\n".join(lines) + "\n"
+
+
+def hold_figures(corner, scan_slack=0.05, fix_area=50.0):
+    lines = [f"corner\t{corner}\tgood.def\tgood_{corner}.spef"]
+    for name in ("intra", "core_dfe", "sram", "other"):
+        lines.append(f"worst\t{name}\t0.1\tfunc\tstart/Q\tend/D")
+    lines.append(f"worst\tscan\t{scan_slack}\tshift\tstart/Q\tend/SCD")
+    lines.append(f"fix\tscan\thold1\tsky130_fd_sc_hd__dlygate4sd3_1\t{fix_area}\tstart/Q\tend/SCD")
+    lines.append("area\t1000.0")
+    return "\n".join(lines) + "\n"
+
+
+def write_figures(folder, kind, make_text, broken_corner=None, **change):
+    os.makedirs(folder, exist_ok=True)
+    paths = []
+    for corner in CORNERS:
+        path = os.path.join(folder, f"{kind}_{corner}.txt")
+        with open(path, "w") as out:
+            out.write(make_text(corner, **(change if corner == broken_corner else {})))
+        paths.append(path)
+    return paths
+
+
+def judge(script, paths, folder):
+    command = ["python3", script] + (["--table", os.path.join(folder, "hold_table.rst")] if "hold" in script else [])
+    return subprocess.run(command + paths, capture_output=True, text=True)
+
+
+class Tally:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def expect(self, name, result, should_pass, reason=None):
+        text = result.stdout + result.stderr
+        if should_pass and result.returncode == 0:
+            print(f"ok: {name} passes")
+        elif not should_pass and result.returncode != 0 and (reason is None or re.search(reason, text)):
+            lines = [line.strip() for line in text.splitlines() if re.search(reason or "FAIL", line)]
+            print(f"ok: {name} fails ({lines[0] if lines else 'exit ' + str(result.returncode)})")
+        else:
+            print(f"FAIL: {name} {'fails' if result.returncode else 'passes'}, exit {result.returncode}")
+            print("\n".join(text.splitlines()[-15:]))
+            self.failed += 1
+            return
+        self.passed += 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    tally = Tally()
+
+    # Simulations, on the netlist and on broken copies of it
+    text = open(args.netlist).read()
+    cases = [("scan-sim", "netlist", None, r"scan shift PASSED"),
+             ("scan-sim", "scan_inputs_swapped", swap_scan_inputs, r"scan shift FAILED"),
+             ("scan-sim", "scan_input_cut", cut_scan_input, r"scan shift FAILED"),
+             ("reset-check", "netlist", None, r"reset check PASSED"),
+             ("reset-check", "host_rdata_without_reset", host_rdata_without_reset, r"reset check FAILED"),
+             ("reset-check", "dfe_gain_without_reset", dfe_gain_without_reset, r"reset check FAILED")]
+    for target, name, damage, reason in cases:
+        folder = os.path.join(args.out, target, name)
+        netlist = args.netlist
+        if damage:
+            broken = damage(text)
+            if broken == text:
+                print(f"FAIL: {name} changed nothing")
+                tally.failed += 1
+                continue
+            os.makedirs(folder, exist_ok=True)
+            netlist = os.path.join(folder, "netlist.v")
+            with open(netlist, "w") as out:
+                out.write(broken)
+        result = make(target, folder, CHECK_NETLIST=netlist, CHECK_CHAINS=args.chains)
+        tally.expect(f"{target} on {name}", result, damage is None, reason)
+
+    # Clock tree limits
+    folder = os.path.join(args.out, "clock-check")
+    cases = [("within_limits", None, {}, None),
+             ("skew_miss", "tt", {"tree": (1.8, 2.0, 2.5)}, r"tt clk_core skew 0.700"),
+             ("insertion_miss", "ss", {"tree": (3.3, 3.4, 3.6)}, r"ss clk_core insertion 3.600"),
+             ("sram_insertion_miss", "ss", {"sram": 3.7}, r"ss SRAM insertion 3.700"),
+             ("crossing_miss", "ff", {"launch": 2.0, "capture": 1.5}, r"ff crossing match 0.500")]
+    for name, corner, change, reason in cases:
+        paths = write_figures(os.path.join(folder, name), "clock", clock_figures, corner, **change)
+        tally.expect(f"clock-check on {name}", judge("scripts/clock_check.py", paths, folder), reason is None, reason)
+    paths = write_figures(os.path.join(folder, "two_corners"), "clock", clock_figures)
+    tally.expect("clock-check on two corners", judge("scripts/clock_check.py", paths[:2], folder), False,
+                 r"not ss, tt, ff")
+    paths = write_figures(os.path.join(folder, "unparsed"), "clock", clock_figures)
+    with open(paths[1], "a") as out:
+        out.write("tree\tclk_core\t100\t1.8\n")
+    tally.expect("clock-check on a cut line", judge("scripts/clock_check.py", paths, folder), False, r"unparsed line")
+    result = make("clock-check", os.path.join(folder, "missing_spef"), CHECK_DEF=args.layout,
+                  CHECK_SPEF_ss=os.path.join(folder, "missing.spef"))
+    tally.expect("clock-check without a SPEF", result, False, r"cannot read .*missing.spef")
+
+    # Hold limits
+    folder = os.path.join(args.out, "hold-table")
+    cases = [("within_limits", None, {}, None),
+             ("negative_scan_slack", "ff", {"scan_slack": -0.01}, r"scan hold slack -0.010 ns at ff"),
+             ("hold_fix_area", "tt", {"fix_area": 90.0}, r"hold-fix cells take 9.00% of standard-cell area at tt")]
+    for name, corner, change, reason in cases:
+        paths = write_figures(os.path.join(folder, name), "hold", hold_figures, corner, **change)
+        tally.expect(f"hold-table on {name}", judge("scripts/hold_table.py", paths, folder), reason is None, reason)
+    paths = write_figures(os.path.join(folder, "unparsed"), "hold", hold_figures)
+    with open(paths[2], "a") as out:
+        out.write("fix\tlatch\thold2\tsky130_fd_sc_hd__buf_1\t3.7\ta\tb\n")
+    tally.expect("hold-table on an unknown class", judge("scripts/hold_table.py", paths, folder), False,
+                 r"unparsed line")
+    result = make("hold-table", os.path.join(folder, "missing_def"), CHECK_DEF=os.path.join(folder, "missing.def"))
+    tally.expect("hold-table without a DEF", result, False, r"cannot read .*missing.def")
+
+    print(f"{tally.passed} passed, {tally.failed} failed")
+    return 1 if tally.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
