@@ -417,9 +417,40 @@ on the notch edges.
 
 Utilization is (standard cells + tap cells + SRAMs) / (area of the L), from
 the DEF, and starts at 45%. With about 0.5 mm^2 of standard cells and
-2.28 mm^2 of SRAMs this gives an L of about 6.2 mm^2 and a core of about
-3.27 x 2.52 mm. The exact outline follows the first synthesis, and the run
-records give it.
+2.28 mm^2 of SRAMs this gives an L of about 6.2 mm^2, and at 1.3:1 a
+bounding box of 6.2 x 4/3 = 8.24 mm^2, so a core of about 3.27 x 2.52 mm.
+
+On the frozen netlist the outline is fixed in whole sites (0.46 um) and rows
+(2.72 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (mm^2)
+   * - core bounding box
+     - 3,270.60 (7,110 sites)
+     - 2,518.72 (926 rows)
+     - 8.238
+   * - notch
+     - 1,637.60 (3,560 sites)
+     - 1,259.36 (463 rows)
+     - 2.062
+   * - core (the L)
+     -
+     -
+     - 6.175
+   * - die bounding box
+     - 3,290.84
+     - 2,540.48
+     - 8.360 (L: 6.298)
+
+The die adds a margin of 10.12 um (22 sites) east and west and 10.88 um
+(4 rows) north and south. The bounding box is 1.30:1. The placed design
+fills 45.7% of the L and the routed one 46.2%, with repair and clock
+buffers.
 
 The eight SRAMs stand in two rows of four in the south arm, their data edges
 facing a shared spine channel of about 150 um, with 60 um between columns
