@@ -166,9 +166,9 @@ signoff:
 	signoff run signoff/clpc.toml -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS); \
 	    status=$$?; $(MAKE) -k check-chains layout-checks || status=1; exit $$status
 
-$(BUILD)/placed.png: $(PLACED_DEF) flow/image.tcl
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail $(LOGS)/image.log; exit 1; }
-image: $(BUILD)/placed.png
+$(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
+	IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(LOGS)/image_$*.log 2>&1 || { tail $(LOGS)/image_$*.log; exit 1; }
+image: $(BUILD)/3_place.png $(BUILD)/6_final.png
 
 # Checks
 check-floorplan: $(PLACED_DEF)

@@ -76,7 +76,9 @@ changed this file.
      - the band holds no cells, fill or met1; met2 to met4 signals and met5
        straps may cross
      - floorplan check; sign-off routing
-     - open
+     - floorplan check passes (no cell or met1 in the band, ADC pins on
+       the notch edges); sign-off routing passes with no open, every ADC
+       pin routed
    * - R7
      - Port budgets written as raw delays with propagated clocks counted
        from the port, hiding a 0.24 ns DFE hold miss.
@@ -84,14 +86,16 @@ changed this file.
      - port delays through at_mean_arrival; hold buffers expected on the 22
        DFE outputs
      - sign-off sdc, clocks and output_hold at ff in func
-     - open
+     - sign-off sdc and slack pass, output hold at ff in func included,
+       with the port budgets at the mean clock arrival
    * - R8
      - Port 1's tie pins on the SRAMs' north and east edges had no row or
        track next to the core edge.
      - blocks sign-off
      - a 20 um channel with rows between the SRAMs and the core edges
      - floorplan check of the channel; sign-off routing and lvs
-     - open
+     - floorplan check passes (tie channels 22.6 um south, 20.2 um east);
+       sign-off routing and lvs pass with no open on any SRAM pin
    * - R9
      - The SRAM address and mask pins' 0.04 ns transition limit can't be met
        from logic hundreds of microns away.
@@ -99,7 +103,9 @@ changed this file.
      - a 16x inverter within about 25 um of each such pin; a pin that still
        misses is listed with its figure
      - sign-off electrical at ss
-     - open
+     - 72 of the 104 address and mask pins miss the 0.04 ns of the SRAM
+       view at ss, at 0.058 to 0.083 ns (worst u_ref_ram1 addr0[5]); they
+       stand as macro pin exceptions, and sign-off electrical passes
    * - R10
      - A lane that used reference words of the previous pass summed fewer
        products, shifting a peak at a pass boundary.
@@ -122,7 +128,8 @@ changed this file.
      - minor
      - samples cross flop to flop with a toggle flag
      - STA of clk_dfe to clk_core paths at ss in func
-     - open
+     - sign-off slack passes at ss in func, the clk_dfe to clk_core paths
+       included
    * - R13
      - The placer's and the sign-off command's utilization figures don't
        measure the plan's 45%.
@@ -149,7 +156,8 @@ changed this file.
      - clk_core defined with its falling edge at 8.138 ns; SRAM reads closed
        against it
      - STA of the SRAM read registers at ss
-     - open
+     - sign-off slack passes at ss with clk_core falling at 8.138 ns;
+       SRAM figures are estimates on a typical-only model
    * - S3
      - At the largest legal offset the ring is released too close to the next
        strobe, so strobes are ignored and the gain updates every second slot.

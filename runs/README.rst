@@ -55,3 +55,21 @@ paths, causes and fixes.
      - -
      - 45,348
      - placement.rst
+   * - first routed layout, whole sign-off
+     - GDS
+     - +0.842
+     - 0
+     - +0.085 (ff)
+     - 0 edges
+     - 6 (npc.2)
+     - about 50,000
+     - first-layout.rst
+   * - clean build, second whole sign-off
+     - GDS
+     - +0.796
+     - 0
+     - +0.077 (ff)
+     - 0 edges
+     - 0
+     - 50,175
+     - signoff-2.rst

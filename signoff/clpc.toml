@@ -68,7 +68,7 @@ output_ns = [0.0, 1.0]
 
 [[timing.macro_pin]]
 name = ["u_mem.u_*_ram*.u_macro/addr0*", "u_mem.u_*_ram*.u_macro/wmask0*"]
-reason = "the SRAM view limits these pins to 0.04 ns, which no cell of the kit meets at ss; each pin has a 16x inverter next to it and is held to the SDC's limit"
+reason = "the SRAM view limits these pins to 0.04 ns, which no cell of the kit meets at ss; each pin has a 16x inverter next to it and is held to the SDC's limit (72 of 104 pins read 0.058 to 0.083 ns at ss)"
 
 # chain 7 ends on the host bridge's write data, and scan_out carries nothing in func mode
 [[crossing]]
