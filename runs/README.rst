@@ -3,9 +3,10 @@ Runs
 
 One row for each run that decided something, newest last. Slacks are at ss
 (1.60 V, 100 C) in func; before the clock tree they use ideal clocks. Area is
-standard-cell area without tap cells, from the run's own report. A dash marks
-a figure that the run did not produce. The records beside this file give the
-paths, causes and fixes.
+standard-cell area without tap cells, from the run's own report; the cell count
+leaves out tap and fill cells. A dash marks
+a figure that the run did not produce. The records beside this table, named
+by title in its last column, give the paths, causes and fixes.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +19,7 @@ paths, causes and fixes.
      - overflow
      - DRC
      - cells
+     - area (um^2)
      - record
    * - first synthesis, 12 / 16 / 20 lanes
      - synthesis
@@ -27,7 +29,8 @@ paths, causes and fixes.
      - -
      - -
      - 27,991 / 30,585 / 33,625
-     - first-synthesis.rst
+     - 363,916 at 20 lanes
+     - First synthesis and the lane count
    * - first placement, 16 lanes
      - placement
      - -2.757
@@ -36,7 +39,8 @@ paths, causes and fixes.
      - 0.12 (placer)
      - -
      - 30,585 before repair
-     - placement.rst
+     - -
+     - Placement at 81.92 MHz
    * - pipelined lanes, Farrow and sums, 20 lanes
      - placement
      - -0.244
@@ -45,7 +49,8 @@ paths, causes and fixes.
      - -
      - -
      - 36,100 before repair
-     - placement.rst
+     - -
+     - Placement at 81.92 MHz
    * - setup repair in placement
      - placement
      - +0.923
@@ -54,7 +59,8 @@ paths, causes and fixes.
      - 0.12 (placer)
      - -
      - 45,348
-     - placement.rst
+     - -
+     - Placement at 81.92 MHz
    * - first routed layout, whole sign-off
      - GDS
      - +0.842
@@ -63,7 +69,8 @@ paths, causes and fixes.
      - 0 edges
      - 6 (npc.2)
      - about 50,000
-     - first-layout.rst
+     - -
+     - First routed layout and sign-off
    * - clean build, second whole sign-off
      - GDS
      - +0.796
@@ -72,4 +79,5 @@ paths, causes and fixes.
      - 0 edges
      - 0
      - 50,175
-     - signoff-2.rst
+     - 516,477
+     - Second whole sign-off, from a clean build

@@ -104,4 +104,4 @@ nearest leaf buffer, and2_0 gets the same padding as the tie cell, and the
 scan ports have a budget in func mode. The antenna nets are ones that the
 router's own check passes, since it credits a diode that OpenROAD's check
 does not; the repair therefore leaves them, and they stay open. The next
-whole sign-off is recorded in signoff-2.rst.
+whole sign-off is recorded under "Second whole sign-off, from a clean build".

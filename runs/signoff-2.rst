@@ -9,7 +9,7 @@ then our own checks. The verdict::
     SIGNOFF FAIL clpc (not signed off): 26 passed; failed: antenna, clocks;
     open: mutants; not applicable: frozen, rebuilt, levels, faults, record
 
-Against the first sign-off (first-layout.rst), crossings, drc, sdc and the
+Against the first sign-off ("First routed layout and sign-off"), crossings, drc, sdc and the
 clock-pin slew now pass: the crossings are listed with their schemes, the
 and2_0 cells are padded like the tie cell, the scan ports have a budget in
 func mode, and each SRAM clock pin has its own copy of the nearest leaf

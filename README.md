@@ -21,7 +21,7 @@ cause.
 
 Figures are from the whole sign-off of the flow at commit df01b45, with the
 RTL of commit 902c14d, and from our own checks on that layout (run record
-`runs/signoff-2.rst`).
+"Second whole sign-off, from a clean build" in runs/).
 
 | target | limit | result | met |
 |---|---|---|---|
@@ -53,7 +53,7 @@ lines and branches is held in CI. The outline that 45% gives on the frozen
 netlist is in the specification, section "Floorplan".
 
 Open, each with its figure and cause in `signoff/pending` (the sign-off
-command's items and our own checks' keys) and in `runs/signoff-2.rst`:
+command's items and our own checks' keys) and in the run records:
 
 - four antenna nets on met4 that the router's own check passes;
 - port registers 2.4 ns from the mean in the test modes, because the clk_fb
@@ -87,7 +87,7 @@ run and density rules have not been run.
 
 The flow needs the sky130 kit (`PDK_ROOT`), OpenROAD, Yosys, Verilator,
 KLayout, Python 3 with numpy and pytest, and the sign-off command `signoff`,
-which the project needs but does not contain. tools/README.rst names the
+which the project needs but does not contain. The tool notes in tools/ name the
 synthesis, place-and-route, simulation and equivalence tools and their
 versions.
 
