@@ -89,3 +89,8 @@ macro_mw = { "sky130_sram_2kbyte_1rw1r_32x512_8" = 6.0 }
 [[goal]]
 figure = "bench_update_cycles"
 max = 40960
+
+# the outline that 45% utilization gives on the frozen netlist: a die box of 3,290.84 x 2,540.48 um
+[[goal]]
+figure = "die_area_um2"
+max = 8360400
