@@ -223,7 +223,7 @@ $(CHECK_OUT)/clock_%.txt: scripts/clock_tree.tcl scripts/load_layout.tcl FORCE
 $(CHECK_OUT)/hold_%.txt: scripts/hold_paths.tcl scripts/load_layout.tcl FORCE
 	@mkdir -p $(@D)
 	@rm -f $@
-	CHECK_CORNER=$* CHECK_MODES="func shift" CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF_$*) CHECK_FIGURES=$@ \
+	CHECK_CORNER=$* CHECK_MODES="func shift capture" CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF_$*) CHECK_FIGURES=$@ \
 	    $(call layout_check,$<,$(CHECK_OUT)/hold_$*.log)
 
 clock-check: $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/clock_$(corner).txt)

@@ -7,6 +7,8 @@ import subprocess
 import sys
 
 CORNERS = ("ss", "tt", "ff")
+MODES = ("func", "shift", "capture")
+HOLD_CLASSES = ("intra", "core_dfe", "sram", "scan", "other")
 
 
 def make(target, folder, **variables):
@@ -72,12 +74,22 @@ def clock_figures(corner, **change):
     return "\n".join(lines) + "\n"
 
 
-def hold_figures(corner, scan_slack=0.05, fix_area=50.0):
+def hold_figures(corner, slack=None, fix_area=50.0, modes=MODES, empty=(), omit=(), fix_modes=MODES):
+    # A layout within every limit: each class of each mode 0.1 ns clear, one hold-fix cell on a
+    # scan path. A class in empty has no paths, one in omit has no line at all.
+    slack = slack or {}
     lines = [f"corner\t{corner}\tgood.def\tgood_{corner}.spef"]
-    for name in ("intra", "core_dfe", "sram", "other"):
-        lines.append(f"worst\t{name}\t0.1\tfunc\tstart/Q\tend/D")
-    lines.append(f"worst\tscan\t{scan_slack}\tshift\tstart/Q\tend/SCD")
-    lines.append(f"fix\tscan\thold1\tsky130_fd_sc_hd__dlygate4sd3_1\t{fix_area}\tstart/Q\tend/SCD")
+    for mode in modes:
+        lines.append(f"mode\t{mode}")
+        for name in HOLD_CLASSES:
+            end = "end/SCD" if name == "scan" else "end/D"
+            if (mode, name) in empty:
+                lines.append(f"none\t{mode}\t{name}")
+            elif (mode, name) not in omit:
+                lines.append(f"worst\t{mode}\t{name}\t{slack.get((mode, name), 0.1)}\tstart/Q\t{end}")
+    lines.append("fixrule\t^hold\\d+$")
+    for mode in fix_modes:
+        lines.append(f"fix\t{mode}\tscan\thold1\tsky130_fd_sc_hd__dlygate4sd3_1\t{fix_area}\tstart/Q\tend/SCD")
     lines.append("area\t1000.0")
     return "\n".join(lines) + "\n"
 
@@ -88,7 +100,7 @@ def write_figures(folder, kind, make_text, broken_corner=None, **change):
     for corner in CORNERS:
         path = os.path.join(folder, f"{kind}_{corner}.txt")
         with open(path, "w") as out:
-            out.write(make_text(corner, **(change if corner == broken_corner else {})))
+            out.write(make_text(corner, **(change if broken_corner in (corner, "all") else {})))
         paths.append(path)
     return paths
 
@@ -96,6 +108,20 @@ def write_figures(folder, kind, make_text, broken_corner=None, **change):
 def judge(script, paths, folder):
     command = ["python3", script] + (["--table", os.path.join(folder, "hold_table.rst")] if "hold" in script else [])
     return subprocess.run(command + paths, capture_output=True, text=True)
+
+
+def table_rows(path):
+    # Rows of the first list-table of a generated .rst file
+    if not os.path.exists(path):
+        return []
+    table = open(path).read().split(".. list-table::", 1)[-1].split("\n.. ", 1)[0]
+    rows = []
+    for line in table.splitlines():
+        if line.startswith("   * -"):
+            rows.append([line[6:].strip()])
+        elif line.startswith("     -") and rows:
+            rows[-1].append(line[6:].strip())
+    return rows
 
 
 class Tally:
@@ -116,6 +142,14 @@ class Tally:
             self.failed += 1
             return
         self.passed += 1
+
+    def expect_text(self, name, found, wanted):
+        if found == wanted:
+            print(f"ok: {name}")
+            self.passed += 1
+        else:
+            print(f"FAIL: {name}: {found}, not {wanted}")
+            self.failed += 1
 
 
 def main():
@@ -175,14 +209,35 @@ def main():
     # Hold limits
     folder = os.path.join(args.out, "hold-table")
     cases = [("within_limits", None, {}, None),
-             ("negative_scan_slack", "ff", {"scan_slack": -0.01}, r"scan hold slack -0.010 ns at ff"),
-             ("hold_fix_area", "tt", {"fix_area": 90.0}, r"hold-fix cells take 9.00% of standard-cell area at tt")]
+             ("negative_scan_slack", "ff", {"slack": {("shift", "scan"): -0.01}},
+              r"scan hold slack -0.010 ns at ff in shift"),
+             ("negative_capture_slack", "ss", {"slack": {("capture", "core_dfe"): -0.02}},
+              r"core-DFE hold slack -0.020 ns at ss in capture"),
+             ("hold_fix_area", "tt", {"fix_area": 90.0}, r"hold-fix cells take 9.00% of standard-cell area at tt"),
+             ("capture_not_loaded", "ss", {"modes": ("func", "shift"), "fix_modes": ("func", "shift")},
+              r"incomplete \(modes capture not loaded\)"),
+             ("class_line_missing", "tt", {"omit": (("capture", "sram"),)},
+              r"incomplete \(classes capture sram missing\)"),
+             ("mode_without_paths", "ff", {"empty": tuple(("capture", name) for name in HOLD_CLASSES)},
+              r"no hold path in capture mode"),
+             ("fix_cell_missing_in_a_mode", "ss", {"fix_modes": ("func", "shift")},
+              r"hold-fix cells of each mode differently")]
     for name, corner, change, reason in cases:
         paths = write_figures(os.path.join(folder, name), "hold", hold_figures, corner, **change)
         tally.expect(f"hold-table on {name}", judge("scripts/hold_table.py", paths, folder), reason is None, reason)
+    paths = write_figures(os.path.join(folder, "no_sram_paths_in_shift"), "hold", hold_figures, "all",
+                          empty=(("shift", "sram"),))
+    tally.expect("hold-table on a class with no paths", judge("scripts/hold_table.py", paths, folder), True)
+    mode = None
+    shift_sram = None
+    for row in table_rows(os.path.join(folder, "hold_table.rst")):
+        mode = row[0] or mode
+        if mode == "shift" and row[1] == "SRAM":
+            shift_sram = row[2:5]
+    tally.expect_text("hold-table writes a class with no paths as such", shift_sram, ["no paths"] * 3)
     paths = write_figures(os.path.join(folder, "unparsed"), "hold", hold_figures)
     with open(paths[2], "a") as out:
-        out.write("fix\tlatch\thold2\tsky130_fd_sc_hd__buf_1\t3.7\ta\tb\n")
+        out.write("fix\tfunc\tlatch\thold2\tsky130_fd_sc_hd__buf_1\t3.7\ta\tb\n")
     tally.expect("hold-table on an unknown class", judge("scripts/hold_table.py", paths, folder), False,
                  r"unparsed line")
     result = make("hold-table", os.path.join(folder, "missing_def"), CHECK_DEF=os.path.join(folder, "missing.def"))
