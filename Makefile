@@ -33,7 +33,7 @@ VIEWS := $(VIEW_DIR)/clpc.gds $(VIEW_DIR)/clpc.lef $(VIEW_DIR)/clpc.v $(VIEW_DIR
     $(foreach mode,func shift capture,$(VIEW_DIR)/clpc_$(mode).sdc)
 
 .PHONY: ci synth floorplan place report chains cts route final gds views signoff ci-flow equiv early check-floorplan test-check-floorplan image clean FORCE \
-    scan-sim reset-check clock-check hold-table layout-checks test-checks check-chains test-check-chains
+    scan-sim reset-check clock-check hold-table cell-causes layout-checks test-checks check-chains test-check-chains
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -233,6 +233,18 @@ hold-table: $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/hold_$(corner).txt)
 	python3 scripts/hold_table.py --table $(CHECK_OUT)/hold_table.rst $^
 
 layout-checks: scan-sim reset-check clock-check hold-table
+
+# Cells and area by cause at each stage, against the synthesized netlist
+CAUSE_NETLIST ?= $(BUILD)/1_synth.v
+CAUSE_LAYOUTS ?= $(foreach stage,3_place 4_cts 5_1_global_route 6_final,$(BUILD)/$(stage).odb)
+$(CHECK_OUT)/cells_%.txt: scripts/cell_causes.tcl FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	CAUSE_LAYOUT="$(strip $(foreach layout,$(CAUSE_LAYOUTS),$(if $(filter $*,$(basename $(notdir $(layout)))),$(layout))))" \
+	    CAUSE_LIST=$@ $(call layout_check,$<,$(CHECK_OUT)/cells_$*.log)
+
+cell-causes: $(foreach layout,$(CAUSE_LAYOUTS),$(CHECK_OUT)/cells_$(basename $(notdir $(layout))).txt)
+	python3 scripts/cell_causes.py --netlist $(CAUSE_NETLIST) --table $(CHECK_OUT)/cell_causes.rst $^
 
 # Each check must fail on a broken copy of its input
 test-checks:

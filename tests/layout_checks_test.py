@@ -110,6 +110,60 @@ def judge(script, paths, folder):
     return subprocess.run(command + paths, capture_output=True, text=True)
 
 
+# Instance lists of the cell-causes report
+SYNTHESIZED = """module clpc(clk_core);
+  input clk_core;
+  sky130_sram_2kbyte_1rw1r_32x512_8 \\u_mem.u_cap_ram0.u_macro  (
+    .clk0(clk_core)
+  );
+  sky130_fd_sc_hd__clkinv_16 \\u_mem.u_cap_ram0.u_addr_drv[0]  (
+    .A(_1001_)
+  );
+  sky130_fd_sc_hd__dfxtp_1 \\u_ls.den[3]$_DFF_P_  (
+    .CLK(clk_core)
+  );
+  sky130_fd_sc_hd__nand2_1 _1001_ (
+    .A(clk_core)
+  );
+  sky130_fd_sc_hd__nor2_1 _1002_ (
+    .A(clk_core)
+  );
+endmodule
+"""
+CAUSE_CELLS = [("FILLER_0_1", "sky130_fd_sc_hd__fill_1"), ("TAP_TAPCELL_ROW_0_1", "sky130_fd_sc_hd__tapvpwrvgnd_1"),
+               ("u_mem.u_cap_ram0.u_macro", "sky130_sram_2kbyte_1rw1r_32x512_8"),
+               ("u_mem.u_cap_ram0.u_macro_23", "sky130_fd_sc_hd__conb_1"),
+               ("ANTENNA_1", "sky130_fd_sc_hd__diode_2"),
+               ("u_mem.u_cap_ram0.u_addr_drv\\[0\\]", "sky130_fd_sc_hd__clkinv_16"),
+               ("u_ls.den\\[3\\]$_DFF_P_", "sky130_fd_sc_hd__sdfxtp_1"), ("_1001_", "sky130_fd_sc_hd__nand2_2"),
+               ("rebuffer12", "sky130_fd_sc_hd__buf_4"), ("remap7", "sky130_fd_sc_hd__nor2_1"),
+               ("load_slew3", "sky130_fd_sc_hd__buf_6"), ("hold5", "sky130_fd_sc_hd__dlygate4sd3_1"),
+               ("clkbuf_leaf_3_clk_core", "sky130_fd_sc_hd__clkbuf_8"), ("clk_dfe_delay", "sky130_fd_sc_hd__clkbuf_4"),
+               ("sram_clock_buffer_0", "sky130_fd_sc_hd__clkbuf_8"),
+               ("clock_port_buffer", "sky130_fd_sc_hd__clkbuf_16"), ("port_buffer17", "sky130_fd_sc_hd__buf_4"),
+               ("scan_in_buffer_2", "sky130_fd_sc_hd__buf_4"), ("scan_lockup_6_0", "sky130_fd_sc_hd__dlxtn_1"),
+               ("antload3", "sky130_fd_sc_hd__buf_1")]
+CAUSE_COUNTS = {"tap cells": "1", "tie cells": "1", "diodes": "1", "SRAM address and mask drivers": "1",
+                "synthesis cells": "2", "setup repair": "2", "slew, cap and fanout buffers": "1", "hold cells": "1",
+                "clock tree buffers": "1", "clk_dfe delay chain": "1", "SRAM clock copies": "1",
+                "clock port buffers": "1", "port buffers": "2", "lockup latches": "1",
+                "antenna repeaters and loads": "1", "standard cells": "18", "SRAM macros": "1",
+                "fillers (not counted)": "1", "synthesized instances no longer present": "1"}
+
+
+def cell_list(extra=(), end=True, count=None):
+    lines = ["layout\tgood/6_final.odb"]
+    lines += [f"master\t{name}\t{master}" for name, master in (
+        ("sram_master", "sky130_sram_2kbyte_1rw1r_32x512_8"), ("tie_master", "sky130_fd_sc_hd__conb_1"),
+        ("tap_master", "sky130_fd_sc_hd__tapvpwrvgnd_1"), ("diode_master", "sky130_fd_sc_hd__diode_2"),
+        ("filler_masters", "sky130_fd_sc_hd__fill_1"), ("filler_masters", "sky130_fd_sc_hd__fill_2"))]
+    cells = CAUSE_CELLS + list(extra)
+    lines += ["\t".join(["cell", *cell, "2.5"]) if len(cell) == 2 else "\t".join(["cell", *cell]) for cell in cells]
+    if end:
+        lines.append(f"end\t{len(cells) if count is None else count}")
+    return "\n".join(lines) + "\n"
+
+
 def table_rows(path):
     # Rows of the first list-table of a generated .rst file
     if not os.path.exists(path):
@@ -242,6 +296,45 @@ def main():
                  r"unparsed line")
     result = make("hold-table", os.path.join(folder, "missing_def"), CHECK_DEF=os.path.join(folder, "missing.def"))
     tally.expect("hold-table without a DEF", result, False, r"cannot read .*missing.def")
+
+    # Cells by cause
+    folder = os.path.join(args.out, "cell-causes")
+    os.makedirs(folder, exist_ok=True)
+    netlist = os.path.join(folder, "synth.v")
+    with open(netlist, "w") as out:
+        out.write(SYNTHESIZED)
+    cases = [("one_cell_of_each_cause", {}, None),
+             ("unknown_name", {"extra": [("mystery7", "sky130_fd_sc_hd__buf_2")]}, None),
+             ("cut_short", {"end": False}, r"incomplete \(no end line\)"),
+             ("miscounted", {"count": 5}, r"incomplete \(20 cells against an end count of 5\)"),
+             ("short_cell_line", {"extra": [("hold9",)]}, r"unparsed line: cell\thold9")]
+    for name, change, reason in cases:
+        path = os.path.join(folder, name, "6_final.txt")
+        os.makedirs(os.path.dirname(path), exist_ok=True)
+        with open(path, "w") as out:
+            out.write(cell_list(**change))
+        table = os.path.join(folder, name, "cell_causes.rst")
+        result = subprocess.run(["python3", "scripts/cell_causes.py", "--netlist", netlist, "--table", table, path],
+                                capture_output=True, text=True)
+        tally.expect(f"cell-causes on {name}", result, reason is None, reason)
+        if reason is None:
+            counts = {row[0]: row[1] for row in table_rows(table)}
+            expected = dict(CAUSE_COUNTS, unclassified="0")
+            if "extra" in change:
+                expected.update({"unclassified": "1", "standard cells": "19"})
+            tally.expect_text(f"cell-causes sorts {name}", [counts.get(title) for title in expected],
+                              list(expected.values()))
+    table = os.path.join(folder, "unknown_name", "cell_causes.rst")
+    listed = os.path.exists(table) and "``mysteryN`` (1, such as ``mystery7``)" in open(table).read()
+    tally.expect_text("cell-causes lists an unclassified cell by name", listed, True)
+    result = subprocess.run(["python3", "scripts/cell_causes.py", "--netlist", os.path.join(folder, "missing.v"),
+                             "--table", os.path.join(folder, "cell_causes.rst"),
+                             os.path.join(folder, "one_cell_of_each_cause", "6_final.txt")],
+                            capture_output=True, text=True)
+    tally.expect("cell-causes without a netlist", result, False, r"cannot read .*missing.v")
+    result = make("cell-causes", os.path.join(folder, "missing_layout"),
+                  CAUSE_LAYOUTS=os.path.join(folder, "missing.odb"))
+    tally.expect("cell-causes without a layout", result, False, r"cannot read .*missing.odb")
 
     print(f"{tally.passed} passed, {tally.failed} failed")
     return 1 if tally.failed else 0
