@@ -80,6 +80,8 @@ set strap4_pitch 54.28
 set strap5_width 1.6
 set strap5_pitch 54.4
 set macro_halo 2.0
+# Supply pins: this much of each met5 strap end, inward from the outline
+set supply_pin_length 3.2
 
 # Placement
 set place_density 0.55
