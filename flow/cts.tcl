@@ -23,12 +23,170 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# Trees
+# clk_core tree
+# The builder's tree for clk_core took nine levels, three of them a chain from the pin, and
+# binary branching above the leaves. This one is built by script: a buffer at the pin drives the
+# clock gates and the heads of the free registers, and each gate drives a head beside it. Under
+# each head come regional, middle and leaf buffers over balanced clusters of the level below.
+# Each head's branch is then delayed to the latest one.
+proc clock_groups {items size span} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= 1 || ([llength $items] <= $size && max($dx, $dy) <= $span)} { return [list $items] }
+    set count [expr {max(2, int(ceil([llength $items] / double($size))))}]
+    set sorted [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $items]
+    set cut [expr {round([llength $sorted] * double($count / 2) / $count)}]
+    return [concat [clock_groups [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+        [clock_groups [lrange $sorted $cut end] $size $span]]
+}
+
+proc pin_item {pin} {
+    set box [[$pin getInst] getBBox]
+    return [list [$box xCenter] [$box yCenter] $pin]
+}
+
+# One buffer for each cluster of at most size pins and span microns, at its centroid unless a
+# place is given; returns the buffers' input pins with their places
+proc drive_clusters {items size span name {place {}}} {
+    global block clock_tree_count clock_buffer_master
+    set master $clock_buffer_master
+    set inputs {}
+    set core [$block getCoreArea]
+    foreach group [clock_groups $items $size [expr {$span * [$block getDefUnits]}]] {
+        set x 0.0
+        set y 0.0
+        foreach item $group {
+            set x [expr {$x + [lindex $item 0]}]
+            set y [expr {$y + [lindex $item 1]}]
+        }
+        set x [expr {round($x / [llength $group])}]
+        set y [expr {round($y / [llength $group])}]
+        if {[llength $place]} { lassign $place x y }
+        set buffer [odb::dbInst_create $block $master ${name}_$clock_tree_count]
+        set net [odb::dbNet_create $block ${name}_net_$clock_tree_count]
+        incr clock_tree_count
+        $net setSigType CLOCK
+        foreach item $group {
+            set pin [lindex $item 2]
+            $pin disconnect
+            $pin connect $net
+        }
+        [$buffer findITerm X] connect $net
+        set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend inputs [list $x $y [$buffer findITerm A]]
+    }
+    return $inputs
+}
+
+# Leaf, middle, regional and head levels under one driver; returns the head's input pin
+# Above the leaves each level has the same fanout, the root of the leaf count by the number of
+# levels, so that no level is a single buffer and none drives a wide star.
+proc clock_levels {pins name {levels {middle region}} {extra {}}} {
+    global clock_leaf_size clock_leaf_span
+    set items [drive_clusters [lmap pin $pins {pin_item $pin}] $clock_leaf_size $clock_leaf_span ${name}_leaf]
+    set fanout [expr {max(2, int(ceil(pow([llength $items], 1.0 / ([llength $levels] + 1)) - 1e-9)))}]
+    foreach level $levels {
+        set items [drive_clusters $items $fanout 1e6 ${name}_$level]
+    }
+    return [lindex [drive_clusters [concat $items $extra] [expr {[llength $items] + [llength $extra]}] 1e6 ${name}_head] 0 2]
+}
+
+set clock_tree_count 0
+set clock_buffer_master [[ord::get_db] findMaster $clock_root_buffer]
+set core_net [[$block findBTerm clk_core] getNet]
+set ungated {}
+set gates {}
+foreach pin [$core_net getITerms] {
+    if {[string match *dlclkp* [[[$pin getInst] getMaster] getName]]} {
+        lappend gates [$pin getInst]
+    } else {
+        lappend ungated $pin
+    }
+}
+set hub_loads {}
+foreach gate $gates {
+    set gated {}
+    foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$pin isOutputSignal]} { lappend gated $pin }
+    }
+    # The gate moves beside its head, at the centroid of its registers.
+    set head [clock_levels $gated [regsub -all {[.]} [regsub {[.]u_cell$} [$gate getName] {}] _]]
+    $head connect [[$gate findITerm GCLK] getNet]
+    set box [[$head getInst] getBBox]
+    $gate setLocation [expr {[$box xMin] - [[$gate getMaster] getWidth]}] [$box yMin]
+    lappend hub_loads [$gate findITerm CLK]
+}
+
+# Free registers in the spine between the SRAM rows get two branches of their own, since clusters
+# that reach across an SRAM would take the long way round it.
+set spine_low 1e12
+set spine_high 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set box [$inst getBBox]
+    set spine_low [expr {min($spine_low, [$box yMax])}]
+    set spine_high [expr {max($spine_high, [$box yMin])}]
+}
+set spine {}
+set main {}
+if {![info exists spine_levels]} { set spine_levels {middle region} }
+foreach pin $ungated {
+    set y [[[$pin getInst] getBBox] yCenter]
+    if {$y > $spine_low && $y < $spine_high} { lappend spine $pin } else { lappend main $pin }
+}
+set spine [lsort -integer -index 0 [lmap pin $spine {list [[[$pin getInst] getBBox] xCenter] $pin}]]
+set half [expr {[llength $spine] / 2}]
+set heads [list [clock_levels $main clk_core] \
+    [clock_levels [lmap item [lrange $spine 0 [expr {$half - 1}]] {lindex $item 1}] clk_spine $spine_levels] \
+    [clock_levels [lmap item [lrange $spine $half end] {lindex $item 1}] clk_spine $spine_levels]]
+
+# Trunks
+# Each gate and free head has a trunk of its own from a buffer at the pin, with repeaters along
+# it so that no stage drives more than the reach of wire. One buffer for all of them left over
+# 0.9 ns of slew at ss on their star, against the 0.5 ns limit. A trunk into the spine runs down
+# the west column first and then along the spine, clear of the SRAMs.
+set pin_box [[$block findBTerm clk_core] getBBox]
+set core [$block getCoreArea]
+set row [$clock_buffer_master getHeight]
+set reach [expr {$clock_trunk_reach * [$block getDefUnits]}]
+set count 0
+foreach load [concat $hub_loads $heads] {
+    set start_x [expr {[$core xMin] + [$clock_buffer_master getWidth] / 2}]
+    set start_y [expr {[$pin_box yCenter] + (($count + 1) / 2) * ($count % 2 ? 1 : -1) * $row}]
+    lassign [pin_item $load] end_x end_y
+    set corner [expr {$end_y < $spine_high ? [list $start_x $end_y] : [list $end_x $start_y]}]
+    set first [expr {abs([lindex $corner 0] - $start_x) + abs([lindex $corner 1] - $start_y)}]
+    set length [expr {$first + abs($end_x - [lindex $corner 0]) + abs($end_y - [lindex $corner 1])}]
+    set stages [expr {max(1, int(ceil(double($length) / $reach)))}]
+    for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+        set along [expr {double($length) * $stage / $stages}]
+        if {$along <= $first} {
+            set share [expr {$first > 0 ? $along / $first : 0.0}]
+            set x [expr {round($start_x + $share * ([lindex $corner 0] - $start_x))}]
+            set y [expr {round($start_y + $share * ([lindex $corner 1] - $start_y))}]
+        } else {
+            set share [expr {($along - $first) / ($length - $first)}]
+            set x [expr {round([lindex $corner 0] + $share * ($end_x - [lindex $corner 0]))}]
+            set y [expr {round([lindex $corner 1] + $share * ($end_y - [lindex $corner 1]))}]
+        }
+        set load [lindex [drive_clusters [list [pin_item $load]] 1 1e6 clk_core_trunk [list $x $y]] 0 2]
+    }
+    $load connect $core_net
+    incr count
+}
+puts "clk_core tree: [llength $main] free pins, [llength $spine] in the spine, [llength $gates] gates, $clock_tree_count buffers"
+
+# Other trees
 set clock_tree_options {}
 hook clock_tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -distance_between_buffers $clock_buffer_distance \
+    -distance_between_buffers $clock_buffer_distance -clk_nets {clk_dfe clk_fb clk_host} \
     {*}$clock_tree_options
 
 # SRAM clocks onto the register tree
@@ -98,6 +256,53 @@ source flow/scenes.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# clk_core branches balanced
+# A branch whose latest sink at ss is early by more than a step gets a delay buffer ahead of its
+# head, until every branch ends within a step of the latest branch as built.
+proc branch_latency {head} {
+    set latest 0.0
+    set nets [list [[$head findITerm X] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} continue
+            set inst [$pin getInst]
+            set output [$inst findITerm X]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            } else {
+                set arrival [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+                set latest [expr {max($latest, $arrival)}]
+            }
+        }
+    }
+    return $latest
+}
+
+set heads {}
+foreach inst [$block getInsts] {
+    if {[regexp {_head_[0-9]+$} [$inst getName]]} { lappend heads $inst }
+}
+set branch_delays 0
+for {set round 0} {$round < 10} {incr round} {
+    set latencies [lmap head $heads {branch_latency $head}]
+    set latest [tcl::mathfunc::max {*}$latencies]
+    if {$round == 0} { set target $latest }
+    set moved 0
+    foreach head $heads latency $latencies {
+        if {$target - $latency < $clock_branch_step} continue
+        insert_buffer -buffer_cell $clock_branch_buffer -load_pins [list [$head getName]/A] \
+            -buffer_name clk_core_delay -net_name clk_core_delay
+        incr branch_delays
+        incr moved
+    }
+    puts [format "clk_core branches: latest %.3f ns, %s" $latest \
+        [join [lmap head $heads latency $latencies {format "%s %.3f" [$head getName] $latency}] ", "]]
+    if {!$moved} break
+    estimate_parasitics -placement
+}
+
 # Clock ports far from their root
 # A small tree has its root among its sinks, which can leave the wire from the pin too long
 # for the slew limit at ss (clk_host runs 620 um from the south edge). Such a port gets a
@@ -121,7 +326,17 @@ foreach port [$block getBTerms] {
 
 # Core and DFE trees matched at the crossing flops
 # The crossing flops are the registers of either clock whose data pin is reached from a
-# register of the other. Their latency is taken at ss.
+# register of the other. Their latency is taken at ss from the clock pin, so that clk_dfe's
+# source latency, the DFE's own offset, is left out.
+proc port_arrival {port} {
+    global block
+    set arrivals {}
+    foreach pin [[[$block findBTerm $port] getNet] getITerms] {
+        lappend arrivals [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+    }
+    return [tcl::mathfunc::min {*}$arrivals]
+}
+
 proc crossing_latency {} {
     global block
     set domains [dict create]
@@ -148,7 +363,7 @@ proc crossing_latency {} {
     }
     set times [dict create clk_core {} clk_dfe {}]
     dict for {inst domain} $crossing {
-        dict lappend times $domain [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+        dict lappend times $domain [expr {[get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise] - [port_arrival $domain]}]
     }
     set result {}
     foreach domain {clk_core clk_dfe} {
@@ -157,6 +372,20 @@ proc crossing_latency {} {
             [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]
     }
     return $result
+}
+
+# One more delay buffer at a clock's root, beside the cell it then drives, legalized so that
+# the next estimate sees its real wires
+proc chain_buffer {port name} {
+    global block clock_delay_buffer
+    set loads [lmap pin [[$port getNet] getITerms] {$pin getInst}]
+    set box [[lindex $loads 0] getBBox]
+    set dbu [$block getDefUnits]
+    insert_buffer -buffer_cell $clock_delay_buffer -net [[$port getNet] getName] \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+        -buffer_name $name -net_name $name
+    detailed_placement
+    estimate_parasitics -placement
 }
 
 set dfe_port [$block findBTerm clk_dfe]
@@ -168,12 +397,37 @@ while {1} {
     if {$core_mean - $dfe_mean < $crossing_match_step} break
     incr chain_length
     if {$chain_length > 20} { error "clk_dfe delay chain does not converge" }
-    insert_buffer -buffer_cell $clock_delay_buffer -net [[$dfe_port getNet] getName] \
-        -buffer_name clk_dfe_delay -net_name clk_dfe_delay
-    estimate_parasitics -placement
+    chain_buffer $dfe_port clk_dfe_delay
 }
 if {abs($core_mean - $dfe_mean) > $crossing_insertion_match} {
     error [format "clk_core and clk_dfe are %.3f ns apart at the crossing flops" [expr {$core_mean - $dfe_mean}]]
+}
+# Test-mode delays on the short trees
+# In shift and capture one test clock drives all four trees, and the registers on port paths
+# must lie within the sign-off's window of their mean. clk_fb and clk_host get buffers at their
+# roots until their mean latency at ss reaches the target below clk_core's mean.
+# Mean latency of a clock's rising-edge flops at ss
+proc tree_mean {clock} {
+    set values {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} { lappend values [get_property $pin arrival_max_rise] }
+    }
+    if {![llength $values]} { error "no rising-edge flops on $clock" }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set core_tree_mean [tree_mean clk_core]
+set test_chains [dict create]
+dict for {clock lead} $test_mode_leads {
+    set port [$block findBTerm $clock]
+    set length 0
+    while {[tree_mean $clock] < $core_tree_mean - $lead - $test_mode_step} {
+        incr length
+        if {$length > 20} { error "$clock delay chain does not converge" }
+        chain_buffer $port ${clock}_delay
+    }
+    dict set test_chains $clock $length
+    puts [format "%s delay chain %d buffers, mean %.3f ns against clk_core %.3f ns" $clock $length [tree_mean $clock] $core_tree_mean]
 }
 detailed_placement
 
@@ -183,6 +437,7 @@ report_clock_skew -scenes func_ss -digits 3 >> $report.clock.rpt
 report_clock_skew -hold -scenes func_ff -digits 3 >> $report.clock.rpt
 set fd [open $report.clock.rpt a]
 puts $fd [format "clk_dfe delay chain %d buffers" $chain_length]
+dict for {clock length} $test_chains { puts $fd [format "%s delay chain %d buffers" $clock $length] }
 puts $fd [format "crossing flops: clk_core %d at %.3f ns (%.3f to %.3f), clk_dfe %d at %.3f ns (%.3f to %.3f)" \
     $core_count $core_mean $core_min $core_max $dfe_count $dfe_mean $dfe_min $dfe_max]
 close $fd

@@ -113,10 +113,22 @@ set clock_buffer_distance 1000
 # clk_dfe has a far smaller tree than clk_core, so its root gets a chain of these until the
 # two arrive together at the crossing flops.
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_4
-set crossing_match_step 0.15
+set crossing_match_step 0.05
 set insertion_limits [dict create clk_core 3.5 clk_dfe 3.5 clk_fb 3.0]
 set crossing_insertion_match 0.4
+# Mean latency at ss by which clk_fb and clk_host may lead clk_core, so that port registers of
+# all four trees meet the test modes' window; clk_fb's tree stays under its 3.0 ns limit.
+set test_mode_leads [dict create clk_fb 0.6 clk_host 0.0]
+set test_mode_step 0.1
 set clock_port_reach 300.0
+# clk_core leaves: registers a leaf buffer drives and the largest span of its cluster in um
+set clock_leaf_size 20
+set clock_leaf_span 200
+# Longest wire, in um of Manhattan length, that a clk_core trunk stage drives
+set clock_trunk_reach 900
+# Early clk_core branches are delayed by these until within a step of the latest.
+set clock_branch_buffer sky130_fd_sc_hd__clkbuf_2
+set clock_branch_step 0.13
 
 # Timing repair
 # Hold is repaired with a margin at every corner and mode, because the estimate after the
