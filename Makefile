@@ -32,7 +32,7 @@ VIEWS := $(VIEW_DIR)/clpc.gds $(VIEW_DIR)/clpc.lef $(VIEW_DIR)/clpc.v $(VIEW_DIR
     $(foreach corner,ss tt ff,$(VIEW_DIR)/clpc_$(corner).lib $(VIEW_DIR)/clpc_$(corner).spef) \
     $(foreach mode,func shift capture,$(VIEW_DIR)/clpc_$(mode).sdc)
 
-.PHONY: ci synth floorplan place report chains cts route final gds views signoff ci-flow equiv early check-floorplan test-check-floorplan image clean FORCE \
+.PHONY: ci synth floorplan place report chains cts route eco final gds views signoff ci-flow equiv early check-floorplan test-check-floorplan image clean FORCE \
     scan-sim reset-check clock-check hold-table cell-causes layout-checks test-checks check-chains test-check-chains
 
 synth: $(BUILD)/1_synth.v
@@ -42,6 +42,7 @@ report: $(BUILD)/reports/3_place.summary.rpt
 chains: $(BUILD)/3_scan_chains.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.def
 gds: $(BUILD)/6_final.gds
 views: $(VIEWS)
@@ -127,8 +128,14 @@ $(STAMPS)/detail_route.md5: flow/detail_route.tcl $(FLOW_COMMON) $(HOOKS) $(BUIL
 $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route.md5
 	$(call layout_stage,flow/detail_route.tcl,$(LOGS)/5_2_route.log)
 
+# ECO on the routed wires: antennas, hold, slew and load
+$(STAMPS)/eco.md5: flow/eco.tcl $(FLOW_COMMON) $(TIMED) $(HOOKS) $(BUILD)/5_2_route.odb FORCE
+	$(stamp)
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco.md5
+	$(call layout_stage,flow/eco.tcl,$(LOGS)/5_3_eco.log)
+
 # Fill and final database
-$(STAMPS)/final.md5: flow/final.tcl $(FLOW_COMMON) $(TIMED) $(HOOKS) $(BUILD)/5_2_route.odb FORCE
+$(STAMPS)/final.md5: flow/final.tcl $(FLOW_COMMON) $(TIMED) $(HOOKS) $(BUILD)/5_3_eco.odb FORCE
 	$(stamp)
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/final.md5
 	$(call layout_stage,flow/final.tcl,$(LOGS)/6_final.log)

@@ -1,6 +1,6 @@
 # Filler cells, metal fill and the final database
 source flow/views.tcl
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 set block [ord::get_db_block]
 
 filler_placement $filler_masters
