@@ -67,10 +67,21 @@ clk_dfe are on the west edge of the upper arm, and the register port, scan,
 resets and clk_host on the south edge west of the SRAMs. pin_order.txt lists
 them all.
 
-Signals use met1 to met4 only. The supply nets are VDD and VSS; the block's
-supply pins are its met5 straps, which the chip grid joins over the outline.
-The static IR drop within the block is held to 3% of the supply on each
-rail, with 6 mW in each SRAM; the chip's own drop comes on top.
+Signals use met1 to met4 only. The supply nets are VDD and VSS. The block
+uses met5 itself for its horizontal straps (1.6 um wide, 54.4 um apart,
+alternating VDD and VSS), so the chip cannot join them from above. The
+supply pins are the last 3.2 um of each strap where it meets the outline, on
+the west, east and notch edges: 69 pins for each net. The chip must connect
+every one of them, on met5, to its own grid at the block's edge. Straps that
+stop at an SRAM are fed through the met4 straps.
+
+Fed only at those pins, with 6 mW in each of the eight SRAMs and the rest of
+the block at the power of its own workload (typical corner), the static drop
+within the block is 10.2 mV (0.57%) on VDD, worst at u_ref_ram2's vccd1 pin
+near (1433, 242) um, and 10.0 mV on VSS at u_ref_ram3's vssd1 pin near
+(1433, 814) um, against a budget of 3% per rail. The chip's own drop to the
+pins comes on top. These figures are from the sign-off's IR check of the
+layout with the strap-end pins (run record "Clock trees and supply pins").
 
 Scan
 ----

@@ -467,6 +467,64 @@ supply pins, and the block's supply pins are the met5 strap ends on the
 outline. Static IR drop is held to 3% of the supply on each rail, with 6 mW
 in each SRAM and all eight active.
 
+Clock trees
+-----------
+
+At ss a clock buffer is slow: sky130_fd_sc_hd__clkbuf_16 takes 0.36 ns into
+50 fF and 0.63 ns into 300 fF with a 0.3 ns input slew, and its output slew
+reaches the 0.5 ns limit of the constraints at about 0.32 pF. A clock path
+of 3.5 ns therefore holds seven or eight cells at most, and no stage may drive
+much more than 900 um of met3 or met4 wire (about 0.2 fF/um with its pins),
+because extraction reads slews on long routed nets 15 to 20% above the
+placement estimate. The builder's own clk_core tree used nine levels for 6,800
+sinks, three of them a chain from the pin, and reached 4.1 ns, so clk_core is
+built by script with the levels below. All its cells are clkbuf_16 except the
+clock gates and the delay cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - drives
+     - sizing rule
+   * - trunk
+     - one clock gate or one head, from a buffer at the pin
+     - a repeater for each 900 um of the way (down the west column first for
+       the SRAM spine)
+   * - clock gate
+     - its head, placed beside it
+     - the gate stands at the centroid of its registers
+   * - head
+     - its regional buffers
+     - one per gate, one for the free registers of the logic arm, two for
+       those in the SRAM spine
+   * - regional, middle
+     - the level below
+     - each level's fanout is the cube root of the branch's leaf count
+       (131 leaves behind the correlator gate give fanout 6)
+   * - leaf
+     - at most 20 register clock pins within 200 um
+     - about 0.1 pF, so the slew at a register stays near 0.12 ns at tt,
+       against the sign-off's 0.15 ns
+   * - SRAM clock
+     - one clk0 pin
+     - a copy of the nearest leaf buffer beside the pin, on the leaf's input
+
+Each branch (everything behind one head) ends at a different time, so a
+branch whose latest register is more than 0.13 ns early at ss gets clkbuf_2
+delay cells ahead of its head, about 0.16 ns each. The free registers pass
+one cell fewer than the gated ones, and those cells make up the difference.
+
+clk_dfe, clk_fb and clk_host have small trees, which the builder makes. The
+crossing flops must see clk_core and clk_dfe within 0.4 ns, so the clk_dfe
+root gets clkbuf_4 delay cells (about 0.2 ns each at ss) until its mean at
+the crossing flops is within 0.05 ns of clk_core's, both counted from the
+pin, without the DFE's own offset. In shift and capture one test clock
+drives all four ports, and the registers on port paths must lie within 1.2
+ns (3% of 40 ns) of their mean. clk_fb's root is therefore delayed to 0.6 ns
+below clk_core's mean, which keeps it under its 3.0 ns limit, and clk_host's
+to clk_core's mean.
+
 Scan
 ----
 
