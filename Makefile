@@ -33,7 +33,7 @@ VIEWS := $(VIEW_DIR)/clpc.gds $(VIEW_DIR)/clpc.lef $(VIEW_DIR)/clpc.v $(VIEW_DIR
     $(foreach mode,func shift capture,$(VIEW_DIR)/clpc_$(mode).sdc)
 
 .PHONY: ci synth floorplan place report chains cts route eco final gds views signoff ci-flow equiv early check-floorplan test-check-floorplan image clean FORCE \
-    scan-sim reset-check clock-check clock-levels hold-table cell-causes layout-checks test-checks check-chains test-check-chains
+    scan-sim reset-check clock-check clock-levels fb-paths hold-table cell-causes layout-checks test-checks check-chains test-check-chains
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -241,6 +241,15 @@ $(CHECK_OUT)/clock_levels_ss.txt: scripts/clock_levels.tcl scripts/load_layout.t
 	    $(call layout_check,$<,$(CHECK_OUT)/clock_levels_ss.log)
 clock-levels: $(CHECK_OUT)/clock_levels_ss.txt
 	@cat $<
+
+# Paths from the ADC pins, setup at ss and hold at ff
+$(CHECK_OUT)/fb_paths_%.txt: scripts/port_paths.tcl scripts/load_layout.tcl FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	CHECK_PORTS='fb_*' CHECK_CORNER=$* CHECK_MODES=func CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF_$*) CHECK_FIGURES=$@ \
+	    $(call layout_check,$<,$(CHECK_OUT)/fb_paths_$*.log)
+fb-paths: $(CHECK_OUT)/fb_paths_ss.txt $(CHECK_OUT)/fb_paths_ff.txt
+	@grep -h -A1 -E '^Startpoint|slack' $^
 
 clock-check: $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/clock_$(corner).txt)
 	python3 scripts/clock_check.py $^
