@@ -1,7 +1,7 @@
 # Parasitics and timing view of one corner, in a session of its own
 # With several corners loaded, the fast view would get the slow clock-to-output.
+# Threads follow the command line, so THREADS of the make call holds here.
 source flow/settings.tcl
-set_thread_count $thread_count
 set corner $::env(VIEW_CORNER)
 set view_dir $build_dir/views
 
@@ -11,6 +11,8 @@ read_lef $sram_lef
 read_liberty [dict get $corner_libs $corner]
 read_liberty $sram_lib
 read_db $build_dir/6_final.odb
+set libraries [lmap library [get_libs *] { get_name $library }]
+if {[llength $libraries] != 2} { error "a view of one corner needs its cells and the SRAM alone, not $libraries" }
 
 # Extraction with the kit's rules for the corner
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $corner_rc $corner].calibre
