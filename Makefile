@@ -146,9 +146,14 @@ $(VIEW_DIR)/clpc.gds: $(BUILD)/6_final.gds
 $(VIEW_DIR)/clpc.v: $(BUILD)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEW_DIR)/clpc_%.sdc: constraints/%.sdc
+# Stand-alone constraints: each mode's SDC read on the routed layout at every corner, with the
+# registers that its budgets count from written out
+VIEW_SDC_SOURCES ?= constraints
+$(VIEW_DIR)/clpc_%.sdc: $(VIEW_SDC_SOURCES)/%.sdc scripts/standalone_sdc.tcl flow/settings.tcl $(SRAM_LEF) $(SRAM_LIB) \
+    $(BUILD)/6_final.def $(foreach corner,ss tt ff,$(VIEW_DIR)/clpc_$(corner).spef)
 	@mkdir -p $(@D)
-	cp $< $@
+	SDC_MODE=$* SDC_SOURCE=$< SDC_OUT=$@ SDC_DEF=$(BUILD)/6_final.def SDC_SPEF_DIR=$(VIEW_DIR) \
+	    $(call layout_stage,scripts/standalone_sdc.tcl,$(LOGS)/7_sdc_$*.log)
 $(VIEW_DIR)/clpc.lef $(VIEW_DIR)/pin_order.txt &: flow/abstract.tcl scripts/fix_lef_outline.py $(FLOW_COMMON) $(BUILD)/6_final.odb
 	@mkdir -p $(@D)
 	$(call layout_stage,flow/abstract.tcl,$(LOGS)/7_abstract.log)
