@@ -162,6 +162,73 @@ $(VIEW_DIR)/clpc_%.lib $(VIEW_DIR)/clpc_%.spef &: flow/timing_model.tcl $(FLOW_C
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* $(call layout_stage,flow/timing_model.tcl,$(LOGS)/7_timing_model_$*.log)
 
+# Checks of the views
+# Each view is read back by a tool other than the one that wrote it: the GDS by our own stream
+# reader, the LEF by KLayout and our parser, the timing views by OpenSTA, and the netlist,
+# parasitics and constraints by OpenROAD, in one session for each corner and mode as sign-off
+# times them. The port arcs of each timing view are compared with the layout at its corner.
+VIEW_CHECK ?= build/checks/views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift capture
+ARC_TOLERANCE_PS ?= 25
+REFERENCE_TOLERANCE_PS ?= 50
+VIEW_SOURCE = the layout of commit $(shell git describe --always --dirty --abbrev=7)
+READ_BACKS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEW_CHECK)/read_back_$(corner)_$(mode).txt))
+
+$(VIEW_CHECK)/abstract.txt: scripts/check_abstract.py $(VIEW_DIR)/clpc.lef $(VIEW_DIR)/pin_order.txt $(BUILD)/6_final.def FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(PYTHON_EXE) $< --lef $(VIEW_DIR)/clpc.lef --def $(BUILD)/6_final.def --pin-order $(VIEW_DIR)/pin_order.txt \
+	    > $@.part || { cat $@.part; exit 1; }
+	@mv $@.part $@
+
+$(VIEW_CHECK)/gds.txt: scripts/read_gds.py $(VIEW_DIR)/clpc.gds $(VIEW_DIR)/clpc.lef $(SRAM_LEF) $(BUILD)/6_final.def FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	timeout 1200 python3 $< --gds $(VIEW_DIR)/clpc.gds --def $(BUILD)/6_final.def --lef $(VIEW_DIR)/clpc.lef \
+	    --sram-lef $(SRAM_LEF) > $@.part || { cat $@.part; exit 1; }
+	@mv $@.part $@
+
+$(VIEW_CHECK)/layout_%.txt: scripts/layout_arcs.tcl scripts/port_arcs.tcl scripts/load_layout.tcl $(VIEW_DIR)/clpc_%.spef \
+    $(BUILD)/6_final.def FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	CHECK_CORNER=$* CHECK_MODES= CHECK_DEF=$(BUILD)/6_final.def CHECK_SPEF=$(VIEW_DIR)/clpc_$*.spef CHECK_FIGURES=$@ \
+	    $(call layout_check,$<,$(VIEW_CHECK)/layout_$*.log)
+
+# The timing view read back by OpenSTA; any message from it fails the read.
+$(VIEW_CHECK)/model_%.txt: scripts/model_arcs.tcl scripts/port_arcs.tcl $(VIEW_DIR)/clpc_%.lib FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	ARC_LIB=$(VIEW_DIR)/clpc_$*.lib ARC_FIGURES=$@ timeout 600 sta -no_splash -exit $< > $(VIEW_CHECK)/model_$*.log 2>&1 \
+	    || { tail -20 $(VIEW_CHECK)/model_$*.log; exit 1; }
+	@if grep -E '^(Warning|Error)' $(VIEW_CHECK)/model_$*.log; then rm -f $@; exit 1; fi
+
+$(VIEW_CHECK)/arcs.rst: scripts/compare_arcs.py $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/layout_$(corner).txt \
+    $(VIEW_CHECK)/model_$(corner).txt)
+	@rm -f $@
+	python3 $< --corners $(VIEW_CORNERS) --figures $(VIEW_CHECK) --views $(VIEW_DIR) --tolerance-ps $(ARC_TOLERANCE_PS) \
+	    --source "$(VIEW_SOURCE)" --table $@.part --all $(VIEW_CHECK)/arcs.tsv
+	@mv $@.part $@
+
+$(VIEW_CHECK)/read_back_%.txt: scripts/read_back_timing.tcl $(VIEWS) FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(word 1,$(subst _, ,$*)) VIEW_MODE=$(word 2,$(subst _, ,$*)) READBACK_FIGURES=$@ \
+	    READBACK_TOLERANCE_PS=$(REFERENCE_TOLERANCE_PS) timeout 1200 openroad -exit -no_splash -threads $(THREADS) $< \
+	    > $(VIEW_CHECK)/read_back_$*.log 2>&1 || { tail -20 $(VIEW_CHECK)/read_back_$*.log; exit 1; }
+	@if sed -n '/^read back begin/,/^read back end/p' $(VIEW_CHECK)/read_back_$*.log | grep -E '^\[(WARNING|ERROR)|^(Warning|Error)'; then \
+	    echo "Error: messages while reading the views at $*"; rm -f $@; exit 1; fi
+	@if ! grep -q '^result	pass' $@; then grep '^fail' $@; rm -f $@; exit 1; fi
+
+views-check: $(VIEW_CHECK)/abstract.txt $(VIEW_CHECK)/gds.txt $(VIEW_CHECK)/arcs.rst $(READ_BACKS)
+	@cat $(VIEW_CHECK)/abstract.txt $(VIEW_CHECK)/gds.txt
+	@grep -h '^annotation\|^reference' $(READ_BACKS)
+	@cat $(VIEW_CHECK)/arcs.rst
+
+.PHONY: views-check
+
+
 # Sign-off, from a clean build
 # Sign-off, from a clean build: the command, then our own checks (which go on after a miss)
 SIGNOFF_FLAGS ?=
