@@ -226,8 +226,12 @@ views-check: $(VIEW_CHECK)/abstract.txt $(VIEW_CHECK)/gds.txt $(VIEW_CHECK)/arcs
 	@grep -h '^annotation\|^reference' $(READ_BACKS)
 	@cat $(VIEW_CHECK)/arcs.rst
 
-.PHONY: views-check
+# Each view check must fail on a broken copy of its input
+test-views-check: $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/layout_$(corner).txt $(VIEW_CHECK)/model_$(corner).txt)
+	python3 tests/views_check_test.py --views $(VIEW_DIR) --def $(BUILD)/6_final.def --sram-lef $(SRAM_LEF) \
+	    --figures $(VIEW_CHECK) --out $(VIEW_CHECK)/tests
 
+.PHONY: views-check test-views-check
 
 # Sign-off, from a clean build
 # Sign-off, from a clean build: the command, then our own checks (which go on after a miss)

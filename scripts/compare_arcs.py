@@ -144,7 +144,7 @@ def main():
         summary.append([label, f"``{port}``"] + [
             f"{model[corner][(arc, port)]:.3f} / {layout[corner][(arc, port)]:.3f}" for corner in args.corners])
     compared = sum(1 for row in rows if row[0] == first)
-    summary.append([f"largest difference of all {compared} (ps)", ""]
+    summary.append(["largest difference, every arc and tree (ps)", ""]
                    + [f"{worst[corner] * 1000:.1f}" for corner in args.corners])
     clocks = []
     for name, label in INSERTION_ROWS:

@@ -286,6 +286,9 @@ def main():
         if abs(units[1] - 1e-9) > 1e-15:
             failures.append(f"database unit is {units[1]} m, not 1 nm")
         referenced = {element["name"] for cell in cells.values() for element in cell.references}
+        undefined = sorted(referenced - set(cells))
+        if undefined:
+            raise CheckError(f"references to undefined structures: {' '.join(undefined[:10])}")
         tops = sorted(set(cells) - referenced)
         if tops != ["clpc"]:
             raise CheckError(f"top structures {tops}, not clpc alone")
