@@ -137,8 +137,10 @@ set hold_margin 0.08
 set hold_fix_limit_pct 8.0
 
 # Global route
-# Lower layers give up more capacity, which keeps met1 and met2 free for pin access.
-set route_adjustments [dict create met1 0.15 met2 0.15 met3 0.05 met4 0.0]
+# Lower layers give up more capacity, which keeps met1 and met2 free for pin access. met2 gives
+# up less: at the east edge of the west SRAM column, where the spine's nets turn up through the
+# first column gap, one vertical gcell edge stood a track over what 0.15 leaves.
+set route_adjustments [dict create met1 0.15 met2 0.10 met3 0.05 met4 0.0]
 set clock_layers met3-met4
 # Extraction at ss reads slews on long nets up to three times the global-route estimate, so
 # the repair on routed wires keeps this much of each limit in hand (percent).
