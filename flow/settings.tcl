@@ -142,10 +142,11 @@ set hold_fix_limit_pct 8.0
 # first column gap, one vertical gcell edge stood a track over what 0.15 leaves.
 set route_adjustments [dict create met1 0.15 met2 0.10 met3 0.05 met4 0.0]
 set clock_layers met3-met4
-# Extraction at ss reads slews on long nets up to three times the global-route estimate, so
-# the repair on routed wires keeps this much of each limit in hand (percent).
-set slew_margin 30
-set cap_margin 20
+# The repair on global routes keeps this much of each slew and load limit in hand (percent).
+# The ECO stage checks both again on extracted wires, so a wider margin here only buys buffers:
+# 30% added 5,100 of them, against 1,000 at 10%.
+set slew_margin 10
+set cap_margin 10
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 
