@@ -81,3 +81,23 @@ by title in its last column, give the paths, causes and fixes.
      - 50,175
      - 516,477
      - Second whole sign-off, from a clean build
+   * - clk_core tree by script, ECO stage, supply pins at strap ends
+     - GDS
+     - +0.717
+     - 0
+     - +0.075 (ff)
+     - 0 edges
+     - 0
+     - about 50,000
+     - -
+     - Clock trees and supply pins
+   * - placement repair on failing paths only
+     - GDS
+     - +0.626
+     - 0
+     - +0.056 (ff)
+     - 0 edges
+     - 0
+     - 48,503
+     - 511,462
+     - Added cells by cause

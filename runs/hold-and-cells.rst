@@ -28,7 +28,7 @@ under ports and other, since their worst path there is a port path or a
 crossing between the clk_fb or clk_host tree and the clk_core tree, which func
 mode does not time for hold.
 
-.. include:: hold_table.rst
+.. include:: hold_table_second.rst
 
 Cells by cause
 --------------
@@ -49,7 +49,7 @@ after the clock tree stage, where the setup repair put its own cells in their
 place (scan_in[0] now drives the inverter rebuffer14377). Unlike the other
 port buffers, the scan port buffers are not kept by dont_touch.
 
-.. include:: cell_causes.rst
+.. include:: cell_causes_second.rst
 
 Not checked
 -----------
