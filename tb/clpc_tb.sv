@@ -1430,11 +1430,13 @@ module clpc_tb;
     forget_core_state();
   endtask
 
-  // DFE reset, which cancels a pending result or abandons a measurement past its read-back
+  // DFE reset, which cancels a pending result or abandons a measurement past its read-back.
+  // The pin falls 1.5 ns after the edge, clear of the gain monitor's look at 1 ns, where
+  // simulators differ on whether that edge already counts as a reset edge.
   task automatic dfe_reset(input int edges, input bit strobe_inside, output int release_edge);
     ref_hold = 1;
     @(posedge clk_dfe);
-    #1 rst_dfe_n = 0;
+    #1.5 rst_dfe_n = 0;
     if (shadow_pending) begin
       shadow_pending = 0;
       exp_abandoned++;
@@ -1762,6 +1764,44 @@ module clpc_tb;
     end
     $display("  COUNT_IGNORED across the clear: %p", counts);
     if (rises != 1 || counts[0] != 0) fail("strobe sweep did not cross the clear");
+
+    shift_window();
+  endtask
+
+  // A few cycles in shift mode with the block idle, where every clock gate must pass clk_core.
+  // In a netlist with stitched chains the shift scrambles every flop, so the pin checks are
+  // held off and all four domains are reset before they resume.
+  task automatic shift_window();
+    gain_armed = 0;
+    host_check_armed = 0;
+    @(posedge clk_core);
+    #1;
+    scan_mode = 1;
+    scan_en = 1;
+    wait_core(8);
+    #1;
+    scan_en = 0;
+    scan_mode = 0;
+    rst_core_n = 0;
+    rst_dfe_n = 0;
+    rst_fb_n = 0;
+    rst_host_n = 0;
+    wait_host(10);
+    host_check_armed = 1;
+    @(posedge clk_core);
+    #1 rst_core_n = 1;
+    @(posedge clk_dfe);
+    #1 rst_dfe_n = 1;
+    @(posedge clk_fb);
+    #2 rst_fb_n = 1;
+    @(posedge clk_host);
+    #2 rst_host_n = 1;
+    wait_core(20);
+    gain_word = pin_word();
+    expect_equal("dfe_gain/dfe_rf_step after the shift window", gain_word, RESET_WORD);
+    gain_armed = 1;
+    forget_core_state();
+    check_reset_values("after the shift window");
   endtask
 
   // Register map: reset values, masks, clamps, read-only and unmapped addresses
