@@ -27,3 +27,9 @@ layout_check = timeout 1200 $(PNR) -exit -no_splash -threads $(THREADS) -log $(2
 # The kit's cell models in their functional form. Flops and latches take one time unit from
 # clock to output, so that a tree of zero-delay clock buffers cannot race the data behind it.
 gate_sim = timeout 1200 $(SIM) sim --top $(1) -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 $(if $(4),-f $(4)) $(3) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# $(call bench_sim,top,log,sources,plusargs)
+# Registers start at 0, because from X the divider's start assertion fires on the first edge
+# of its gated clock, before any reset has acted. One simulation thread, so a run repeats.
+bench_sim = timeout 300 $(SIM) sim --top $(1) --threads 1 --build-threads $(THREADS) --cache $(dir $(2))cache \
+    --x-initial 0 -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps $(3) $(4) > $(2) 2>&1
