@@ -33,7 +33,7 @@ VIEWS := $(VIEW_DIR)/clpc.gds $(VIEW_DIR)/clpc.lef $(VIEW_DIR)/clpc.v $(VIEW_DIR
     $(foreach mode,func shift capture,$(VIEW_DIR)/clpc_$(mode).sdc)
 
 .PHONY: ci synth floorplan place report chains cts route eco final gds views signoff ci-flow equiv early check-floorplan test-check-floorplan image clean FORCE \
-    scan-sim reset-check clock-check clock-levels fb-paths hold-table cell-causes layout-checks test-checks check-chains test-check-chains
+    scan-sim reset-check clock-check clock-levels fb-paths hold-table cell-causes layout-checks test-checks check-chains test-check-chains rules
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -351,6 +351,31 @@ cell-causes: $(foreach layout,$(CAUSE_LAYOUTS),$(CHECK_OUT)/cells_$(basename $(n
 test-checks:
 	python3 tests/layout_checks_test.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --def $(CHECK_DEF) \
 	    --out $(CHECK_OUT)/tests
+
+# Testbench with the rules of tb/clpc_rules.sv bound into the units. The sign-off's bench takes
+# no bind, so this one runs beside it, and every run must end in BENCH PASS with no failed
+# assertion. The kit's SRAM model prints every access, and those lines are dropped.
+RULES_OUT ?= build/rules
+BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON) 2>/dev/null)
+BENCH_TESTS = $(shell python3 -c 'import json, sys; print(" ".join(a.split("=", 1)[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON) 2>/dev/null)
+BENCH_PERIOD = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON) 2>/dev/null)
+
+rules:
+	@mkdir -p $(RULES_OUT)
+	@[ -n "$(BENCH_TESTS)" ] || { echo "no bench runs in $(DESIGN_JSON)"; exit 1; }
+	@failed=; for test in $(BENCH_TESTS); do \
+	    $(call bench_sim,clpc_tb,$(RULES_OUT)/$$test.log,$(CELL_MODELS) $(RTL) $(BENCH_FILES) tb/clpc_rules.sv,+test=$$test +period_ns=$(BENCH_PERIOD)); \
+	    status=$$?; \
+	    sed -i '/ Writing \| Reading /d' $(RULES_OUT)/$$test.log; \
+	    for kind in gate sequencer synchronizer capture; do \
+	        grep -q "^RULE $$kind " $(RULES_OUT)/$$test.log || { echo "no $$kind rule bound"; status=1; }; \
+	    done; \
+	    if [ $$status -eq 0 ] && ! grep -q '^BENCH FAIL' $(RULES_OUT)/$$test.log && grep -q '^BENCH PASS' $(RULES_OUT)/$$test.log; then \
+	        echo "rules $$test: pass"; \
+	    else \
+	        echo "rules $$test: FAIL"; grep -m 5 'BENCH FAIL\|ERROR' $(RULES_OUT)/$$test.log; failed="$$failed $$test"; \
+	    fi; \
+	done; [ -z "$$failed" ] || { echo "rules failed in:$$failed"; exit 1; }
 
 equiv: $(BUILD)/3_place.v
 	$(call prove_equal,$(BUILD)/3_place.v,$(SRAM_LIB),$(RTL),$(BUILD)/stages,$(BUILD)/equiv)

@@ -25,6 +25,7 @@ step() {
 step model python3 -m pytest -q model
 step cases python3 tests/cases/gen_cases.py --check
 step function signoff run signoff/clpc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+step rules make rules RULES_OUT=build/ci/rules
 step flow make ci-flow
 step equiv make equiv
 step early make early EARLY_OUT=build/ci/early

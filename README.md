@@ -93,7 +93,8 @@ versions.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, the case files' check, the sign-off function group (lock, design, bench, coverage, mutants), the flow through placement and scan stitching with the floorplan and scan chain checks, the equivalence proof and the early sign-off; about 12 minutes |
+| `make ci` | the test command: model checks, the case files' check, the sign-off function group (lock, design, bench, coverage, mutants), the testbench with its bound rules, the flow through placement and scan stitching with the floorplan and scan chain checks, the equivalence proof and the early sign-off; about 12 minutes |
+| `make rules` | the testbench with the rules of tb/clpc_rules.sv bound into the units, which the sign-off's bench can't hold; about 25 s |
 | `make report` | synthesis through placement, with reports |
 | `make gds views` | the routed layout, the GDS and the hand-off views in build/clpc/views |
 | `make layout-checks` | our own checks of the routed layout: scan shift simulation, four-state reset check, clock trees, hold table |
