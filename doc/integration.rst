@@ -64,8 +64,7 @@ through its obstructions. On every layer from the wells to met5 they cover
 the L exactly and leave the notch free, and SIZE gives the bounding box. Every
 signal pin lies on one of the six edges of the L, which pin_order.txt names
 (west, south, east, notch_floor, notch_side or north). The supply pins are
-the met5 straps. A strap is listed by the edge that its end reaches, or as
-inside where it reaches none, as the strap across the south arm does. The
+the met5 strap ends on the west and east edges, listed by their edge. The
 check compares every pin shape of the LEF with the DEF and with
 pin_order.txt, and fails on any difference or on a signal shape off the
 outline.
@@ -96,7 +95,7 @@ with 10 fF on the outputs and no input slew, so that a slack reads directly as
 setup, hold or clock-to-output. All 114 arcs and the latest sink of each of the
 four clock trees must agree within 25 ps. For each kind of arc the table gives
 the port with the largest figure at ss (the smallest for the early
-clock-to-output), as view / layout in ns, from the layout of commit ab6782d:
+clock-to-output), as view / layout in ns, from the layout of commit 41d0fa6:
 
 .. list-table::
    :header-rows: 1
@@ -108,48 +107,50 @@ clock-to-output), as view / layout in ns, from the layout of commit ab6782d:
      - ff
    * - DFE input, setup
      - ``dfe_slot``
-     - -1.846 / -1.846
-     - -1.029 / -1.029
-     - -0.692 / -0.692
+     - -1.159 / -1.159
+     - -0.712 / -0.712
+     - -0.497 / -0.497
    * - DFE input, hold
-     - ``dfe_ref_q[15]``
-     - 2.967 / 2.967
-     - 1.639 / 1.639
-     - 1.099 / 1.099
+     - ``dfe_ref_q[8]``
+     - 2.160 / 2.160
+     - 1.199 / 1.199
+     - 0.822 / 0.822
    * - DFE output, clock to output (late)
-     - ``dfe_rf_step[0]``
-     - 9.905 / 9.905
-     - 5.130 / 5.128
-     - 3.374 / 3.374
+     - ``dfe_gain[3]``
+     - 8.984 / 8.984
+     - 4.763 / 4.760
+     - 3.171 / 3.171
    * - DFE output, clock to output (early)
-     - ``dfe_gain[7]``
-     - 8.322 / 8.331
-     - 4.413 / 4.413
-     - 2.898 / 2.898
+     - ``dfe_rf_step[1]``
+     - 7.608 / 7.609
+     - 3.991 / 3.991
+     - 2.625 / 2.625
    * - host_ack, clock to output (late)
      - ``host_ack``
-     - 9.553 / 9.546
-     - 4.835 / 4.830
-     - 3.251 / 3.250
+     - 7.814 / 7.810
+     - 4.030 / 4.027
+     - 2.667 / 2.667
    * - host_ack, clock to output (early)
      - ``host_ack``
-     - 9.109 / 9.114
-     - 4.796 / 4.798
-     - 3.172 / 3.173
+     - 7.666 / 7.670
+     - 4.001 / 4.003
+     - 2.621 / 2.621
    * - largest difference, every arc and tree (ps)
-     -
-     - 9.4
-     - 4.9
-     - 2.8
+     - 
+     - 8.8
+     - 3.5
+     - 2.1
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
 The same session gives the insertion delay of each clock port, from the port to
 the clock pin of every flop on its active edge, without derate or source
-latency. The SRAM clock pins on clk_core are given apart. Sign-off's own
-clock figures carry the 5% derate, so they come out higher. From the layout of
-commit ab6782d, in ns:
+latency, with an ideal edge at the port. The SRAM clock pins on clk_core are
+given apart. Sign-off's own clock figures carry the 5% derate, and our clock
+check drives the ports through the constraints' driving cell, so both come out
+higher (0.3 ns more on clk_core at ss). From the layout of commit 41d0fa6, as
+min / mean / max in ns:
 
 .. list-table::
    :header-rows: 1
@@ -161,29 +162,29 @@ commit ab6782d, in ns:
      - ff
    * - clk_core
      - 6,777
-     - 3.537 / 3.640 / 3.939
-     - 1.912 / 1.975 / 2.137
-     - 1.263 / 1.304 / 1.397
+     - 2.669 / 2.775 / 3.061
+     - 1.452 / 1.518 / 1.659
+     - 0.964 / 1.007 / 1.099
    * - clk_core at the SRAMs
      - 8
-     - 3.740 / 3.840 / 3.902
-     - 2.039 / 2.085 / 2.110
-     - 1.339 / 1.362 / 1.376
+     - 2.740 / 2.825 / 2.913
+     - 1.506 / 1.554 / 1.606
+     - 0.993 / 1.025 / 1.058
    * - clk_dfe
      - 119
-     - 3.411 / 3.419 / 3.428
-     - 1.850 / 1.857 / 1.861
-     - 1.225 / 1.233 / 1.236
+     - 2.803 / 2.817 / 2.832
+     - 1.524 / 1.537 / 1.546
+     - 1.007 / 1.020 / 1.026
    * - clk_fb
      - 276
-     - 1.049 / 1.118 / 1.155
-     - 0.583 / 0.625 / 0.656
-     - 0.392 / 0.423 / 0.449
+     - 2.337 / 2.365 / 2.515
+     - 1.271 / 1.292 / 1.395
+     - 0.848 / 0.864 / 0.943
    * - clk_host
      - 80
-     - 1.296 / 1.302 / 1.306
-     - 0.723 / 0.726 / 0.729
-     - 0.487 / 0.489 / 0.492
+     - 3.019 / 3.025 / 3.031
+     - 1.638 / 1.641 / 1.645
+     - 1.083 / 1.087 / 1.090
 
 Constraints
 ~~~~~~~~~~~
@@ -203,8 +204,9 @@ generated, so changes go into ``constraints/``.
 
 Sign-off picks the register nearest the mean at each corner on its own, so its
 budgets can differ from the copy's by the distance between the two. On the
-layout of commit ab6782d every reference register lay within 25 ps of
-the mean that sign-off computes, and the check allows 50 ps. OpenROAD reads the
+layout of commit 41d0fa6 every reference register lay within 4 ps of the
+mean that the read-back computes, in every mode and corner, and the check
+allows 50 ps. OpenROAD reads the
 copies back with clpc.v and each corner's SPEF, one session for each mode and
 corner, and every net with a load has parasitics.
 
@@ -213,14 +215,26 @@ Clocks
 
 clk_core and clk_dfe must come from one PLL (divided by 3 and by 4), with
 clk_dfe arriving 0 to 0.3 ns after clk_core at the block's pins. The block
-has been timed with the falling edge of clk_core as late as 8.138 ns (two of
-the three PLL periods high); a later falling edge breaks the SRAM reads.
-clk_fb comes from the ADC with its data and is timed at the pins. clk_host is
-asynchronous. In test modes one 25 MHz clock drives all four clock ports.
+has been timed with the falling edge of clk_core as late as 8.138 ns, which
+is two of the three PLL periods high. A later falling edge breaks the SRAM
+reads, so the divider's duty cycle must stay within that. clk_fb comes from
+the ADC with its data and is timed at the pins. clk_host is asynchronous.
+
+Inside the block, clk_core and clk_dfe are balanced at the crossing flops:
+the worst launch and capture pair differs by 0.248 ns at ss (limit 0.4),
+counted from the pins. The chip must therefore deliver the two clocks to the
+pins with no more than the 0 to 0.3 ns offset above, and must not balance
+them against anything else. The insertion delays per port and corner are in
+the table above; sign-off's figures add the 5% derate.
+
+In shift and capture one 25 MHz test clock drives all four clock ports, and
+the registers on port paths lie within 1.2 ns of their mean (3% of the
+period) at every corner. The block meets this by delaying clk_fb's and
+clk_host's roots, so the chip must feed the four ports from one point of its
+test clock tree, with no more than a few tens of picoseconds between them.
 
 Port budgets of the DFE and the register port count from the mean clock
-arrival at the block's own registers, which the views include. The insertion
-delays and skews measured on the routed block are in the run records.
+arrival at the block's own registers, which the views include.
 
 Resets
 ------
@@ -244,10 +258,11 @@ them all.
 Signals use met1 to met4 only. The supply nets are VDD and VSS. The block
 uses met5 itself for its horizontal straps (1.6 um wide, 54.4 um apart,
 alternating VDD and VSS), so the chip cannot join them from above. The
-supply pins are the last 3.2 um of each strap where it meets the outline, on
-the west, east and notch edges: 69 pins for each net. The chip must connect
-every one of them, on met5, to its own grid at the block's edge. Straps that
-stop at an SRAM are fed through the met4 straps.
+supply pins are the last 3.2 um of each strap where it meets the outline:
+for each net 46 on the west edge and 23 on the east edge of the south arm.
+The straps of the upper arm stop 14 um short of the notch edge and are fed
+from the west. The chip must connect every pin, on met5, to its own grid at
+the block's edge.
 
 Fed only at those pins, with 6 mW in each of the eight SRAMs and the rest of
 the block at the power of its own workload (typical corner), the static drop
@@ -260,7 +275,34 @@ layout with the strap-end pins (run record "Clock trees and supply pins").
 Scan
 ----
 
-Eight scan chains run from scan_in[k] to scan_out[k]. scan_mode selects test
-mode and bypasses the reset synchronizers, so the reset pins drive the
-domains directly; scan_en shifts and forces every clock gate open. In
-functional use both are held low.
+Eight scan chains run from scan_in[k] to scan_out[k], 906 or 907 flops each
+(within 0.06% of their mean). Chains are grouped by clock, and where a chain
+passes from one clock tree to another it goes through a lockup latch
+(sky130_fd_sc_hd__dlxtn, four in all). The falling-edge flops of the ADC
+capture sit at the head of chain 0. scan_mode selects test mode and bypasses
+the reset synchronizers, so the reset pins drive the domains directly;
+scan_en shifts and forces every clock gate open. In functional use both are
+held low. The test clock is 25 MHz (40 ns) on all four clock ports, and our
+own shift simulation flushes every chain on the routed netlist.
+
+Estimates
+---------
+
+Some figures rest on models that the kit gives only in part:
+
+* the SRAM has a typical Liberty view only, so every timing figure at an
+  SRAM pin, at every corner, is an estimate;
+* the SRAM's LEF gives no antenna gate area, so the flow adds 0.06 um^2 (a
+  minimum gate) to each SRAM input in a run-time copy of the LEF. The antenna
+  check and its diodes rest on that estimate;
+* the SRAM's power is the 6 mW that the limits give for each, so power and
+  IR drop are estimates too.
+
+Not checked
+-----------
+
+The density rules of the filled block were not run, because the sign-off's
+DRC deck covers spacing and width but not the density windows. The chip's
+own IR drop up to the supply pins, and timing across the block's edge in the
+chip (flat timing), are the chip team's.
+
