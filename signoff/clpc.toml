@@ -5,6 +5,10 @@ patience = 3
 # clk_dfe is the same PLL divided by 4
 related_clocks = [["clk_core", "clk_dfe"]]
 
+# the kit's density rules on the filled block, beside the spacing and width rules
+[decks]
+density = true
+
 [files]
 synth = "build/clpc/1_synth.v"
 def = "build/clpc/6_final.def"
