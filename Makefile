@@ -247,7 +247,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) report gds views image
 	signoff run signoff/clpc.toml -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS); \
-	    status=$$?; $(MAKE) -k check-chains layout-checks || status=1; exit $$status
+	    status=$$?; $(MAKE) -k check-chains layout-checks views-check cell-causes || status=1; exit $$status
 
 $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 	IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(LOGS)/image_$*.log 2>&1 || { tail $(LOGS)/image_$*.log; exit 1; }
@@ -333,7 +333,7 @@ clock-check: $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/clock_$(corner).txt)
 hold-table: $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/hold_$(corner).txt)
 	python3 scripts/hold_table.py --table $(CHECK_OUT)/hold_table.rst $^
 
-layout-checks: scan-sim reset-check clock-check hold-table
+layout-checks: scan-sim reset-check clock-check fb-paths hold-table
 
 # Cells and area by cause at each stage, against the synthesized netlist
 CAUSE_NETLIST ?= $(BUILD)/1_synth.v
