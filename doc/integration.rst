@@ -95,7 +95,7 @@ with 10 fF on the outputs and no input slew, so that a slack reads directly as
 setup, hold or clock-to-output. All 114 arcs and the latest sink of each of the
 four clock trees must agree within 25 ps. For each kind of arc the table gives
 the port with the largest figure at ss (the smallest for the early
-clock-to-output), as view / layout in ns, from the layout of commit 41d0fa6:
+clock-to-output), as view / layout in ns, from the layout of commit c0d094f:
 
 .. list-table::
    :header-rows: 1
@@ -107,39 +107,39 @@ clock-to-output), as view / layout in ns, from the layout of commit 41d0fa6:
      - ff
    * - DFE input, setup
      - ``dfe_slot``
-     - -1.159 / -1.159
-     - -0.712 / -0.712
-     - -0.497 / -0.497
+     - -1.151 / -1.151
+     - -0.708 / -0.708
+     - -0.495 / -0.494
    * - DFE input, hold
      - ``dfe_ref_q[8]``
-     - 2.160 / 2.160
-     - 1.199 / 1.199
-     - 0.822 / 0.822
+     - 2.198 / 2.199
+     - 1.229 / 1.229
+     - 0.837 / 0.837
    * - DFE output, clock to output (late)
-     - ``dfe_gain[3]``
-     - 8.984 / 8.984
-     - 4.763 / 4.760
-     - 3.171 / 3.171
+     - ``dfe_gain[13]``
+     - 9.207 / 9.207
+     - 4.940 / 4.937
+     - 3.275 / 3.275
    * - DFE output, clock to output (early)
-     - ``dfe_rf_step[1]``
-     - 7.608 / 7.609
-     - 3.991 / 3.991
-     - 2.625 / 2.625
+     - ``dfe_gain[10]``
+     - 7.781 / 7.782
+     - 3.994 / 3.996
+     - 2.612 / 2.613
    * - host_ack, clock to output (late)
      - ``host_ack``
-     - 7.814 / 7.810
-     - 4.030 / 4.027
-     - 2.667 / 2.667
+     - 7.807 / 7.803
+     - 4.020 / 4.017
+     - 2.662 / 2.662
    * - host_ack, clock to output (early)
      - ``host_ack``
-     - 7.666 / 7.670
-     - 4.001 / 4.003
-     - 2.621 / 2.621
+     - 7.637 / 7.641
+     - 4.003 / 4.005
+     - 2.622 / 2.622
    * - largest difference, every arc and tree (ps)
      - 
-     - 8.8
-     - 3.5
-     - 2.1
+     - 9.0
+     - 3.6
+     - 2.2
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -149,7 +149,7 @@ the clock pin of every flop on its active edge, without derate or source
 latency, with an ideal edge at the port. The SRAM clock pins on clk_core are
 given apart. Sign-off's own clock figures carry the 5% derate, and our clock
 check drives the ports through the constraints' driving cell, so both come out
-higher (0.3 ns more on clk_core at ss). From the layout of commit 41d0fa6, as
+higher (0.3 ns more on clk_core at ss). From the layout of commit c0d094f, as
 min / mean / max in ns:
 
 .. list-table::
@@ -162,29 +162,29 @@ min / mean / max in ns:
      - ff
    * - clk_core
      - 6,777
-     - 2.669 / 2.775 / 3.061
-     - 1.452 / 1.518 / 1.659
-     - 0.964 / 1.007 / 1.099
+     - 2.660 / 2.773 / 3.052
+     - 1.447 / 1.518 / 1.655
+     - 0.961 / 1.006 / 1.097
    * - clk_core at the SRAMs
      - 8
-     - 2.740 / 2.825 / 2.913
-     - 1.506 / 1.554 / 1.606
-     - 0.993 / 1.025 / 1.058
+     - 2.748 / 2.819 / 2.897
+     - 1.510 / 1.550 / 1.595
+     - 0.996 / 1.023 / 1.052
    * - clk_dfe
      - 119
-     - 2.803 / 2.817 / 2.832
-     - 1.524 / 1.537 / 1.546
-     - 1.007 / 1.020 / 1.026
+     - 2.799 / 2.813 / 2.828
+     - 1.521 / 1.534 / 1.544
+     - 1.006 / 1.018 / 1.025
    * - clk_fb
      - 276
-     - 2.337 / 2.365 / 2.515
-     - 1.271 / 1.292 / 1.395
-     - 0.848 / 0.864 / 0.943
+     - 2.339 / 2.367 / 2.517
+     - 1.272 / 1.293 / 1.397
+     - 0.848 / 0.865 / 0.944
    * - clk_host
      - 80
-     - 3.019 / 3.025 / 3.031
-     - 1.638 / 1.641 / 1.645
-     - 1.083 / 1.087 / 1.090
+     - 3.024 / 3.031 / 3.035
+     - 1.640 / 1.643 / 1.647
+     - 1.085 / 1.089 / 1.091
 
 Constraints
 ~~~~~~~~~~~
@@ -204,7 +204,7 @@ generated, so changes go into ``constraints/``.
 
 Sign-off picks the register nearest the mean at each corner on its own, so its
 budgets can differ from the copy's by the distance between the two. On the
-layout of commit 41d0fa6 every reference register lay within 4 ps of the
+layout of commit c0d094f every reference register lay within 5 ps of the
 mean that the read-back computes, in every mode and corner, and the check
 allows 50 ps. OpenROAD reads the
 copies back with clpc.v and each corner's SPEF, one session for each mode and
@@ -221,7 +221,7 @@ reads, so the divider's duty cycle must stay within that. clk_fb comes from
 the ADC with its data and is timed at the pins. clk_host is asynchronous.
 
 Inside the block, clk_core and clk_dfe are balanced at the crossing flops:
-the worst launch and capture pair differs by 0.248 ns at ss (limit 0.4),
+the worst launch and capture pair differs by 0.252 ns at ss (limit 0.4),
 counted from the pins. The chip must therefore deliver the two clocks to the
 pins with no more than the 0 to 0.3 ns offset above, and must not balance
 them against anything else. The insertion delays per port and corner are in
@@ -266,11 +266,11 @@ the block's edge.
 
 Fed only at those pins, with 6 mW in each of the eight SRAMs and the rest of
 the block at the power of its own workload (typical corner), the static drop
-within the block is 10.2 mV (0.57%) on VDD, worst at u_ref_ram2's vccd1 pin
-near (1433, 242) um, and 10.0 mV on VSS at u_ref_ram3's vssd1 pin near
+within the block is 10.3 mV (0.57%) on VDD, worst at u_ref_ram2's vccd1 pin
+near (1433, 242) um, and 10.1 mV on VSS at u_ref_ram3's vssd1 pin near
 (1433, 814) um, against a budget of 3% per rail. The chip's own drop to the
 pins comes on top. These figures are from the sign-off's IR check of the
-layout with the strap-end pins (run record "Clock trees and supply pins").
+layout of commit c0d094f (run record "Release 1.0").
 
 Scan
 ----
@@ -301,8 +301,10 @@ Some figures rest on models that the kit gives only in part:
 Not checked
 -----------
 
-The density rules of the filled block were not run, because the sign-off's
-DRC deck covers spacing and width but not the density windows. The chip's
-own IR drop up to the supply pins, and timing across the block's edge in the
-chip (flat timing), are the chip team's.
+The sign-off runs the kit's density deck on the filled block, and it passes,
+but that deck bounds each metal's density from above over the whole die, with
+no minimum and no windows, so windowed density was not checked. The SRAMs are
+black boxes to the DRC. The chip's own IR drop up to the supply pins, and
+timing across the block's edge in the chip (flat timing), are the chip
+team's.
 

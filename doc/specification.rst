@@ -448,9 +448,9 @@ On the frozen netlist the outline is fixed in whole sites (0.46 um) and rows
      - 8.360 (L: 6.298)
 
 The die adds a margin of 10.12 um (22 sites) east and west and 10.88 um
-(4 rows) north and south. The bounding box is 1.30:1. The placed design
-fills 45.7% of the L and the routed one 46.2%, with repair and clock
-buffers.
+(4 rows) north and south. The bounding box is 1.30:1. In release 1.0
+(layout of commit c0d094f) the placed design fills 45.1% of the L and the
+routed one 45.9%, with repair and clock buffers, taps and the SRAMs.
 
 The eight SRAMs stand in two rows of four in the south arm, their data edges
 facing a shared spine channel of about 150 um, with 60 um between columns
