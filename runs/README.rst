@@ -101,3 +101,13 @@ by title in its last column, give the paths, causes and fixes.
      - 48,503
      - 511,462
      - Added cells by cause
+   * - release 1.0, clean build, whole sign-off
+     - GDS
+     - +0.599
+     - 0
+     - +0.057 (ff)
+     - 0 edges
+     - 0
+     - 44,408
+     - 493,336
+     - Release 1.0

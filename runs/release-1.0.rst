@@ -1,0 +1,98 @@
+Release 1.0
+===========
+
+``make signoff`` ran once from a clean checkout of commit c0d094f (the RTL
+of commit 902c14d): synthesis to GDS and the hand-off views in about 8
+minutes on 8 cores, the whole sign-off in every mode at ss, tt and ff in 50
+minutes (``-j 8``, DRC the longest at 45), then our own checks in 12. The run
+was made with ``--record``, which wrote runs/signoff.csv, and beside the
+shared limits, so the lock check compared them. The verdict::
+
+    SIGNOFF OPEN clpc (not signed off): 28 passed; open: mutants;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passes except the mutant score::
+
+    OPEN  mutants  all: 83.333 % (at least 85), 25 of 30 caught (0 others
+          proved equivalent)
+          survivor 5 (all): rtl/sync_bit.sv:16: u_host_bridge.u_ack_sync.stage
+          is never reset
+          survivor 18 (all): rtl/fb_capture.sv:17: u_fb_capture.fall_valid is
+          never reset
+          survivor 20 (all): rtl/clock_gate.sv:9: u_corr_gate.test_enable
+          inverted at pin SCE of u_divider_gate.u_cell
+    PASS  drc      3 of 3 items passed, 2678 s
+          note: the kit's density deck bounds each metal from above, over the
+          whole die; it has no minimum and no windows
+
+The control draw catches 19 of 20. The five survivors of the main draw were
+tried three ways: directed pin tests in the second pass, tests of exact
+latencies, resets in mid-traffic and held outputs in this one, and checkers
+bound into the units (``make rules``), which catch every survivor but which
+the sign-off's bench refuses and its flattened mutant netlist would not
+carry. The item stays in signoff/pending with that cause, and the block is
+released as not signed off. ``signoff run --release`` was not run, because a
+release run allows nothing open.
+
+Figures
+-------
+
+From the sign-off's report and our own checks on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second sign-off
+     - release 1.0
+   * - setup slack, func at ss / tt / ff (ns)
+     - +0.796 / +2.114 / +2.214
+     - +0.599 / +2.206 / +2.633
+   * - worst hold slack (ns)
+     - +0.077 (func, ff)
+     - +0.057 (func, ff)
+   * - clk_core insertion at ss, latest register / SRAM pin (ns)
+     - 4.106 / 4.069
+     - 3.370 / 3.216
+   * - clk_core skew at ss (ns)
+     - 0.402
+     - 0.392
+   * - clk_fb insertion at ss (ns)
+     - 1.306
+     - 2.636
+   * - core-DFE crossing pair at ss (ns)
+     - 0.426
+     - 0.252
+   * - port skew in shift and capture at ss (ns)
+     - 2.423
+     - within the window (0.519 reported)
+   * - antenna nets
+     - 4
+     - 0
+   * - static IR drop, VDD / VSS
+     - 0.06% (fed over whole straps)
+     - 10.3 mV / 10.1 mV, 0.57% (fed at the strap ends)
+   * - standard cells without taps, and their area
+     - 50,175, 516,477 um^2
+     - 44,408, 493,336 um^2
+   * - hold-fix cells
+     - 937, 1.49%
+     - 828, 1.12%
+   * - power, func workload at tt
+     - 95.2 mW
+     - 95.5 mW
+   * - wire length
+     - -
+     - 2.03 m
+
+Our own checks all pass: the scan chain check (eight of 906 and 907 flops,
+0.06% from the mean), the scan shift simulation (1,830 shifts at 40 ns, every
+bit of every chain out in order), the four-state reset check (no control
+output unknown after any reset), the clock check at ss, tt and ff, the paths
+from the ADC pins, the hold table in every mode, the views' read-back (arcs
+within 9.0 ps of the layout at ss, the abstract and the GDS as in the DEF)
+and the cells by cause (none unclassified).
+
+The hold table by mode and path class, from the same run:
+
+.. include:: hold_table.rst

@@ -10,62 +10,91 @@ level, `clpc`, in sky130hd: about 37,000 standard cells from synthesis and
 eight 512 x 32 SRAMs on an L-shaped floorplan, with four clock domains and
 three modes (func, shift and capture).
 
-**The block is not signed off.** The latest whole sign-off ended in SIGNOFF
-FAIL on antenna and clocks, with mutants open. Those items and the misses of
-our own checks now stand in `signoff/pending`, each with its figure and
-cause.
+**The block is not signed off.** The whole sign-off of release 1.0 ended
+in SIGNOFF OPEN: every check passes except the mutant score, 25 of 30 caught
+against 26 needed, whose five survivors change nothing that the specification
+lets the pins show. That item stands in `signoff/pending` with its cause,
+after three different attempts (see "State"). Every script of our own passes.
 
 ![routed layout](runs/layout.png)
 
 ## Targets and results
 
-Figures are from the whole sign-off of the flow at commit df01b45, with the
-RTL of commit 902c14d, and from our own checks on that layout (run record
-"Second whole sign-off, from a clean build" in runs/).
+Figures are from the whole sign-off of release 1.0 (commit c0d094f, RTL of
+commit 902c14d), run from a clean checkout with `make signoff`, and from our
+own checks on that layout (run record "Release 1.0" in runs/).
 
 | target | limit | result | met |
 |---|---|---|---|
-| clk_core at ss (1.60 V, 100 C), 5% OCV, 0.37 ns uncertainty | 81.92 MHz, setup slack >= 0 | +0.796 ns in func (tt +2.114, ff +2.214) | yes |
-| hold at ss, tt and ff in func, shift and capture | slack >= 0 with 50 ps uncertainty | worst +0.077 ns (func, ff) | yes |
-| hold-fix cells | under 8% of standard-cell area | 937 cells, 7,716 um^2, 1.49% | yes |
-| skew in each domain | 0.6 ns | 0.402 ns (clk_core, ss) | yes |
-| insertion delay, clk_core and clk_dfe | 3.5 ns | clk_core 4.106 ns at ss (SRAM clock pins 4.069), clk_dfe 3.473 | no |
-| insertion delay, clk_fb | 3.0 ns | 1.306 ns at ss | yes |
-| clk_core to clk_dfe match at the crossing flops | 0.4 ns | 0.426 ns at ss (means 0.353 apart), 0.240 at tt | no |
-| port registers within the sign-off command's window | 1.2 ns in the test modes | 2.423 ns at ss in shift and capture | no |
+| clk_core at ss (1.60 V, 100 C), 5% OCV, 0.37 ns uncertainty | 81.92 MHz, setup slack >= 0 | +0.599 ns in func (tt +2.206, ff +2.633); shift and capture +3.988 | yes |
+| hold at ss, tt and ff in func, shift and capture | slack >= 0 with 50 ps uncertainty | worst +0.057 ns (func, ff); by mode and path class in runs/hold_table.rst | yes |
+| hold-fix cells | under 8% of standard-cell area | 828 cells, 5,522 um^2, 1.12% | yes |
+| skew in each domain | 0.6 ns | 0.392 ns (clk_core, ss) | yes |
+| insertion delay, clk_core and clk_dfe | 3.5 ns | clk_core 3.370 ns at ss (SRAM clock pins 3.216), clk_dfe 2.953 | yes |
+| insertion delay, clk_fb | 3.0 ns | 2.636 ns at ss | yes |
+| clk_core to clk_dfe match at the crossing flops | 0.4 ns | worst pair 0.252 ns at ss | yes |
+| port registers within the sign-off command's window | 1.2 ns in the test modes | within, at every corner (port skew 0.519 ns) | yes |
 | scan chains | eight, within 5% of their mean | eight of 906 and 907 (0.06%), shift simulation passes | yes |
-| utilization over the L | 45% at the start | 46.2% routed | yes |
+| utilization over the L | 45% at the start | 45.1% placed, 45.9% routed | yes |
+| die area | at most 8,360,400 um^2 | 8,360,313 um^2 (3,290.84 x 2,540.48 um) | yes |
 | signals on met1 to met4, power on met4 and met5 | as limited | as limited | yes |
-| static IR drop per rail, 6 mW in each SRAM | 3% | 0.06% (fed over whole met5 straps, so optimistic) | yes |
-| router DRC, KLayout DRC, LVS | 0, 0, clean | 0, 0, clean | yes |
-| antenna | none | 4 nets on met4, 1 to 4% over their ratio | no |
+| static IR drop per rail, 6 mW in each SRAM | 3% | 10.3 mV (0.57%), fed only at the met5 strap ends | yes |
+| router DRC, KLayout DRC with density, LVS | 0, 0, clean | 0, 0, clean | yes |
+| antenna | none | none (3 diodes placed by the ECO stage) | yes |
 | update latency, strobe to shadow write | at most one slot (40,960 cycles) | 39,689 cycles at the largest offset | yes |
 | new gain at the DFE pins after the strobe | within 4 clk_dfe cycles | on the 2nd clk_dfe edge, in every bench run | yes |
 | lag search | 256 lags within the slot | 13,586 cycles (166 us) at 20 lanes | yes |
-| size | about 38,000 cells | 37,085 from synthesis, 50,175 placed with repair and clock buffers | yes |
-| bench, coverage, mutants | every run, 90% lines and branches, 85% of mutants | 10 runs pass, 99.6% and 99.3%, mutants 25 of 30 (83%) | no |
+| size | about 38,000 cells | 37,085 from synthesis, 44,408 routed with repair and clock buffers | yes |
+| power, func workload at tt | none set | 95.5 mW, 66.3 mW of it in the SRAMs (an estimate) | - |
+| bench, coverage, mutants | every run, 90% lines and branches, 85% of mutants | 10 runs pass, 99.6% and 99.5%, mutants 25 of 30 (83%), control draw 19 of 20 | no |
 
 ## State
 
 The RTL is frozen at commit 902c14d. From there on an RTL change needs a
 reason from a report, a review or a failing test, and coverage of 90% of
 lines and branches is held in CI. The outline that 45% gives on the frozen
-netlist is in the specification, section "Floorplan".
+netlist is in the specification, section "Floorplan", and its die area is a
+goal of the limits.
 
-Open, each with its figure and cause in `signoff/pending` (the sign-off
-command's items and our own checks' keys) and in the run records:
+Closed since the second sign-off (run records "Clock trees and supply
+pins" and "Added cells by cause"):
 
-- four antenna nets on met4 that the router's own check passes;
-- port registers 2.4 ns from the mean in the test modes, because the clk_fb
-  and clk_host trees are much shorter than clk_core's;
-- clk_core insertion 4.1 ns against 3.5, and the core-DFE match 0.426 ns
-  against 0.4 at ss;
-- mutants 25 of 30 against 26, with survivors that the pins can't show.
+- clk_core is built by script in seven to eleven cells a path and reaches
+  its registers and SRAMs within 3.5 ns at ss; the short trees are delayed
+  at their roots, so the test modes' port registers lie within 1.2 ns of
+  their mean;
+- an ECO stage on the routed database places diodes where OpenROAD's
+  antenna check, with the technology LEF's rules, finds a fault, and
+  repairs hold, slew and load on extracted wires;
+- the supply pins are the met5 strap ends, and the IR drop is measured fed
+  only there;
+- the placement's repair changes only failing paths, and the global-route
+  repair keeps 10% of each limit in hand: 44,408 cells against 50,175;
+- the hand-off views are read back by other tools, the SDCs stand alone,
+  and the hold table covers every mode.
 
-Not checked: the static IR drop with the supply fed only at the strap ends
-on the outline, and timing at the SRAM pins on anything but the typical
-SRAM view (every figure there is an estimate). Functional ECOs, the release
-run and density rules have not been run.
+Open: the mutant score. The survivors are a synchronizer stage and a
+capture flop without reset, a pass-counter bit written outside the search,
+a refine start on abandon and the divider gate's test enable. Directed pin
+tests (latencies, resets in mid-traffic, outputs held while valid), then
+checkers bound into the units were tried. The checkers catch every survivor
+in `make rules`, but the sign-off's bench refuses binds and its mutants run
+on a flattened netlist, so its count stays at 25.
+
+Not checked: timing at the SRAM pins on anything but the typical SRAM view,
+and the SRAM's antenna gate area (0.06 um^2 a pin, a minimum gate), so every
+figure there is an estimate. Density within windows: the kit's density
+deck, which the sign-off runs, bounds each metal over the whole die only.
+Functional ECOs have not been needed, and `signoff run --release` has not
+been run, since it allows nothing open.
+
+## Release 1.0
+
+Release 1.0 is this repository at the commit that carries this section, with
+figures from the whole sign-off of commit c0d094f and the views that
+`make views` builds from it. It is handed over as not signed off, for the
+mutant score alone. The integration notes in doc/ give the clocks, resets,
+pins, supply feed and IR drop, scan, the estimates and what was not checked.
 
 ## Layout of the repository
 
@@ -96,9 +125,11 @@ versions.
 | `make ci` | the test command: model checks, the case files' check, the sign-off function group (lock, design, bench, coverage, mutants), the testbench with its bound rules, the flow through placement and scan stitching with the floorplan and scan chain checks, the equivalence proof and the early sign-off; about 12 minutes |
 | `make rules` | the testbench with the rules of tb/clpc_rules.sv bound into the units, which the sign-off's bench can't hold; about 25 s |
 | `make report` | synthesis through placement, with reports |
-| `make gds views` | the routed layout, the GDS and the hand-off views in build/clpc/views |
-| `make layout-checks` | our own checks of the routed layout: scan shift simulation, four-state reset check, clock trees, hold table |
-| `make signoff` | every result from a clean checkout to GDS, then the whole sign-off and our own checks; about an hour |
+| `make gds views` | the routed layout (with the ECO stage on the routed database, `make eco`), the GDS and the hand-off views in build/clpc/views |
+| `make views-check` | every hand-off view read back by a tool other than its writer, and the timing views' arcs against the layout (`make test-views-check` shows each check failing on a broken copy) |
+| `make layout-checks` | our own checks of the routed layout: scan shift simulation, four-state reset check, clock trees, paths from the ADC pins, hold table in every mode |
+| `make clock-levels`, `make cell-causes` | the clk_core latency by tree level, and the cells of each stage by the step that added them |
+| `make signoff` | every result from a clean checkout to GDS, then the whole sign-off and our own checks; about 75 minutes |
 | `make image IMAGE_RESOLUTION=6` | the pictures of the placed and routed layouts (runs/layout.png is the routed one) |
 
 `build/` holds every result and is never committed.
