@@ -96,3 +96,19 @@ and the cells by cause (none unclassified).
 The hold table by mode and path class, from the same run:
 
 .. include:: hold_table.rst
+
+Known weaknesses
+----------------
+
+* The crossing entry for scan_out names the tail of chain 7 that stitching
+  by location picks in this layout (u_host_bridge.addr_held); a placement
+  that moves the tail needs the entry changed with it.
+* Our hold table reads the func core-DFE class at 0.045 ns at ff, where the
+  sign-off's worst hold is 0.057 ns; the two extractions differ by that much.
+* The timing views carry the 5% derate on setup and hold arcs but not on
+  clock-to-output or the clock tree paths, so the chip must derate the clpc
+  instance (integration notes, "Timing views").
+* flow/settings.tcl is an input of every stage, so any change to it reruns
+  the flow from the floorplan (about 8 minutes).
+* The checkers of ``make rules`` run only in our own simulation: the
+  sign-off's bench refuses binds.
