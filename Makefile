@@ -390,3 +390,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# Release 1.1, the ECO level
+include eco/rf_hold.mk
