@@ -28,3 +28,59 @@ $(ECO_BUILD)/1_synth.v: $(ECO_SRC)/applied $(ECO_DESIGN) tools/synth.tcl $(FUNC_
 
 eco-synth: $(ECO_BUILD)/1_synth.v
 .PHONY: eco-synth
+
+# Layout ECO on release 1.0's routed database, $(ECO_START), from the main build
+ECO_START ?= $(BUILD)/5_3_eco.odb
+ECO_START_CHAINS ?= $(BUILD)/reports/scan_chains.rpt
+ECO_START_SUMMARY ?= $(BUILD)/reports/5_2_route.summary.rpt
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_LIBERTY := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+ECO_ENV = ECO_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START)
+
+# Start of the ECO as DEF and netlist; the DEF is also the start of sign-off's frozen check
+$(ECO_STAMPS)/start.md5: eco/rf_hold/start.tcl $(ECO_START) FORCE
+	$(stamp)
+$(ECO_BUILD)/start.def $(ECO_BUILD)/start.v &: $(ECO_STAMPS)/start.md5
+	@mkdir -p $(ECO_LOGS)
+	$(ECO_ENV) $(call layout_stage,eco/rf_hold/start.tcl,$(ECO_LOGS)/start.log)
+
+# Endpoints of the start against the patched netlist, and the cells that the change needs
+$(ECO_STAMPS)/compare.md5: eco/rf_hold/compare_netlists.py $(ECO_BUILD)/start.v $(ECO_BUILD)/1_synth.v $(ECO_LIBERTY) FORCE
+	$(stamp)
+$(ECO_BUILD)/patch/patch.txt $(ECO_BUILD)/patch/compare.rpt &: $(ECO_STAMPS)/compare.md5
+	@mkdir -p $(@D)
+	python3 eco/rf_hold/compare_netlists.py --old $(ECO_BUILD)/start.v --new $(ECO_BUILD)/1_synth.v \
+	    --liberty $(ECO_LIBERTY) --layout-only 'scan_lockup_*' --inserted-ports 'scan_out*' \
+	    --workdir $(ECO_BUILD)/patch --patch $(ECO_BUILD)/patch/patch.txt --report $(ECO_BUILD)/patch/compare.rpt
+
+# Patch: new cells placed, dead cells removed, new flops on their trees and chains
+$(ECO_STAMPS)/patch.md5: eco/rf_hold/patch.tcl flow/settings.tcl flow/netlist.tcl $(ECO_START) $(ECO_START_CHAINS) \
+    $(ECO_BUILD)/patch/patch.txt FORCE
+	$(stamp)
+$(ECO_BUILD)/5_1_patch.odb $(ECO_BUILD)/5_1_patch.nets $(ECO_BUILD)/reports/scan_chains.rpt &: $(ECO_STAMPS)/patch.md5
+	$(ECO_ENV) ECO_PATCH=$(ECO_BUILD)/patch/patch.txt ECO_START_CHAINS=$(ECO_START_CHAINS) \
+	    $(call layout_stage,eco/rf_hold/patch.tcl,$(ECO_LOGS)/5_1_patch.log)
+
+# Route of the touched nets
+$(ECO_STAMPS)/route.md5: eco/rf_hold/route.tcl $(FLOW_COMMON) $(HOOKS) $(FUNC_SDC) $(ECO_START_SUMMARY) \
+    $(ECO_BUILD)/5_1_patch.odb $(ECO_BUILD)/5_1_patch.nets FORCE
+	$(stamp)
+$(ECO_BUILD)/5_2_route.odb $(ECO_BUILD)/reports/5_2_route.summary.rpt &: $(ECO_STAMPS)/route.md5
+	$(ECO_ENV) ECO_START_SUMMARY=$(ECO_START_SUMMARY) $(call layout_stage,eco/rf_hold/route.tcl,$(ECO_LOGS)/5_2_route.log)
+
+# The comparison must fail on a netlist with a register left out and find a changed gate
+eco-compare-test: $(ECO_BUILD)/1_synth.v
+	python3 eco/rf_hold/compare_netlists_test.py --netlist $(ECO_BUILD)/1_synth.v --liberty $(ECO_LIBERTY) \
+	    --out $(ECO_BUILD)/tests
+
+eco-start: $(ECO_BUILD)/start.def
+eco-compare: $(ECO_BUILD)/patch/patch.txt
+eco-patch: $(ECO_BUILD)/5_1_patch.odb
+eco-route: $(ECO_BUILD)/5_2_route.odb
+
+# Release 1.0's own ECO stage, fill, GDS and views on the ECO's route, in a make of its own.
+# Its 5_2_route.odb is taken as it is, so nothing before flow/eco.tcl runs there.
+eco-layout: $(ECO_BUILD)/5_2_route.odb $(ECO_BUILD)/start.def
+	$(MAKE) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) ECO_START=$(ECO_START) -o $(ECO_BUILD)/5_2_route.odb gds views
+
+.PHONY: eco-start eco-compare eco-compare-test eco-patch eco-route eco-layout
