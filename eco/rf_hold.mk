@@ -2,6 +2,9 @@
 # The frozen sources stay as they are; the patches are applied to a copy under $(ECO_BUILD).
 
 ECO_BUILD ?= build/rf_hold
+
+# The ECO's own rules; the make that runs release 1.0's later stages in $(ECO_BUILD) leaves them out
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(wildcard eco/rf_hold/*.patch)
 ECO_DESIGN := designs/clpc_rf_hold.json
@@ -57,13 +60,13 @@ $(ECO_BUILD)/patch/patch.txt $(ECO_BUILD)/patch/compare.rpt &: $(ECO_STAMPS)/com
 $(ECO_STAMPS)/patch.md5: eco/rf_hold/patch.tcl flow/settings.tcl flow/netlist.tcl $(ECO_START) $(ECO_START_CHAINS) \
     $(ECO_BUILD)/patch/patch.txt FORCE
 	$(stamp)
-$(ECO_BUILD)/5_1_patch.odb $(ECO_BUILD)/5_1_patch.nets $(ECO_BUILD)/reports/scan_chains.rpt &: $(ECO_STAMPS)/patch.md5
+$(ECO_BUILD)/5_1_patch.odb $(ECO_BUILD)/5_1_patch.nets $(ECO_BUILD)/5_1_patch.cells $(ECO_BUILD)/reports/scan_chains.rpt &: $(ECO_STAMPS)/patch.md5
 	$(ECO_ENV) ECO_PATCH=$(ECO_BUILD)/patch/patch.txt ECO_START_CHAINS=$(ECO_START_CHAINS) \
 	    $(call layout_stage,eco/rf_hold/patch.tcl,$(ECO_LOGS)/5_1_patch.log)
 
 # Route of the touched nets
 $(ECO_STAMPS)/route.md5: eco/rf_hold/route.tcl $(FLOW_COMMON) $(HOOKS) $(FUNC_SDC) $(ECO_START_SUMMARY) \
-    $(ECO_BUILD)/5_1_patch.odb $(ECO_BUILD)/5_1_patch.nets FORCE
+    $(ECO_BUILD)/5_1_patch.odb $(ECO_BUILD)/5_1_patch.nets $(ECO_BUILD)/5_1_patch.cells FORCE
 	$(stamp)
 $(ECO_BUILD)/5_2_route.odb $(ECO_BUILD)/reports/5_2_route.summary.rpt &: $(ECO_STAMPS)/route.md5
 	$(ECO_ENV) ECO_START_SUMMARY=$(ECO_START_SUMMARY) $(call layout_stage,eco/rf_hold/route.tcl,$(ECO_LOGS)/5_2_route.log)
@@ -84,3 +87,5 @@ eco-layout: $(ECO_BUILD)/5_2_route.odb $(ECO_BUILD)/start.def
 	$(MAKE) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) ECO_START=$(ECO_START) -o $(ECO_BUILD)/5_2_route.odb gds views
 
 .PHONY: eco-start eco-compare eco-compare-test eco-patch eco-route eco-layout
+
+endif

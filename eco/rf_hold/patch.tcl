@@ -434,8 +434,9 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
 }
 
 # Stitching
-# A new flop goes between two neighbours of its own domain and edge, where it adds the least
-# wire, never ahead of a chain's head or behind its tail.
+# A new flop goes between the two neighbours of its own domain and edge that lie nearest to
+# it, never ahead of a chain's head or behind its tail. The shortest added wire alone would
+# split long hops between regions, and such a net broke an antenna rule at the new flop.
 proc distance {a b} {
     lassign [center $a] ax ay
     lassign [center $b] bx by
@@ -452,7 +453,7 @@ foreach row [lsort -index 0 $clock_rows] {
             lassign [lindex $chain $i] kind_a a domain_a falling_a
             lassign [lindex $chain $i+1] kind_b b domain_b falling_b
             if {$kind_a ne "flop" || $kind_b ne "flop" || $domain_a ne $domain || $domain_b ne $domain || $falling_a || $falling_b} continue
-            set cost [expr {[distance $a $inst] + [distance $inst $b] - [distance $a $b]}]
+            set cost [expr {[distance $a $inst] + [distance $inst $b]}]
             if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $k $i] }
         }
     }
@@ -471,7 +472,7 @@ foreach row [lsort -index 0 $clock_rows] {
     dict set touched [$net getName] 1
     dict set touched [[$output getNet] getName] 1
     lset chains $k [linsert $chain $i+1 [list flop $inst $domain 0]]
-    lappend stitch_rows [format "%-44s chain %d after %s (%.1f um more wire)" $name $k [$a getName] [expr {$cost / double($dbu)}]]
+    lappend stitch_rows [format "%-44s chain %d after %s (%.1f um to both neighbours)" $name $k [$a getName] [expr {$cost / double($dbu)}]]
 }
 
 # Legalization of the new cells alone
@@ -602,6 +603,9 @@ foreach name [lsort [dict keys $touched]] {
 }
 set fd [open $eco_build/5_1_patch.nets w]
 foreach name $routed { puts $fd $name }
+close $fd
+set fd [open $eco_build/5_1_patch.cells w]
+dict for {name inst} $new_insts { puts $fd [$inst getName] }
 close $fd
 
 set fd [open $eco_build/reports/5_1_patch.rpt w]

@@ -83,4 +83,25 @@ if {$violations > $start_violations} {
     error "the route leaves $violations router violations, $start_violations in release 1.0, see $report.drc.rpt"
 }
 
+# Start cells locked
+# Release 1.0's ECO stage locks only PLACED cells around its legalizer, and takes the cells
+# that its repair resized as movable. Locked here, the start cells keep their places through
+# that stage and the fill, and only the cells that the patch or the repair added can move.
+set added {}
+set fd [open $eco_build/5_1_patch.cells]
+foreach name [split [read $fd] \n] {
+    if {$name ne ""} { dict set added $name 1 }
+}
+close $fd
+set locked 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        incr locked
+    }
+}
+set fd [open $report.summary.rpt a]
+puts $fd "start_cells_locked $locked"
+close $fd
+
 write_db $eco_build/5_2_route.odb
