@@ -60,7 +60,8 @@ $(ECO_BUILD)/patch/patch.txt $(ECO_BUILD)/patch/compare.rpt &: $(ECO_STAMPS)/com
 $(ECO_STAMPS)/patch.md5: eco/rf_hold/patch.tcl flow/settings.tcl flow/netlist.tcl $(ECO_START) $(ECO_START_CHAINS) \
     $(ECO_BUILD)/patch/patch.txt FORCE
 	$(stamp)
-$(ECO_BUILD)/5_1_patch.odb $(ECO_BUILD)/5_1_patch.nets $(ECO_BUILD)/5_1_patch.cells $(ECO_BUILD)/reports/scan_chains.rpt &: $(ECO_STAMPS)/patch.md5
+$(ECO_BUILD)/5_1_patch.odb $(ECO_BUILD)/5_1_patch.nets $(ECO_BUILD)/5_1_patch.cells $(ECO_BUILD)/reports/5_1_patch.rpt \
+    $(ECO_BUILD)/reports/scan_chains.rpt &: $(ECO_STAMPS)/patch.md5
 	$(ECO_ENV) ECO_PATCH=$(ECO_BUILD)/patch/patch.txt ECO_START_CHAINS=$(ECO_START_CHAINS) \
 	    $(call layout_stage,eco/rf_hold/patch.tcl,$(ECO_LOGS)/5_1_patch.log)
 
@@ -86,6 +87,16 @@ eco-route: $(ECO_BUILD)/5_2_route.odb
 eco-layout: $(ECO_BUILD)/5_2_route.odb $(ECO_BUILD)/start.def
 	$(MAKE) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) ECO_START=$(ECO_START) -o $(ECO_BUILD)/5_2_route.odb gds views
 
-.PHONY: eco-start eco-compare eco-compare-test eco-patch eco-route eco-layout
+# Sign-off's frozen table, with the cells that the patch removed and the flops that it added
+signoff/clpc_rf_hold.frozen.toml: eco/rf_hold/frozen_except.py $(ECO_BUILD)/reports/5_1_patch.rpt
+	python3 $< --patch-report $(ECO_BUILD)/reports/5_1_patch.rpt --start $(ECO_BUILD)/start.def --output $@
+eco-frozen: signoff/clpc_rf_hold.frozen.toml
+
+# Start cells in the final layout: none moved, none removed but by the patch
+eco-check-placement: $(ECO_BUILD)/start.def $(ECO_BUILD)/reports/5_1_patch.rpt
+	python3 eco/rf_hold/compare_placement.py --start $(ECO_BUILD)/start.def --final $(ECO_BUILD)/6_final.def \
+	    --removed $(ECO_BUILD)/reports/5_1_patch.rpt
+
+.PHONY: eco-start eco-compare eco-compare-test eco-patch eco-route eco-layout eco-frozen eco-check-placement
 
 endif
