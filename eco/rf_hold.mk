@@ -40,6 +40,10 @@ ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_LIBERTY := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
 ECO_ENV = ECO_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START)
 
+# Reports of release 1.0 that come with its stitching and detailed route stages
+$(ECO_START_CHAINS): $(BUILD)/3_scan_chains.odb ;
+$(ECO_START_SUMMARY): $(BUILD)/5_2_route.odb ;
+
 # Start of the ECO as DEF and netlist; the DEF is also the start of sign-off's frozen check
 $(ECO_STAMPS)/start.md5: eco/rf_hold/start.tcl $(ECO_START) FORCE
 	$(stamp)

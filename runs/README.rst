@@ -111,3 +111,13 @@ by title in its last column, give the paths, causes and fixes.
      - 44,408
      - 493,336
      - Release 1.0
+   * - release 1.1 ECO (RF step dwell) on release 1.0's routed database
+     - GDS
+     - +0.596
+     - 0
+     - +0.069 (ff)
+     - -
+     - 26 (as release 1.0)
+     - 44,757
+     - 495,199
+     - Release 1.1 ECO: the RF step dwell on release 1.0's routed database

@@ -627,11 +627,9 @@ def main():
         if matcher.equal(net, old_net):
             kept += 1
             continue
-        if new.signature(net) != old.signature(old_net):
-            reasons["simulation differs"] += 1
-        else:
-            reasons["equal in simulation, not proven"] += 1
-        changed.setdefault(name, []).append(pin)
+        reason = "simulation differs" if new.signature(net) != old.signature(old_net) else "equal in simulation, not proven"
+        reasons[reason] += 1
+        changed.setdefault(name, []).append(f"{pin} ({reason})")
     changed_ports = [port for port, old_net in ports if not matcher.equal(port, old_net)]
     if changed_ports:
         fail(f"output ports change ({', '.join(changed_ports[:8])}); reconnecting a port is not patched")
@@ -640,7 +638,7 @@ def main():
     patch = Patch(new, matcher, set(old_endpoints))
     reconnections = []
     for name, changed_pins in changed.items():
-        for pin in changed_pins:
+        for pin in (entry.split()[0] for entry in changed_pins):
             reconnections.append((name, pin, patch.resolve(new.cells[name]["pins"][pin])))
     for name in added:
         patch.registers[name] = new.master(name)
@@ -686,7 +684,7 @@ def main():
         out.write(f"registers_removed {len(removed)}\n")
         out.write(f"registers_changed {len(changed)}\n")
         out.write(f"endpoint_pins_kept {kept}\n")
-        out.write(f"endpoint_pins_changed {sum(len(pins) for pins in changed.values())}\n")
+        out.write(f"endpoint_pins_changed {sum(len(entries) for entries in changed.values())}\n")
         for reason in sorted(reasons):
             out.write(f"  {reason}: {reasons[reason]}\n")
         out.write(f"output_ports_changed {len(changed_ports)}\n")
@@ -704,8 +702,8 @@ def main():
         for name in removed:
             out.write(f"  {name}\n")
         out.write("\nEndpoints changed, with the pins whose cone changed\n")
-        for name, pins in sorted(changed.items()):
-            out.write(f"  {name} {' '.join(pins)}\n")
+        for name, entries in sorted(changed.items()):
+            out.write(f"  {name} {', '.join(entries)}\n")
     print(f"registers added {len(added)}, removed {len(removed)}, changed {len(changed)}; "
           f"cells to add {len(patch.cells) + len(patch.registers)}, pins to reconnect {len(reconnections)}")
 

@@ -85,7 +85,7 @@ Not checked: timing at the SRAM pins on anything but the typical SRAM view,
 and the SRAM's antenna gate area (0.06 um^2 a pin, a minimum gate), so every
 figure there is an estimate. Density within windows: the kit's density
 deck, which the sign-off runs, bounds each metal over the whole die only.
-Functional ECOs have not been needed, and `signoff run --release` has not
+Release 1.0 needed no functional ECO, and `signoff run --release` has not
 been run, since it allows nothing open.
 
 ## Release 1.0
@@ -107,6 +107,7 @@ pins, supply feed and IR drop, scan, the estimates and what was not checked.
 | tests/ | our own checks' benches and tests; tests/cases/ holds the directed measurement cases and their generator |
 | constraints/ | SDC of each mode |
 | flow/ | layout scripts, one per stage, and their settings |
+| eco/ | release 1.1's RTL patch and the ECO that puts it on release 1.0's routed database |
 | scripts/ | our own checks and the CI script |
 | tools/ | everything tied to the particular synthesis, layout, simulation and equivalence tools, and which tool runs each step |
 | signoff/ | sign-off configuration, the locked limits and the open items |
@@ -129,6 +130,8 @@ versions.
 | `make views-check` | every hand-off view read back by a tool other than its writer, and the timing views' arcs against the layout (`make test-views-check` shows each check failing on a broken copy) |
 | `make layout-checks` | our own checks of the routed layout: scan shift simulation, four-state reset check, clock trees, paths from the ADC pins, hold table in every mode |
 | `make clock-levels`, `make cell-causes` | the clk_core latency by tree level, and the cells of each stage by the step that added them |
+| `make eco-layout` | release 1.1 as an ECO on release 1.0's routed database: the patched netlist, its comparison with the layout, the patch and its route, then release 1.0's ECO stage, fill, GDS and views in build/rf_hold (run record "Release 1.1 ECO: the RF step dwell on release 1.0's routed database"); about 6 minutes after release 1.0 |
+| `make eco-check-placement`, `make eco-compare-test` | no start cell of the ECO moved; the comparison failing on a broken netlist |
 | `make signoff` | every result from a clean checkout to GDS, then the whole sign-off and our own checks; about 75 minutes |
 | `make image IMAGE_RESOLUTION=6` | the pictures of the placed and routed layouts (runs/layout.png is the routed one) |
 
