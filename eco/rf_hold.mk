@@ -101,6 +101,19 @@ eco-check-placement: $(ECO_BUILD)/start.def $(ECO_BUILD)/reports/5_1_patch.rpt
 	python3 eco/rf_hold/compare_placement.py --start $(ECO_BUILD)/start.def --final $(ECO_BUILD)/6_final.def \
 	    --removed $(ECO_BUILD)/reports/5_1_patch.rpt
 
-.PHONY: eco-start eco-compare eco-compare-test eco-patch eco-route eco-layout eco-frozen eco-check-placement
+# The patch stage must stop on a net that the layout lacks, and the placement check on a moved
+# or unlisted removed start cell
+ECO_TESTS := $(ECO_BUILD)/tests
+eco-stage-test: $(ECO_BUILD)/patch/patch.txt $(ECO_BUILD)/start.def $(ECO_BUILD)/reports/5_1_patch.rpt
+	@mkdir -p $(ECO_TESTS)
+	sed '0,/ net {[^}]*}$$/s// net {no_such_net}/' $(ECO_BUILD)/patch/patch.txt > $(ECO_TESTS)/bad_patch.txt
+	@if ($(ECO_ENV) ECO_BUILD=$(ECO_TESTS) ECO_PATCH=$(ECO_TESTS)/bad_patch.txt ECO_START_CHAINS=$(ECO_START_CHAINS) \
+	    $(call layout_stage,eco/rf_hold/patch.tcl,$(ECO_TESTS)/bad_patch.log)) > /dev/null; then \
+	    echo "FAIL: the patch stage passed a patch with a net that the layout lacks"; exit 1; fi
+	grep -m1 'layout net no_such_net not found' $(ECO_TESTS)/bad_patch.log
+	python3 eco/rf_hold/compare_placement_test.py --start $(ECO_BUILD)/start.def --final $(ECO_BUILD)/6_final.def \
+	    --removed $(ECO_BUILD)/reports/5_1_patch.rpt --out $(ECO_TESTS)
+
+.PHONY: eco-start eco-compare eco-compare-test eco-stage-test eco-patch eco-route eco-layout eco-frozen eco-check-placement
 
 endif
