@@ -9,7 +9,10 @@ RTL, constraints and layout scripts of release 1.0 are unchanged. The ECO lives
 in eco/rf_hold/ and runs with ``make eco-layout``, which builds release 1.0 first
 where it is missing. All figures below come from one run of ``make eco-layout``
 with the scripts of commit c63c8c1, on release 1.0 rebuilt by ``make eco``, and
-from sign-off runs on that layout with the configuration of commit 0a03cbd.
+from sign-off runs on that layout with the configuration of commit 0a03cbd. A
+second run from an empty build/rf_hold, after the patch stage's last changes,
+wrote the same patch, the same routed database and the same final DEF byte for
+byte, in 5 min 36 s.
 
 How the ECO works
 -----------------

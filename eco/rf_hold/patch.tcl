@@ -47,7 +47,7 @@ proc reference {kind name} {
 }
 
 proc is_antenna {inst} { expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} }
-proc is_register {inst} { regexp {__(s?df|s?dl|dlx|dlclkp|sdlclkp|edf)} [[$inst getMaster] getName] }
+proc is_register {inst} { regexp {__(s?e?df|dlx|dlr|dll|s?dlclkp)[a-z]*_} [[$inst getMaster] getName] }
 proc is_buffer {inst} {
     expr {[regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]] && ![string match hold* [$inst getName]]}
 }
@@ -59,6 +59,24 @@ proc load_count {net} {
         if {![$iterm isOutputSignal] && ![is_antenna [$iterm getInst]]} { incr count }
     }
     return $count
+}
+
+# Gates and buffers whose outputs drive nothing
+proc dead_cells {} {
+    global block
+    set dead {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [is_register $inst] || [is_antenna $inst]} continue
+        set outputs 0
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            incr outputs
+            if {[$iterm getNet] ne "NULL"} { incr loads [load_count [$iterm getNet]] }
+        }
+        if {$outputs && !$loads} { lappend dead [$inst getName] }
+    }
+    return $dead
 }
 
 proc driver_of {net} {
@@ -131,6 +149,8 @@ proc drives_scan_enables {net} {
     return 0
 }
 
+set start_dead [llength [dead_cells]]
+
 # Patch records
 set touched {}
 set registers {}
@@ -172,9 +192,6 @@ dict for {name master} $cells {
     set inst [odb::dbInst_create $block $cell $prefix$name]
     dict set new_insts $name $inst
     dict incr added $master
-}
-foreach master [dict keys $added] {
-    if {$master in $padded_masters} { puts "padding kept around new $master cells" }
 }
 
 # Connections of the new cells
@@ -253,6 +270,11 @@ while {[llength $queue]} {
             odb::dbNet_destroy $item
         }
     }
+}
+
+set dead [dead_cells]
+if {[llength $dead] > $start_dead} {
+    error "[expr {[llength $dead] - $start_dead}] more cells drive nothing after the sweep, such as [lindex $dead end]"
 }
 
 # Nets of the new cells that nothing reads
