@@ -184,6 +184,10 @@ Checks
   removed, none resized or moved, 2,248 nets rerouted.
 * Sign-off, ``--only equiv``: the routed netlist equals the patched netlist
   (6 of 6 items, 43 s, scan_en and scan_mode held low).
+* Sign-off, ``--only structure,crossings,placement,routing,antenna,clocks,rtl``
+  (11 min): all seven pass. The rtl check compares the final netlist with the
+  patched RTL, and 934 of its 22,319 compare points (the correlator lanes'
+  products) rest on 20,000 random cycles, not on a proof.
 * ``make eco-check-placement``: no start cell moved, and only the 318 cells
   that the patch lists were removed.
 * Scan chains: scripts/check_chains.py on the final DEF passes (eight chains,

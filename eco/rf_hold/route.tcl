@@ -9,6 +9,7 @@ set started [clock seconds]
 
 set report [file normalize $eco_build/reports/5_2_route]
 file mkdir [file dirname $report]
+# The reroutes take the ECO stage's options: that stage places its own antenna diodes next.
 set route_options {}
 hook eco_route
 
