@@ -89,7 +89,7 @@ eco-route: $(ECO_BUILD)/5_2_route.odb
 # Release 1.0's own ECO stage, fill, GDS and views on the ECO's route, in a make of its own.
 # Its 5_2_route.odb is taken as it is, so nothing before flow/eco.tcl runs there.
 eco-layout: $(ECO_BUILD)/5_2_route.odb $(ECO_BUILD)/start.def
-	$(MAKE) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) ECO_START=$(ECO_START) -o $(ECO_BUILD)/5_2_route.odb gds views
+	$(MAKE) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) -o $(ECO_BUILD)/5_2_route.odb gds views
 
 # Sign-off's frozen table, with the cells that the patch removed and the flops that it added
 signoff/clpc_rf_hold.frozen.toml: eco/rf_hold/frozen_except.py $(ECO_BUILD)/reports/5_1_patch.rpt
