@@ -243,7 +243,8 @@ ignored. The reset values are those after a clk_core reset.
      - VERSION
      - RO
      - see fields
-     - [7:0] number of correlator lanes, [15:8] revision (1)
+     - [7:0] number of correlator lanes, [15:8] revision (2; release 1.0
+       reads 1)
    * - 0x02
      - CONTROL
      - RW
@@ -311,6 +312,12 @@ ignored. The reset values are those after a clk_core reset.
      - RW
      - 0x2000_0800
      - [15:0] RF_LOW, [31:16] RF_HIGH
+   * - 0x0E
+     - RF_HOLD
+     - RW
+     - 0
+     - [3:0] RF_HOLD_UPDATES: results that keep the RF step after a change
+       (see "RF step hold"; new in release 1.1)
    * - 0x10
      - LAST_GAIN
      - RO
@@ -465,6 +472,59 @@ the figures it reached, and the others keep their earlier values.
 SEARCH_CYCLES counts from the first beat of the first correlator pass to the
 cycle where the peak is known.
 
+RF step hold
+------------
+
+The RF front end settles slowly after a gain step, so the block can hold the
+RF step for a number of results after it changes. RF_HOLD is new in release
+1.1; release 1.0 reads it as 0 and ignores writes to it.
+
+A result is a measurement that reaches the shadow write (STATE 7) without
+being abandoned, so that LAST_GAIN takes its gain word and RF step. A result
+written to the shadow whose RF step differs from the one read back at its
+capture start starts a hold of N results, where N is RF_HOLD_UPDATES as
+copied when that measurement's strobe was accepted. Each of the next N
+results keeps the RF step read back at its own capture start. Where step 2
+of the gain update (specification, "Measurement arithmetic") would step up
+or down, the step and the gain word stay as step 1 left them, and step 3
+then limits the gain word by GAIN_MIN and GAIN_MAX as for any other result.
+With N = 0 no hold starts, as in release 1.0.
+
+For example, with RF_HOLD_UPDATES = 2 and RF_HIGH = 0x2000, a result that
+moves the step from 3 to 4 is followed by two results at step 4, even if
+their gain words reach 0x2000 or more (within GAIN_STEP_LIMIT and GAIN_MAX),
+and the third result after it may step again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect on the hold
+   * - result written to the shadow with a new RF step, no hold in progress
+     - starts a hold of N results
+   * - result during a hold, written to the shadow or with OPEN_LOOP set
+     - keeps the step and uses up one of the N results
+   * - result with OPEN_LOOP set, no hold in progress
+     - none: it is not written, so the step in force does not change and no
+       hold starts
+   * - measurement abandoned, for any cause, or strobe ignored
+     - none: it is not a result
+   * - write to RF_HOLD
+     - none on a hold in progress; the new value applies to holds started
+       by results of measurements accepted after the write
+   * - clk_core reset
+     - RF_HOLD returns to 0 and a hold in progress ends
+   * - clk_dfe reset
+     - a hold in progress ends as soon as DFE_IN_RESET is set, and no hold
+       runs while it stays set. RF_HOLD keeps its value
+   * - clk_fb or clk_host reset
+     - none
+
+A written result that a clk_dfe reset then cancels (cause 3) may have started
+a hold or used one up, but the same reset ends the hold, so it leaves none
+behind. The next result follows the RF step rule from the step read back,
+which is 0 after the DFE reset.
+
 Offset limits
 -------------
 
@@ -533,7 +593,8 @@ strobes, samples and register accesses running.
      - dfe_gain reads 0x1000 and dfe_rf_step 0. Strobes and reference
        samples are ignored and not counted. A measurement between its gain
        read-back and its shadow load is abandoned with cause 3, and a
-       pending shadow result is cancelled with cause 3.
+       pending shadow result is cancelled with cause 3. An RF step hold in
+       progress ends.
      - the next accepted measurement reads back 0x1000 and starts from it.
        The reference ring counts as stale until 1,024 new samples have been
        written. A strobe in the first cycle after the reset ends is ignored

@@ -251,9 +251,10 @@ s_old the RF step read back:
 
 1. g is clamped to G_old - GAIN_STEP_LIMIT .. G_old + GAIN_STEP_LIMIT (and
    to 0 from below).
-2. If g > RF_HIGH and s_old < 63, the new step is s_old + 1 and g = g >> 1.
-   Otherwise, if g < RF_LOW and s_old > 0, the new step is s_old - 1 and
-   g = g << 1. Otherwise the step is unchanged. One RF step is 6.02 dB, a
+2. During an RF step hold (interface, "RF step hold") the step is
+   unchanged. Otherwise, if g > RF_HIGH and s_old < 63, the new step is
+   s_old + 1 and g = g >> 1, and if g < RF_LOW and s_old > 0, the new step
+   is s_old - 1 and g = g << 1. Otherwise the step is unchanged. One RF step is 6.02 dB, a
    factor of two in amplitude.
 3. g is clamped to GAIN_MIN .. GAIN_MAX, GAIN_MAX last (so
    g = min(max(g, GAIN_MIN), GAIN_MAX) if the two are crossed).
