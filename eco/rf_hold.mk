@@ -7,15 +7,20 @@ ECO_PATCHES := $(wildcard eco/rf_hold/*.patch)
 ECO_DESIGN := designs/clpc_rf_hold.json
 
 # Patched sources
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(shell git ls-files rtl model tb 2>/dev/null)
+# The model's tests read the case files beside it, so those are copied too.
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(shell git ls-files rtl model tb tests/cases 2>/dev/null)
 	rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)/tests
 	cp -r rtl model tb $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 
 eco-src: $(ECO_SRC)/applied
-.PHONY: eco-src
+
+eco-model: $(ECO_SRC)/applied
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/model
+.PHONY: eco-src eco-model
 
 ECO_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN) 2>/dev/null)
 ECO_LOGS := $(ECO_BUILD)/logs
