@@ -30,5 +30,11 @@ step flow make ci-flow
 step equiv make equiv
 step early make early EARLY_OUT=build/ci/early
 
+# Release 1.1: the patched sources of the ECO level
+step eco-src make eco-src
+step eco-model make eco-model
+step eco-function signoff run signoff/clpc_rf_hold.toml --only lock,design,bench --out build/ci/eco_function
+step eco-rules make rules DESIGN_JSON=designs/clpc_rf_hold.json RULES_OUT=build/ci/eco_rules
+
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ] || { echo "failed: ${failures[*]}"; exit 1; }
