@@ -6,8 +6,15 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_def $build_dir/$stage.def
 
-# Cells and macros only, since the supply straps would cover them
-set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 2.0}]
+# Display
+# The renderer skips any instance smaller than one pixel unless the detailed view is on. A
+# standard cell is 2.72 um high, so at 3 um a pixel and coarser every cell vanished.
+# Supply straps, fill and tap cells, li1 and met1 are left out, since they cover the logic
+# cells. Pins stay, but a pin's marker is drawn only while its layer is shown.
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 3.0}]
 save_image -resolution $resolution \
+    -display_option {{Misc/Detailed view} true} \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Instances/Physical/Fill cell} false} -display_option {Instances/Physical/Welltap false} \
+    -display_option {Layers/li1 false} -display_option {Layers/met1 false} \
     $build_dir/$stage.png

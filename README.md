@@ -18,6 +18,10 @@ after three different attempts (see "State"). Every script of our own passes.
 
 ![routed layout](runs/layout.png)
 
+The routed layout of release 1.0 (commit c0d094f), drawn by `make image` without
+supply straps, fill and tap cells. The wiring covers most of the logic cells, which
+the placed layout in runs/placed.png shows in full.
+
 ## Targets and results
 
 Figures are from the whole sign-off of release 1.0 (commit c0d094f, RTL of
@@ -130,6 +134,6 @@ versions.
 | `make layout-checks` | our own checks of the routed layout: scan shift simulation, four-state reset check, clock trees, paths from the ADC pins, hold table in every mode |
 | `make clock-levels`, `make cell-causes` | the clk_core latency by tree level, and the cells of each stage by the step that added them |
 | `make signoff` | every result from a clean checkout to GDS, then the whole sign-off and our own checks; about 75 minutes |
-| `make image IMAGE_RESOLUTION=6` | the pictures of the placed and routed layouts (runs/layout.png is the routed one) |
+| `make image` | the pictures of the placed and routed layouts at 3 um a pixel (runs/placed.png and runs/layout.png are copies) |
 
 `build/` holds every result and is never committed.
