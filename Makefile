@@ -33,7 +33,7 @@ VIEWS := $(VIEW_DIR)/clpc.gds $(VIEW_DIR)/clpc.lef $(VIEW_DIR)/clpc.v $(VIEW_DIR
     $(foreach mode,func shift capture,$(VIEW_DIR)/clpc_$(mode).sdc)
 
 .PHONY: ci synth floorplan place report chains cts route eco final gds views signoff ci-flow equiv early check-floorplan test-check-floorplan image clean FORCE \
-    scan-sim reset-check clock-check clock-levels fb-paths hold-table cell-causes layout-checks test-checks check-chains test-check-chains rules
+    scan-sim reset-check clock-check clock-levels fb-paths hold-table worst-paths cell-causes layout-checks test-checks check-chains test-check-chains rules
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -326,6 +326,22 @@ $(CHECK_OUT)/fb_paths_%.txt: scripts/port_paths.tcl scripts/load_layout.tcl FORC
 	    $(call layout_check,$<,$(CHECK_OUT)/fb_paths_$*.log)
 fb-paths: $(CHECK_OUT)/fb_paths_ss.txt $(CHECK_OUT)/fb_paths_ff.txt
 	@grep -h -A1 -E '^Startpoint|slack' $^
+
+# Worst setup paths at ss in func and worst hold paths at ff in every mode, for the run records
+WORST_SOURCE ?= the layout in $(CHECK_DEF)
+$(CHECK_OUT)/worst_setup_ss.txt: scripts/worst_paths.tcl scripts/load_layout.tcl FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	CHECK_DELAY=max CHECK_COUNT=2 CHECK_CORNER=ss CHECK_MODES=func CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF_ss) \
+	    CHECK_FIGURES=$@ $(call layout_check,$<,$(CHECK_OUT)/worst_setup_ss.log)
+$(CHECK_OUT)/worst_hold_ff.txt: scripts/worst_paths.tcl scripts/load_layout.tcl FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	CHECK_DELAY=min CHECK_COUNT=1 CHECK_CORNER=ff CHECK_MODES="func shift capture" CHECK_DEF=$(CHECK_DEF) \
+	    CHECK_SPEF=$(CHECK_SPEF_ff) CHECK_FIGURES=$@ $(call layout_check,$<,$(CHECK_OUT)/worst_hold_ff.log)
+worst-paths: scripts/worst_paths.py $(CHECK_OUT)/worst_setup_ss.txt $(CHECK_OUT)/worst_hold_ff.txt
+	python3 $< --require max:ss:func min:ff:func min:ff:shift min:ff:capture --source "$(WORST_SOURCE)" \
+	    --table $(CHECK_OUT)/worst_paths.rst $(filter-out $<,$^)
 
 clock-check: $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/clock_$(corner).txt)
 	python3 scripts/clock_check.py $^
