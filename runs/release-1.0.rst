@@ -97,6 +97,61 @@ The hold table by mode and path class, from the same run:
 
 .. include:: hold_table.rst
 
+Worst paths
+-----------
+
+``make worst-paths`` times the layout of commit c0d094f once at ss and once
+at ff, on the final DEF with the SPEF of the hand-off views, and takes the
+worst paths apart. Its table is included at the end of this section.
+
+At ss in func mode our timing and the sign-off's put the same two Farrow
+paths at the top, in the opposite order. We find +0.437 ns from
+``u_farrow.g_part[1].t_copy[1][2]`` to ``u_farrow.g_part[1].h1[19]`` and
++0.465 ns from ``u_farrow.window_i[2][2]`` to ``u_farrow.g_part[0].k3[17]``,
+where the sign-off gives +0.668 and +0.599 ns. The sign-off extracts its own
+parasitics, while our checks read the router's extraction in the views. The
+0.13 to 0.23 ns between the two was not traced further, so the +0.599 ns in
+the README is the sign-off's figure and ours is the more pessimistic one.
+
+The sign-off's worst path ends in k3, the cubic coefficient of the Farrow
+interpolator. Of its 10.62 ns data path, eight full adders (fa_2) take
+6.81 ns (64%), 0.76 to 1.20 ns each, the launch flop's clock-to-output takes
+0.85 ns, and xor, buffer and nand cells the rest. Wire delay is under
+0.01 ns, because the extracted load shows up in the cell delays. Both flops
+sit behind the Farrow clock gate, whose branch carries four of the clock
+tree's delay buffers (clkbuf_2, 0.71 ns at launch and 0.64 ns at capture).
+These cancel apart from the derate. The launch clock reaches its flop
+0.51 ns later than the capture clock reaches its own, through other region
+and leaf buffers, and clock reconvergence pessimism gives 0.20 ns of that
+back. Our worst path, the h1 sum of the other Farrow part, has three full
+adders (2.48 ns) and a long carry chain of nand2 and o21ai cells instead.
+
+So setup is limited by arithmetic depth in the Farrow products, not by wires
+or by the clock tree. A product with its final carry fills 10.6 to 10.9 ns of
+the 12.207 ns period at ss, because a sky130hd full adder costs about 1 ns a
+stage there. The clock takes about 1.1 ns: 0.37 ns of uncertainty, 0.44 ns of
+setup time and 0.31 ns of skew after pessimism removal. A shorter period would
+need another pipeline stage in those products, which the frozen RTL rules out
+for this release.
+
+At ff the worst hold path in func is a core-to-DFE crossing, from
+``u_gain.shadow_gain[13]`` (clk_core) to ``u_gain_out.gain_seen[13]``
+(clk_dfe), at +0.046 ns. The capture clock arrives 0.31 ns after the launch
+clock (1.406 against 1.097 ns), because clk_dfe carries its 0.3 ns source
+latency and seven delay buffers (0.54 ns) that align its tree with clk_core.
+The data path is the flop's clock-to-output (0.211 ns) and one hold repair
+cell (clkdlybuf4s25, 0.154 ns). This is the core-DFE row of the hold table
+above (0.045 ns there, from four digits).
+
+In shift and capture the worst hold path is the same scan hop, from
+``u_sequencer.gain_readback[0]`` to pin SCD of ``u_ls.den[16]``, at
++0.090 ns. Both test modes time all four trees as one clock (clk_scan), so
+they find the same path. Its data path is the clock-to-output alone
+(0.208 ns), with no hold repair cell, against a capture flop that is clocked
+0.13 ns later through the branch of the LS clock gate.
+
+.. include:: worst_paths.rst
+
 Known weaknesses
 ----------------
 
