@@ -111,3 +111,13 @@ by title in its last column, give the paths, causes and fixes.
      - 44,408
      - 493,336
      - Release 1.0
+   * - mutants only, patience 20
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Mutant survivors
