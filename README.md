@@ -133,6 +133,7 @@ versions.
 | `make views-check` | every hand-off view read back by a tool other than its writer, and the timing views' arcs against the layout (`make test-views-check` shows each check failing on a broken copy) |
 | `make layout-checks` | our own checks of the routed layout: scan shift simulation, four-state reset check, clock trees, paths from the ADC pins, hold table in every mode |
 | `make clock-levels`, `make cell-causes` | the clk_core latency by tree level, and the cells of each stage by the step that added them |
+| `make worst-paths` | the two worst setup paths at ss in func and the worst hold path at ff in each mode, taken apart into clock latency, cells by type and wire (runs/worst_paths.rst) |
 | `make signoff` | every result from a clean checkout to GDS, then the whole sign-off and our own checks; about 75 minutes |
 | `make image` | the pictures of the placed and routed layouts at 3 um a pixel (runs/placed.png and runs/layout.png are copies) |
 
