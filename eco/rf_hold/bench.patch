@@ -42,7 +42,7 @@ diff -ru a/tb/clpc_arith.sv b/tb/clpc_arith.sv
      if (g < c.gain_min) g = c.gain_min;
 diff -ru a/tb/clpc_tb.sv b/tb/clpc_tb.sv
 --- a/tb/clpc_tb.sv	2026-12-22 00:41:42.247367376 +0000
-+++ b/tb/clpc_tb.sv	2026-12-22 00:48:14.451327166 +0000
++++ b/tb/clpc_tb.sv	2026-12-22 01:01:14.147279687 +0000
 @@ -32,6 +32,7 @@
    localparam logic [7:0] A_GAIN_STEP_LIMIT = 8'h0B;
    localparam logic [7:0] A_GAIN_LIMITS = 8'h0C;
@@ -269,7 +269,7 @@ diff -ru a/tb/clpc_tb.sv b/tb/clpc_tb.sv
  
      // Clamps
      foreach (offsets[k]) begin
-@@ -2005,6 +2038,144 @@
+@@ -2005,6 +2038,157 @@
      end
    endtask
  
@@ -333,6 +333,7 @@ diff -ru a/tb/clpc_tb.sv b/tb/clpc_tb.sv
 +  task automatic run_rf_hold();
 +    readout_t d;
 +    int release_count;
++    int release_edge;
 +
 +    // Read-back: bits 3:0, reset value 0
 +    reg_expect(A_RF_HOLD, 0, "RF_HOLD reset value");
@@ -392,8 +393,20 @@ diff -ru a/tb/clpc_tb.sv b/tb/clpc_tb.sv
 +    hold_dfe_reset("DFE reset inside a hold");
 +    hold_measure("after the DFE reset inside a hold", 1, 0);
 +
++    // DFE reset during the search of a held measurement: abandoned with cause 3, and the hold
++    // ends although no pending result was cancelled
++    hold_strobe(0);
++    wait_core_until(strobe_cycle + meas_offset + 3000);
++    dfe_reset(8, 0, release_edge);
++    hold_pins = RESET_WORD;
++    hold_shadow = RESET_WORD;
++    resume_reference(5);
++    finish_measurement(d);
++    score(d, CAUSE_DFE_RESET, -1, "DFE reset during a held measurement");
++    hold_measure("after the DFE reset during a held measurement", 1, 0);
++
 +    // Core reset inside a hold: the pending result is dropped, RF_HOLD reads 0 and the hold ends
-+    hold_measure("hold after the second DFE reset, first", 1, 1);
++    hold_measure("hold after the third DFE reset, first", 1, 1);
 +    ref_hold = 1;
 +    fb_hold = 1;
 +    @(posedge clk_core);
@@ -414,7 +427,7 @@ diff -ru a/tb/clpc_tb.sv b/tb/clpc_tb.sv
  
    // Watchdog
    longint limit_ns = 2_000_000;
-@@ -2022,6 +2193,7 @@
+@@ -2022,6 +2206,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 12.207;
      tick_ns = period_ns / 3.0;
      if (test_name == "workload") limit_ns = 2_400_000;
@@ -422,7 +435,7 @@ diff -ru a/tb/clpc_tb.sv b/tb/clpc_tb.sv
      if (test_name == "reset_fb") fb_period_ns = 16.284;
      clocks_ready = 1;
      $display("run %s, clk_core %0.3f ns", test_name, period_ns);
-@@ -2039,6 +2211,7 @@
+@@ -2039,6 +2224,7 @@
        "registers": run_registers();
        "cases": run_cases();
        "divider": run_divider();
