@@ -29,9 +29,10 @@ GAIN_STEP_LIMIT at 0xFFFF, so the new gain word is::
 where L is the radio's loop gain in Q16 and step is the step read back. With
 TARGET_GAIN = 0x100 and L = 1365, g is about 0x3000 at step 0 and 0x1800 at
 step 1. RF_HIGH is 0x2000 and RF_LOW 0x1C00, so the rule steps up from 0 and
-down from 1, and the step would change on every result. In the run the gain
-words came out between 0x31F1 and 0x326A at step 0 and between 0x18FA and
-0x192D at step 1, at least 10% clear of both thresholds.
+down from 1, and the step would change on every result. In the sign-off run
+of the run times below, the gain words came out between 0x31F1 and 0x326A at
+step 0 and between 0x18FF and 0x192D at step 1, at least 10% clear of both
+thresholds.
 
 Each result is checked three ways. The scoreboard compares LAST_GAIN, gain
 word and step, with its own arithmetic. The pins dfe_gain and dfe_rf_step must
@@ -107,7 +108,16 @@ no longer fires, the run fails rather than passing without testing a hold.
      - 3
      - 0 (0x1000 read back), 1
      - the DFE reset ended the hold, and RF_HOLD kept 3
-   * - hold after the second DFE reset, first
+   * - (abandoned)
+     - 3
+     - cause 3
+     - the next measurement is held, and a DFE reset during its search
+       abandons it
+   * - after the DFE reset during a held measurement
+     - 3
+     - 0 (0x1000 read back), 1
+     - the hold ended with no pending result to cancel
+   * - hold after the third DFE reset, first
      - 3
      - 1, 1 held
      - a core reset drops it inside the hold
@@ -119,7 +129,7 @@ no longer fires, the run fails rather than passing without testing a hold.
 The run starts with the read-back of RF_HOLD: 0 after reset, 0xF after
 writing all ones, 0x5 after writing 0x123456A5, and RF_THRESHOLDS unchanged
 beside it. The watchdog stops it at 4.2 ms of simulated time, below the end
-of the bench's sample history (4.27 ms). The run takes 3.36 ms of simulated
+of the bench's sample history (4.27 ms). The run takes 3.64 ms of simulated
 time.
 
 Run times
@@ -127,8 +137,8 @@ Run times
 
 The times are wall-clock seconds of each run, from the logs of
 ``signoff run signoff/clpc_rf_hold.toml --only design,bench -j 6`` on the
-patched RTL, with the bench patch of commit 90c1ec5. All eleven runs pass,
-and the sign-off reports rtl_simulation_s = 27.1 for all eleven together,
+patched RTL, with the bench patch of commit deeeb96. All eleven runs pass,
+and the sign-off reports rtl_simulation_s = 28.6 for all eleven together,
 against the limit of 40. The same runs pass with the bound rules
 (``make rules DESIGN_JSON=designs/clpc_rf_hold.json``).
 
@@ -138,27 +148,27 @@ against the limit of 40. The same runs pass with the bound rules
    * - run
      - time (s)
    * - workload
-     - 3.8
+     - 3.4
    * - reset_core
      - 2.5
    * - reset_dfe
-     - 2.4
+     - 2.5
    * - reset_fb
-     - 3.3
+     - 2.7
    * - reset_host
-     - 1.6
+     - 1.8
    * - abandon
-     - 1.9
+     - 2.5
    * - strobes
      - 1.3
    * - registers
-     - 1.3
+     - 1.5
    * - cases
-     - 2.2
+     - 2.5
    * - divider
-     - 1.0
+     - 1.2
    * - rf_hold
-     - 6.0
+     - 6.7
 
 The runs share the machine, so a run's time varies by about a second from
 one sign-off to the next.
@@ -167,7 +177,8 @@ Faults caught
 -------------
 
 Each fault below was made by hand in a copy of the patched RTL and run through
-the sign-off's bench check. None of them is committed.
+the sign-off's bench check, with the bench patch of commit deeeb96. None of
+them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -194,10 +205,14 @@ the sign-off's bench check. None of them is committed.
      - rf_hold
      - after the cancelled start of a hold: LAST_GAIN is 0x3242, expected
        0x11921
+   * - hold ended by the cancel of a pending result, not by DFE_IN_RESET
+     - rf_hold
+     - after the DFE reset during a held measurement: LAST_GAIN is 0x3239,
+       expected 0x1191c
    * - hold not ended by a core reset
      - rf_hold
-     - after the core reset inside a hold: LAST_GAIN is 0x11923, expected
-       0x3246
+     - after the core reset inside a hold: LAST_GAIN is 0x11911, expected
+       0x3222
    * - abandoned measurements use up the hold
      - rf_hold
      - hold of two, second: LAST_GAIN is 0x3258, expected 0x1192c
@@ -212,10 +227,9 @@ the sign-off's bench check. None of them is committed.
 Not checked
 -----------
 
-The run does not reset the DFE while a measurement inside a hold is past its
-read-back, so the abandon with cause 3 inside a hold is not seen, only the
-cancel of a pending result. The hold is run with counts of 2 and 3 only, and
-the upper bits of RF_HOLD_UPDATES are seen by read-back alone. Steps 0 and 63,
-where the rule cannot step further, are not run inside a hold. With the hold
-kept through a DFE reset the run fails at the first of its two DFE cases, so
-the second was not seen to fail on its own.
+The hold is run with counts of 2 and 3 only, and the upper bits of
+RF_HOLD_UPDATES are seen by read-back alone. Steps 0 and 63, where the rule
+cannot step further, are not run inside a hold. With the hold kept through a
+DFE reset the run fails at the first of its three DFE cases, so the second was
+not seen to fail on its own. The third fails alone when the hold ends only
+with a cancelled result.
