@@ -111,6 +111,16 @@ by title in its last column, give the paths, causes and fixes.
      - 44,408
      - 493,336
      - Release 1.0
+   * - mutants only, patience 20
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Mutant survivors
    * - release 1.1 ECO (RF step dwell) on release 1.0's routed database
      - GDS
      - +0.596
