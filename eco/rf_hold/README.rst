@@ -224,6 +224,20 @@ them is committed.
      - registers, rf_hold
      - RF_HOLD written with all ones: register 0xe reads 0x1f, expected 0xf
 
+Layout
+------
+
+The change goes onto release 1.0's routed database as an ECO, and
+``make eco-layout`` builds it in build/rf_hold. compare_netlists.py matches the
+layout's netlist with the patched netlist endpoint by endpoint and proves the
+unchanged ones equal. patch.tcl adds the changed cones and the new flops,
+removes the dead gates, and places, clocks and stitches the new cells with the
+start cells locked. route.tcl routes the touched nets again, and release 1.0's
+own ECO stage, fill, GDS and views follow unchanged. The run record "Release 1.1
+ECO: the RF step dwell on release 1.0's routed database" gives the figures and
+checks. The frozen table of sign-off (signoff/clpc_rf_hold.frozen.toml) is
+generated from the patch report by ``make eco-frozen``.
+
 Not checked
 -----------
 
