@@ -224,6 +224,16 @@ them is committed.
      - registers, rf_hold
      - RF_HOLD written with all ones: register 0xe reads 0x1f, expected 0xf
 
+Not checked
+-----------
+
+The hold is run with counts of 2 and 3 only, and the upper bits of
+RF_HOLD_UPDATES are seen by read-back alone. Steps 0 and 63, where the rule
+cannot step further, are not run inside a hold. With the hold kept through a
+DFE reset the run fails at the first of its three DFE cases, so the second was
+not seen to fail on its own. The third fails alone when the hold ends only
+with a cancelled result.
+
 Layout
 ------
 
@@ -237,13 +247,3 @@ own ECO stage, fill, GDS and views follow unchanged. The run record "Release 1.1
 ECO: the RF step dwell on release 1.0's routed database" gives the figures and
 checks. The frozen table of sign-off (signoff/clpc_rf_hold.frozen.toml) is
 generated from the patch report by ``make eco-frozen``.
-
-Not checked
------------
-
-The hold is run with counts of 2 and 3 only, and the upper bits of
-RF_HOLD_UPDATES are seen by read-back alone. Steps 0 and 63, where the rule
-cannot step further, are not run inside a hold. With the hold kept through a
-DFE reset the run fails at the first of its three DFE cases, so the second was
-not seen to fail on its own. The third fails alone when the hold ends only
-with a cancelled result.
