@@ -188,6 +188,14 @@ Checks
   (11 min): all seven pass. The rtl check compares the final netlist with the
   patched RTL, and 934 of its 22,319 compare points (the correlator lanes'
   products) rest on 20,000 random cycles, not on a proof.
+* Sign-off, ``--only drc,lvs,grid,macros,corners,parasitics,sdc,constrained,exceptions``
+  (38 minutes, DRC the longest): all nine pass, the SRAMs as black boxes.
+* Sign-off, ``--only gatesim,power,ir`` (8 minutes, with the bench patch of
+  release 1.1): the bench passes in all eleven runs on the synthesized and on
+  the final netlist (22 of 22 items), power in the func workload is 95.6 mW at
+  tt (release 1.0: 95.5 mW), and the static IR drop is within its limit. A first
+  run of these three checks with release 1.0's bench failed every run on the
+  bench's VERSION revision check alone.
 * ``make eco-check-placement``: no start cell moved, and only the 318 cells
   that the patch lists were removed.
 * Scan chains: scripts/check_chains.py on the final DEF passes (eight chains,
@@ -199,6 +207,10 @@ Checks
   left out (``FAIL: ... 1 nets have loads and no driver, such as
   dfe_rf_step[0]``), and with one NAND made a NOR it finds 22 changed registers
   and no added one.
+* ``make eco-stage-test``: the patch stage stops on a patch that names a net the
+  layout lacks (``layout net no_such_net not found``), and the placement check
+  fails on a start cell moved by one site and on one removed that the patch
+  does not list.
 
 Problems met
 ------------
@@ -234,6 +246,10 @@ standard cells, and the same 26 router violations.
 Not checked
 -----------
 
-The whole sign-off did not run on the ECO layout (DRC, LVS, antenna, crossings,
-gate-level simulation and the rest), nor ``make views-check``, the clock check
-or the hold table. The three unproven pins rest on the equivalence check.
+Sign-off's function and project checks (lock, design, bench, coverage, mutants,
+size, rebuilt, levels, goals, faults, record) did not run on this layout, and no
+whole sign-off ran in one piece; every layout, logic and timing check ran in
+one of the partial runs above. Our own ``make views-check``, clock check, paths
+from the ADC pins and hold table did not run on the ECO layout. The three pins
+that the sweep leaves unproven are patched, and the equivalence check proves
+the result.

@@ -136,7 +136,7 @@ versions.
 | `make clock-levels`, `make cell-causes` | the clk_core latency by tree level, and the cells of each stage by the step that added them |
 | `make worst-paths` | the two worst setup paths at ss in func and the worst hold path at ff in each mode, taken apart into clock latency, cells by type and wire (runs/worst_paths.rst) |
 | `make eco-layout` | release 1.1 as an ECO on release 1.0's routed database: the patched netlist, its comparison with the layout, the patch and its route, then release 1.0's ECO stage, fill, GDS and views in build/rf_hold (run record "Release 1.1 ECO: the RF step dwell on release 1.0's routed database"); about 6 minutes after release 1.0 |
-| `make eco-check-placement`, `make eco-compare-test` | no start cell of the ECO moved; the comparison failing on a broken netlist |
+| `make eco-check-placement`, `make eco-compare-test`, `make eco-stage-test` | no start cell of the ECO moved; the comparison, the patch stage and the placement check failing on broken inputs |
 | `make signoff` | every result from a clean checkout to GDS, then the whole sign-off and our own checks; about 75 minutes |
 | `make image` | the pictures of the placed and routed layouts at 3 um a pixel (runs/placed.png and runs/layout.png are copies) |
 
