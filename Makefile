@@ -243,11 +243,13 @@ test-views-check: $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/layout
 # Sign-off, from a clean build
 # Sign-off, from a clean build: the command, then our own checks (which go on after a miss)
 SIGNOFF_FLAGS ?=
+# Release 1.0 first, then the ECO level of release 1.1 on its routed database
 signoff:
 	$(MAKE) clean
 	$(MAKE) report gds views image
 	signoff run signoff/clpc.toml -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS); \
-	    status=$$?; $(MAKE) -k check-chains layout-checks views-check cell-causes || status=1; exit $$status
+	    status=$$?; $(MAKE) -k check-chains layout-checks views-check cell-causes || status=1; \
+	    $(MAKE) eco-signoff || status=1; exit $$status
 
 $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 	IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(LOGS)/image_$*.log 2>&1 || { tail $(LOGS)/image_$*.log; exit 1; }

@@ -121,4 +121,28 @@ eco-stage-test: $(ECO_BUILD)/patch/patch.txt $(ECO_BUILD)/start.def $(ECO_BUILD)
 
 .PHONY: eco-start eco-compare eco-compare-test eco-stage-test eco-patch eco-route eco-layout eco-frozen eco-check-placement
 
+# Our own checks of the ECO layout: chains, scan shift, four-state reset, clock trees, ADC
+# paths, hold table in every mode, the start cells' places, and the views read back
+ECO_CHECK_OUT ?= build/checks/rf_hold
+ECO_VIEWS := $(ECO_BUILD)/views
+eco-checks:
+	python3 scripts/check_chains.py --def $(ECO_BUILD)/6_final.def
+	$(MAKE) eco-check-placement
+	$(MAKE) -k layout-checks CHECK_NETLIST=$(ECO_BUILD)/6_final.v CHECK_DEF=$(ECO_BUILD)/6_final.def \
+	    CHECK_CHAINS=$(ECO_BUILD)/reports/scan_chains.rpt CHECK_OUT=$(ECO_CHECK_OUT) \
+	    CHECK_SPEF_ss=$(ECO_VIEWS)/clpc_ss.spef CHECK_SPEF_tt=$(ECO_VIEWS)/clpc_tt.spef CHECK_SPEF_ff=$(ECO_VIEWS)/clpc_ff.spef
+	$(MAKE) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) -o $(ECO_BUILD)/5_2_route.odb views-check \
+	    VIEW_CHECK=$(ECO_CHECK_OUT)/views
+
+# The ECO level's sign-off, then our own checks, which go on after a miss
+eco-signoff: eco-layout
+	signoff run signoff/clpc_rf_hold.toml -j $(THREADS) --out build/signoff/rf_hold $(SIGNOFF_FLAGS); \
+	    status=$$?; $(MAKE) -k eco-checks || status=1; exit $$status
+
+eco-clean:
+	rm -rf $(ECO_BUILD)
+clean: eco-clean
+
+.PHONY: eco-checks eco-signoff eco-clean
+
 endif
