@@ -134,6 +134,14 @@ eco-checks:
 	$(MAKE) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) -o $(ECO_BUILD)/5_2_route.odb views-check \
 	    VIEW_CHECK=$(ECO_CHECK_OUT)/views
 
+# Pictures with the patch's and the repair's cells marked (runs/eco-rf-hold*.png are copies)
+$(ECO_BUILD)/eco.png $(ECO_BUILD)/eco_zoom.png &: eco/rf_hold/image.tcl $(ECO_BUILD)/6_final.def $(ECO_BUILD)/reports/5_3_eco.rpt
+	BUILD_DIR=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_splash eco/rf_hold/image.tcl \
+	    > $(ECO_LOGS)/image.log 2>&1 || { tail $(ECO_LOGS)/image.log; exit 1; }
+	@grep -q '^patch cells' $(ECO_LOGS)/image.log || { tail $(ECO_LOGS)/image.log; exit 1; }
+eco-image: $(ECO_BUILD)/eco.png $(ECO_BUILD)/eco_zoom.png
+.PHONY: eco-image
+
 # The ECO level's sign-off, then our own checks, which go on after a miss
 eco-signoff: eco-layout
 	signoff run signoff/clpc_rf_hold.toml -j $(THREADS) --out build/signoff/rf_hold $(SIGNOFF_FLAGS); \
