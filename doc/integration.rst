@@ -5,6 +5,23 @@ These notes are for the chip team that places CLPC. The ports, registers and
 reset behaviour are in the interface document, and the function and budgets
 in the specification.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the RF step hold (interface, "RF step hold") as a functional
+ECO on release 1.0's routed database. Its views come from the ECO's final
+database: ``make eco-layout`` writes them into ``build/rf_hold/views``, and
+``make eco-checks`` reads them back as below. The outline, pins, pin order,
+supply pins and clock trees are those of release 1.0, and no cell of release
+1.0 has moved. The port arcs of the timing views change only at nine of
+the DFE's reference inputs, where the ECO stage's hold repair added delay:
+their setup arcs grow and their hold arcs shrink by up to 0.18 ns at ss,
+0.09 ns at tt and 0.06 ns at ff. The other arcs, the clock insertion and the
+output arcs are within 2 ps of release 1.0's (the arc tables of ``make
+views-check`` on release 1.0's views of commit c0d094f and of ``make
+eco-checks`` on the ECO's views of commit 54f482d). The figures
+below are release 1.0's.
+
 Views
 -----
 
