@@ -130,4 +130,4 @@ by title in its last column, give the paths, causes and fixes.
      - 26 (as release 1.0)
      - 44,757
      - 495,199
-     - Release 1.1 ECO: the RF step dwell on release 1.0's routed database
+     - RF step dwell ECO

@@ -1,5 +1,5 @@
-Release 1.1 ECO: the RF step dwell on release 1.0's routed database
-===================================================================
+RF step dwell ECO
+=================
 
 Release 1.1 adds the RF_HOLD register (0x0E), its copy and a 4-bit hold counter
 in the sequencer, and a hold input to the RF step rule. We made the change as a
@@ -7,12 +7,14 @@ functional ECO on release 1.0's routed database (before fill), so that the
 frozen layout keeps every cell that the change does not touch in its place. The
 RTL, constraints and layout scripts of release 1.0 are unchanged. The ECO lives
 in eco/rf_hold/ and runs with ``make eco-layout``, which builds release 1.0 first
-where it is missing. All figures below come from one run of ``make eco-layout``
-with the scripts of commit c63c8c1, on release 1.0 rebuilt by ``make eco``, and
-from sign-off runs on that layout with the configuration of commit 0a03cbd. A
-second run from an empty build/rf_hold, after the patch stage's last changes,
-wrote the same patch, the same routed database and the same final DEF byte for
-byte, in 5 min 36 s.
+where it is missing. The stage figures below come from ``make eco-layout`` with
+the scripts of commit c63c8c1, on release 1.0 rebuilt by ``make eco``. A second
+run from an empty build/rf_hold, after the patch stage's last changes, wrote
+the same patch, the same routed database and the same final DEF byte for byte,
+in 5 min 36 s, and so did ``make eco-layout`` at commit 4262682 on release
+1.0's own build. The sign-off figures come from ``make signoff`` run from a
+clean checkout of commit 4262682, which built release 1.0, then the ECO, and
+signed off both (section "Whole sign-off").
 
 How the ECO works
 -----------------
@@ -174,6 +176,80 @@ Sign-off's slack and electrical checks on the final ECO layout
 Release 1.0's sign-off read func setup +0.599 / +2.206 / +2.633 ns and a worst
 hold of +0.057 ns. The block grows from 44,408 standard cells and 493,336 um^2
 (without taps and fill) to 44,757 cells and 495,199 um^2.
+
+Timing before and after, by sign-off
+-------------------------------------
+
+Worst setup and hold slack in ns from the whole sign-off of each level:
+release 1.0's of commit c0d094f and release 1.1's ECO level. Hold improves
+at ff in func because the ECO stage's hold repair, which runs once the patch
+has given it misses to mend, works to its margin on every path and so also
+added 44 hold cells on release 1.0's closest paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, 1.0
+     - setup, 1.1
+     - hold, 1.0
+     - hold, 1.1
+   * - func
+     - ss
+     - +0.599
+     - +0.596
+     - +0.413
+     - +0.517
+   * - func
+     - tt
+     - +2.206
+     - +2.218
+     - +0.183
+     - +0.201
+   * - func
+     - ff
+     - +2.633
+     - +2.639
+     - +0.057
+     - +0.097
+   * - shift and capture
+     - ss
+     - +6.082
+     - +6.068
+     - +0.440
+     - +0.517
+   * - shift and capture
+     - tt
+     - +7.718
+     - +7.711
+     - +0.203
+     - +0.201
+   * - shift and capture
+     - ff
+     - +8.414
+     - +8.410
+     - +0.098
+     - +0.097
+
+The worst setup path at ss is release 1.0's (u_farrow.window_i[2][2] to
+u_farrow.g_part[0].k3[17]); the new logic is not on any of the worst paths.
+
+Pictures
+--------
+
+The patch's cells (``eco_*``) are green and the ECO stage's repair cells
+yellow, over the whole die and around the patch (``make eco-image``, from the
+ECO layout of commit 4262682):
+
+.. image:: eco-rf-hold.png
+
+.. image:: eco-rf-hold-zoom.png
+
+The patch sits above the SRAMs u_ref_ram1 and u_ref_ram3, beside the register
+file and the sequencer. The repair buffers follow the long nets of the new read
+mux across the logic. The picture script fails, and make with it, when the ECO
+stage's report has no list of repair cells (tried on release 1.0's build).
 
 Checks
 ------

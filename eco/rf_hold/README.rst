@@ -243,7 +243,7 @@ layout's netlist with the patched netlist endpoint by endpoint and proves the
 unchanged ones equal. patch.tcl adds the changed cones and the new flops,
 removes the dead gates, and places, clocks and stitches the new cells with the
 start cells locked. route.tcl routes the touched nets again, and release 1.0's
-own ECO stage, fill, GDS and views follow unchanged. The run record "Release 1.1
-ECO: the RF step dwell on release 1.0's routed database" gives the figures and
-checks. The frozen table of sign-off (signoff/clpc_rf_hold.frozen.toml) is
+own ECO stage, fill, GDS and views follow unchanged. The run record "RF step
+dwell ECO" gives the figures and checks. The frozen table of sign-off
+(signoff/clpc_rf_hold.frozen.toml) is
 generated from the patch report by ``make eco-frozen``.
