@@ -36,7 +36,7 @@ own checks on that layout (run record "Release 1.0" in runs/).
 
 | target | limit | result | met |
 |---|---|---|---|
-| clk_core at ss (1.60 V, 100 C), 5% OCV, 0.37 ns uncertainty | 81.92 MHz, setup slack >= 0 | +0.599 ns in func (tt +2.206, ff +2.633); shift and capture +3.988 | yes |
+| clk_core at ss (1.60 V, 100 C), 5% OCV, 0.37 ns uncertainty | 81.92 MHz, setup slack >= 0 | +0.599 ns in func (tt +2.206, ff +2.633); shift and capture +6.082 (recovery +3.988) | yes |
 | hold at ss, tt and ff in func, shift and capture | slack >= 0 with 50 ps uncertainty | worst +0.057 ns (func, ff); by mode and path class in runs/hold_table.rst | yes |
 | hold-fix cells | under 8% of standard-cell area | 828 cells, 5,522 um^2, 1.12% | yes |
 | skew in each domain | 0.6 ns | 0.392 ns (clk_core, ss) | yes |
