@@ -14,3 +14,18 @@ clpc,setup_slack_ns,0.599186
 clpc,synth_cells,37095
 clpc,timed_endpoints,44892
 clpc,wire_length_um,2.02518e+06
+clpc_rf_hold,bench_search_cycles,13586
+clpc_rf_hold,bench_update_cycles,39689
+clpc_rf_hold,cell_area_um2,495199
+clpc_rf_hold,core_area_um2,8.23773e+06
+clpc_rf_hold,die_area_um2,8.36031e+06
+clpc_rf_hold,excepted_endpoints,260
+clpc_rf_hold,exceptions,17
+clpc_rf_hold,hold_slack_ns,0.069106
+clpc_rf_hold,max_delays_ns,12.207
+clpc_rf_hold,period_ns,12.207
+clpc_rf_hold,power_mw,95.6037
+clpc_rf_hold,setup_slack_ns,0.595917
+clpc_rf_hold,synth_cells,37444
+clpc_rf_hold,timed_endpoints,44964
+clpc_rf_hold,wire_length_um,2.04759e+06
