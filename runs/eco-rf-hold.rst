@@ -251,9 +251,54 @@ file and the sequencer. The repair buffers follow the long nets of the new read
 mux across the logic. The picture script fails, and make with it, when the ECO
 stage's report has no list of repair cells (tried on release 1.0's build).
 
+Whole sign-off
+--------------
+
+``make signoff`` ran once from a clean checkout of commit 4262682 (``-j 8``,
+with ``--record``): release 1.0 to GDS in about 4 minutes, its sign-off in 38
+and our own checks, then the ECO in 6 minutes, its sign-off in 43 (DRC the
+longest at both) and our own checks on it. Its final DEFs equal, byte for byte,
+release 1.0's of commit c0d094f and the ECO's of the partial runs above. The
+verdicts::
+
+    SIGNOFF OPEN clpc (not signed off): 28 passed; open: mutants;
+    not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN clpc_rf_hold (not signed off): 29 passed; open: mutants;
+    not applicable: rebuilt, levels, faults, record
+
+For the ECO level, frozen, equiv, rtl and goals read::
+
+    PASS  frozen   7 of 7 items passed
+          cells_added=633 cells_removed=317 cells_resized=0 cells_moved=0
+          nets_rerouted=2248
+    PASS  equiv    6 of 6 items passed
+    PASS  rtl      7 of 7 items passed
+    PASS  goals    4 of 4 items passed
+          bench_update_cycles 39689 (at most 40960), die_area_um2 8.3603e+06
+          (at most 8.3604e+06), cells_moved 0 (at most 0), cells_added 633
+          (at most 698)
+    OPEN  mutants  all: 83.333 % (at least 85), 25 of 30 caught
+
+The mutant draw of the patched RTL is the same as release 1.0's, with the
+same five survivors (run record "Mutant survivors"), and the row stands in
+signoff/pending. The bench's eleven runs took 39.4 s together in this run,
+with other jobs on the machine, against 28.6 s alone and the 40 s the
+sign-off asks the bench to keep under.
+
 Checks
 ------
 
+The whole sign-off above ran every check of the command on the ECO level.
+Before it, while the ECO was made, the partial runs below had each group in
+turn, on the same layout, and our own checks ran with ``make eco-checks``:
+
+* Our own checks, ``make eco-checks`` in the run of commit 4262682: the scan
+  chain check, the start cells' places, scan shift and four-state reset of
+  the netlist, the clock trees (clk_core 3.371 ns at ss, skew 0.382 ns, SRAM
+  clock pins 3.213 ns, crossing pairs within 0.280 ns), the ADC paths, the
+  hold table in every mode (no negative slack, 872 hold-fix cells, 1.15% of the
+  standard-cell area, 44 more than release 1.0) and the views read back by
+  other tools all pass.
 * Sign-off, ``--only frozen``: 7 of 7 items pass, with 317 removed cells and 12
   added flops excepted (signoff/clpc_rf_hold.frozen.toml, generated from the
   patch report by ``make eco-frozen``). Its figures: 633 cells added, 317
@@ -322,10 +367,9 @@ standard cells, and the same 26 router violations.
 Not checked
 -----------
 
-Sign-off's function and project checks (lock, design, bench, coverage, mutants,
-size, rebuilt, levels, goals, faults, record) did not run on this layout, and no
-whole sign-off ran in one piece; every layout, logic and timing check ran in
-one of the partial runs above. Our own ``make views-check``, clock check, paths
-from the ADC pins and hold table did not run on the ECO layout. The three pins
-that the sweep leaves unproven are patched, and the equivalence check proves
-the result.
+The three pins that the sweep leaves unproven are patched, and the
+equivalence check proves the result. The rtl check rests 934 compare points on
+random cycles. The ECO stage's repair was not asked to size the patch's cells
+before buffering, so the cells added lie 65 under the target of 698. No
+spare cells were placed in release 1.0, so the patch needed new sites, and a
+later metal-only change would need spares first.

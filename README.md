@@ -130,10 +130,19 @@ The ECO level `clpc_rf_hold` is signed off with signoff/clpc_rf_hold.toml:
 the same limits as `clpc`, a frozen table against release 1.0's routed
 database (ports, pins, pin order, outline, placement and clock tree, with
 the 317 removed cells and 12 new flops listed), and its own targets. Figures
-are from the whole sign-off of the ECO level with the configuration of
-commit 23b20e8, on the ECO layout that `make eco-layout` built at that commit
-on release 1.0's own build (commit c0d094f), and from `make eco-checks` on the
-same layout.
+are from `make signoff` run from a clean checkout of commit 4262682, which
+built release 1.0 and then the ECO on it, signed off both with `--record`,
+and ran our own scripts on each. Its verdicts:
+
+    SIGNOFF OPEN clpc (not signed off): 28 passed; open: mutants;
+    not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN clpc_rf_hold (not signed off): 29 passed; open: mutants;
+    not applicable: rebuilt, levels, faults, record
+
+Release 1.0's figures in runs/signoff.csv came out unchanged, and both final
+DEFs equal those of the earlier runs byte for byte. Release 1.1 is this
+repository at the commit that carries this section, with the views that
+`make eco-layout` builds.
 
 | target | limit | result | met |
 |---|---|---|---|
@@ -206,7 +215,7 @@ versions.
 | `make eco-layout` | release 1.1: the patched sources, their synthesis, the ECO on release 1.0's routed database, GDS and views in build/rf_hold (release 1.0 is built first where it is missing); about 6 minutes after release 1.0 |
 | `make eco-checks`, `make eco-image` | our own checks of the ECO layout, and its pictures with the new cells marked |
 | `make eco-model`, `make rules DESIGN_JSON=designs/clpc_rf_hold.json` | the patched model's checks, and the patched bench with its bound rules |
-| `make signoff` | every result from a clean checkout: release 1.0 to GDS, its whole sign-off and our own checks, then the ECO level, its sign-off and our own checks on it; about two hours |
+| `make signoff` | every result from a clean checkout: release 1.0 to GDS, its whole sign-off and our own checks, then the ECO level, its sign-off and our own checks on it; about 100 minutes |
 | `make image` | the pictures of the placed and routed layouts at 3 um a pixel (runs/placed.png and runs/layout.png are copies) |
 
 `build/` holds every result and is never committed.
