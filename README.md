@@ -152,7 +152,7 @@ repository at the commit that carries this section, with the views that
 | equivalence | routed netlist equals the patched synthesis, and the patched RTL | both pass | yes |
 | every limit of `clpc` | as for release 1.0 | all met: setup +0.596 ns at ss in func (tt +2.218, ff +2.639), hold +0.097 ns at ff, removal +0.069 ns at ff, clk_core 3.371 ns at ss, skew 0.382 ns, IR 10.3 mV (0.57%), DRC, LVS and antenna clean | yes |
 | scan chains | within 5% of their mean | the new flops join chain 1 (918 flops, 1.10% over the mean of 908); shift simulation passes | yes |
-| bench, coverage | every run, 90% lines and branches | 11 runs pass (rf_hold new), coverage passes | yes |
+| bench, coverage | every run, 90% lines and branches | 11 runs pass (rf_hold new; 39.4 s together in this run, against 40), lines 99.6% and branches 99.5% | yes |
 | mutants | 85% | 25 of 30, the same draw and survivors as release 1.0 | no |
 | power, func workload at tt | none set | 95.6 mW (release 1.0: 95.5) | - |
 
