@@ -171,7 +171,9 @@ buffers and hold cells for 287 cells of new logic, since the patch's cells
 come unsized from synthesis and the new read mux gathers registers from
 across the die; that leaves 65 cells under the target. The start cells are
 locked by the ECO, so the final DEF lists them as FIXED where release 1.0
-has PLACED.
+has PLACED. The bench's eleven runs took 39.4 s together in the sign-off
+run, with the machine loaded, close to the 40 s that the sign-off asks
+benches to keep under; alone they take 28.6 s.
 
 ## Layout of the repository
 
