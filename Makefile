@@ -1,7 +1,10 @@
 # clpc implementation flow. Tool commands live in tools/ (see tools/README.rst).
 
-BUILD ?= build/clpc
+# LEVEL picks the outline, SRAM plan and clock-tree plan in flow/levels/
+LEVEL ?= clpc
+BUILD ?= build/$(LEVEL)
 export BUILD_DIR := $(BUILD)
+export FLOW_LEVEL := $(LEVEL)
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 DESIGN_JSON ?= design.json
@@ -15,7 +18,7 @@ SRAM_LIB := $(BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LEF := $(BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 FUNC_SDC := constraints/func.sdc
-FLOW_COMMON := flow/settings.tcl flow/views.tcl $(SRAM_LEF) $(SRAM_LIB)
+FLOW_COMMON := flow/settings.tcl flow/levels/$(LEVEL).tcl flow/views.tcl $(SRAM_LEF) $(SRAM_LIB)
 TIMED := flow/scenes.tcl $(MODE_SDCS)
 PLACED_DEF := $(BUILD)/3_place.def
 
@@ -411,3 +414,6 @@ clean:
 
 # Release 1.1, the ECO level
 include eco/rf_hold.mk
+
+# Release 1.2, the compact outline
+include flow/levels/clpc_compact.mk

@@ -122,34 +122,44 @@ foreach gate $gates {
     lappend hub_loads [$gate findITerm CLK]
 }
 
-# Free registers in the spine between the SRAM rows get two branches of their own, since clusters
-# that reach across an SRAM would take the long way round it.
-set spine_low 1e12
-set spine_high 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    set box [$inst getBBox]
-    set spine_low [expr {min($spine_low, [$box yMax])}]
-    set spine_high [expr {max($spine_high, [$box yMin])}]
-}
-set spine {}
+# Free registers in a spine between SRAM rows get branches of their own, since clusters that
+# reach across an SRAM would take the long way round it.
+set spines [sram_spines $block]
+set spine_pins [lrepeat [llength $spines] {}]
 set main {}
 if {![info exists spine_levels]} { set spine_levels {middle region} }
 foreach pin $ungated {
-    set y [[[$pin getInst] getBBox] yCenter]
-    if {$y > $spine_low && $y < $spine_high} { lappend spine $pin } else { lappend main $pin }
+    set box [[$pin getInst] getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set found 0
+    for {set k 0} {$k < [llength $spines]} {incr k} {
+        lassign [lindex $spines $k] xmin ymin xmax ymax
+        if {$y > $ymin && $y < $ymax && $x >= $xmin && $x <= $xmax} {
+            lset spine_pins $k [concat [lindex $spine_pins $k] [list $pin]]
+            set found 1
+            break
+        }
+    }
+    if {!$found} { lappend main $pin }
 }
-set spine [lsort -integer -index 0 [lmap pin $spine {list [[[$pin getInst] getBBox] xCenter] $pin}]]
-set half [expr {[llength $spine] / 2}]
-set heads [list [clock_levels $main clk_core] \
-    [clock_levels [lmap item [lrange $spine 0 [expr {$half - 1}]] {lindex $item 1}] clk_spine $spine_levels] \
-    [clock_levels [lmap item [lrange $spine $half end] {lindex $item 1}] clk_spine $spine_levels]]
+set heads [list [clock_levels $main clk_core]]
+set spine_count 0
+for {set k 0} {$k < [llength $spines]} {incr k} {
+    set branches [lindex $spines $k 4]
+    set sorted [lsort -integer -index 0 [lmap pin [lindex $spine_pins $k] {list [[[$pin getInst] getBBox] xCenter] $pin}]]
+    incr spine_count [llength $sorted]
+    for {set part 0} {$part < $branches} {incr part} {
+        set first [expr {[llength $sorted] * $part / $branches}]
+        set last [expr {[llength $sorted] * ($part + 1) / $branches - 1}]
+        lappend heads [clock_levels [lmap item [lrange $sorted $first $last] {lindex $item 1}] clk_spine $spine_levels]
+    }
+}
 
 # Trunks
 # Each gate and free head has a trunk of its own from a buffer at the pin, with repeaters along
 # it so that no stage drives more than the reach of wire. One buffer for all of them left over
-# 0.9 ns of slew at ss on their star, against the 0.5 ns limit. A trunk into the spine runs down
-# the west column first and then along the spine, clear of the SRAMs.
+# 0.9 ns of slew at ss on their star, against the 0.5 ns limit. The level plans their corners.
 set pin_box [[$block findBTerm clk_core] getBBox]
 set core [$block getCoreArea]
 set row [$clock_buffer_master getHeight]
@@ -159,7 +169,7 @@ foreach load [concat $hub_loads $heads] {
     set start_x [expr {[$core xMin] + [$clock_buffer_master getWidth] / 2}]
     set start_y [expr {[$pin_box yCenter] + (($count + 1) / 2) * ($count % 2 ? 1 : -1) * $row}]
     lassign [pin_item $load] end_x end_y
-    set corner [expr {$end_y < $spine_high ? [list $start_x $end_y] : [list $end_x $start_y]}]
+    set corner [trunk_corner $spines $start_x $start_y $end_x $end_y]
     set first [expr {abs([lindex $corner 0] - $start_x) + abs([lindex $corner 1] - $start_y)}]
     set length [expr {$first + abs($end_x - [lindex $corner 0]) + abs($end_y - [lindex $corner 1])}]
     set stages [expr {max(1, int(ceil(double($length) / $reach)))}]
@@ -179,7 +189,7 @@ foreach load [concat $hub_loads $heads] {
     $load connect $core_net
     incr count
 }
-puts "clk_core tree: [llength $main] free pins, [llength $spine] in the spine, [llength $gates] gates, $clock_tree_count buffers"
+puts "clk_core tree: [llength $main] free pins, $spine_count in spines, [llength $gates] gates, $clock_tree_count buffers"
 
 # Other trees
 set clock_tree_options {}

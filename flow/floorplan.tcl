@@ -25,48 +25,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 proc um {value} { return [expr {round($value * $::dbu)}] }
 
-# SRAM array
-# Two rows of four, found by master and sorted by name: the capture RAMs take the two east
-# columns, next to the ADC corner where their data comes in, and the reference RAMs the west.
-set srams {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $sram_master} { lappend srams [$inst getName] }
-}
-set srams [lsort -dictionary $srams]
-if {[llength $srams] != 8} { error "expected 8 SRAMs, found [llength $srams]" }
-set order [concat [lrange $srams 4 7] [lrange $srams 0 3]]
-
-set sram_master_db [[ord::get_db] findMaster $sram_master]
-set sram_w [ord::dbu_to_microns [$sram_master_db getWidth]]
-set sram_h [ord::dbu_to_microns [$sram_master_db getHeight]]
-
-# Put the top edge just above a line of the 6.9 um grid, no lower than y
-proc sram_y {y} {
-    global sram_h sram_top_grid sram_top_offset
-    set top [expr {$y + $sram_h}]
-    set line [expr {ceil(($top - $sram_top_offset) / $sram_top_grid) * $sram_top_grid}]
-    return [expr {$line + $sram_top_offset - $sram_h}]
-}
-set lower_y [sram_y [expr {$y0 + $sram_tie_channel}]]
-set upper_y [sram_y [expr {$lower_y + $sram_h + $sram_spine}]]
-set east_x [expr {$x1 - $sram_tie_channel - $sram_w}]
-set east_x [expr {$x0 + floor(($east_x - $x0) / $site_width) * $site_width}]
-set pitch [expr {$sram_w + $sram_column_gap}]
-set pitch [expr {round($pitch / $site_width) * $site_width}]
-
-set sram_place {}
-for {set i 0} {$i < 8} {incr i} {
-    set column [expr {$i / 2}]
-    set x [expr {$east_x - (3 - $column) * $pitch}]
-    if {$i % 2 == 0} {
-        # lower row, mirrored, data pins up
-        place_macro -macro_name [lindex $order $i] -location [list $x $lower_y] -orientation MX -exact
-    } else {
-        # upper row, data pins down
-        place_macro -macro_name [lindex $order $i] -location [list $x $upper_y] -orientation R0 -exact
-    }
-    [$block findInst [lindex $order $i]] setPlacementStatus FIRM
-}
+# SRAMs, placed by the level's plan
+place_srams
 
 # Rows and taps
 cut_rows -halo_width_x [lindex $sram_row_halo 0] -halo_width_y [lindex $sram_row_halo 1] -row_min_width 14
@@ -98,11 +58,8 @@ set met1 [[[ord::get_db] getTech] findLayer met1]
 odb::dbObstruction_create $block $met1 $band_x $band_y [um $x1] [um $notch_y]
 odb::dbObstruction_create $block $met1 $band_x [um $notch_y] [um $notch_x] [um $y1]
 
-# Column gaps keep general logic out
-for {set column 1} {$column < 4} {incr column} {
-    set gap_x [expr {$east_x - (3 - $column) * $pitch - $sram_column_gap}]
-    create_blockage -soft -region [list $gap_x $lower_y [expr {$gap_x + $sram_column_gap}] [expr {$upper_y + $sram_h}]]
-}
+# Channels between SRAMs keep general logic out
+sram_blockages
 
 # SRAM drivers
 # Each address and mask pin has its own strong inverter in the wrapper. It is placed on the

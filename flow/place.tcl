@@ -15,20 +15,15 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # capped while the cells spread, and the cap is lifted again for legalization.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set sram_tops {}
-set sram_bottoms {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    lappend sram_tops [[$inst getBBox] yMax]
-    lappend sram_bottoms [[$inst getBBox] yMin]
+set spines {}
+foreach box [sram_spines $block] {
+    lassign $box xmin ymin xmax ymax
+    lappend spines [create_blockage -max_density $spine_density -region [list \
+        [expr {$xmin / double($dbu)}] [expr {$ymin / double($dbu)}] [expr {$xmax / double($dbu)}] [expr {$ymax / double($dbu)}]]]
 }
-set core [$block getCoreArea]
-set spine [create_blockage -max_density $spine_density -region [list \
-    [expr {[$core xMin] / double($dbu)}] [expr {[tcl::mathfunc::min {*}$sram_tops] / double($dbu)}] \
-    [expr {[$core xMax] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$sram_bottoms] / double($dbu)}]]]
 
 global_placement -timing_driven -density $place_density -overflow $place_overflow -skip_io
-odb::dbBlockage_destroy $spine
+foreach spine $spines { odb::dbBlockage_destroy $spine }
 
 estimate_parasitics -placement
 repair_design

@@ -30,30 +30,18 @@ set signal_layers met1-met4
 set supply_layers {met1 met4 met5}
 
 # Outline
-# The first synthesis gives 0.44 mm2 of cells and 2.28 mm2 of SRAM, and taps add about
-# 0.07 mm2. At 45% that needs an L of 6.2 mm2. Cutting a quarter out of a 1.3:1 box gives
-# a box of 6.2 * 4/3 = 8.24 mm2, so 3.27 x 2.52 mm, and a notch of half of each side.
-# Sizes are whole sites (0.46 um) and rows (2.72 um).
+# Sizes are whole sites (0.46 um) and rows (2.72 um), and the core origin lies on whole sites
+# and rows from the die corner.
 set site unithd
 set site_width 0.46
 set row_height 2.72
-# Core origin on whole sites and rows from the die corner
 set die_margin_x [expr {22 * 0.46}]
 set die_margin_y [expr {4 * 2.72}]
-set core_width [expr {7110 * $site_width}]
-set core_height [expr {926 * $row_height}]
-set notch_width [expr {3560 * $site_width}]
-set notch_height [expr {463 * $row_height}]
-set target_utilization 45.0
-set utilization_window {40.0 50.0}
 
 # ADC keep-out along both notch edges: no rows, cells, fill or met1
 set notch_band 20.0
 
-# SRAM array
-set sram_column_gap 60.0
-set sram_spine 150.0
-set sram_tie_channel 20.0
+# SRAMs
 # The router reached every SRAM pin with each top edge about 1.5 um above a 6.9 um grid line.
 set sram_top_grid 6.9
 set sram_top_offset 1.5
@@ -63,7 +51,11 @@ set sram_driver_reach 25.0
 # Pins
 set pin_west_layer met3
 set pin_south_layer met2
-set south_pin_limit 330.0
+
+# Level
+# The outline, the SRAM plan and the clock tree's plan are the level's own.
+set level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "clpc"}]
+source flow/levels/$level.tcl
 
 # Taps
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
