@@ -153,4 +153,44 @@ clean: eco-clean
 
 .PHONY: eco-checks eco-signoff eco-clean
 
+# Edge cases of the RF step hold: counts of 1 and 15, and holds at RF steps 0 and 63. The bench
+# runs beside the sign-off's, which stays as it is within its time budget, and passes only on
+# its EDGES PASS line. The kit's SRAM model prints every access, and those lines are dropped.
+EDGES_OUT := $(ECO_BUILD)/edges
+EDGES_SOURCES := $(ECO_SRC)/tb/clpc_arith.sv tests/rf_hold_edges_tb.sv
+EDGES_FAULTS := $(wildcard eco/rf_hold/faults/*.patch)
+
+eco-edges: $(ECO_SRC)/applied
+	@mkdir -p $(EDGES_OUT)
+	@$(call bench_sim,rf_hold_edges_tb,$(EDGES_OUT)/edges.log,$(CELL_MODELS) $(ECO_RTL) $(EDGES_SOURCES)); \
+	    status=$$?; sed -i '/ Writing \| Reading /d' $(EDGES_OUT)/edges.log; \
+	    grep '^CASE \|^EDGES ' $(EDGES_OUT)/edges.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^EDGES PASS' $(EDGES_OUT)/edges.log || grep -q '^EDGES FAIL' $(EDGES_OUT)/edges.log; then \
+	        echo "eco-edges: FAIL, simulator exit $$status, see $(EDGES_OUT)/edges.log"; \
+	        grep -m 5 '^  FAIL' $(EDGES_OUT)/edges.log; tail -n 3 $(EDGES_OUT)/edges.log; exit 1; \
+	    fi
+
+# Each fault goes into its own copy of the patched RTL. The bench must end in EDGES FAIL, with
+# every case named before the colon on the fault's first line among those that failed. The
+# cases are named in the bench's order, and the run stops after the last of them.
+eco-edges-test: $(ECO_SRC)/applied
+	@[ -n "$(EDGES_FAULTS)" ] || { echo "no faults in eco/rf_hold/faults"; exit 1; }
+	@missed=; for fault in $(EDGES_FAULTS); do \
+	    name=$$(basename $$fault .patch); dir=$(EDGES_OUT)/faults/$$name; \
+	    rm -rf $$dir/rtl; mkdir -p $$dir; cp -r $(ECO_SRC)/rtl $$dir/; \
+	    if ! patch -s -p1 -d $$dir < $$fault; then echo "$$name: the fault does not apply"; missed="$$missed $$name"; continue; fi; \
+	    cases=$$(head -n 1 $$fault | cut -d: -f1 | tr ',' ' '); caught=yes; \
+	    $(call bench_sim,rf_hold_edges_tb,$$dir/edges.log,$(CELL_MODELS) $(subst $(ECO_SRC)/,$$dir/,$(ECO_RTL)) \
+	        $(EDGES_SOURCES),+until=$${cases##* }); \
+	    sed -i '/ Writing \| Reading /d' $$dir/edges.log; \
+	    grep -q '^EDGES FAIL' $$dir/edges.log || caught=no; \
+	    for case in $$cases; do grep -q "^CASE $$case: FAIL" $$dir/edges.log || caught=no; done; \
+	    verdict=$$(grep -m 1 '^EDGES ' $$dir/edges.log || echo 'no verdict'); \
+	    if [ $$caught = yes ]; then echo "$$name: caught, $$verdict"; \
+	    else echo "$$name: NOT caught, expected to fail in: $$cases, $$verdict"; missed="$$missed $$name"; fi; \
+	    grep -m 1 '^  FAIL' $$dir/edges.log; \
+	done; [ -z "$$missed" ] || { echo "faults not caught:$$missed"; exit 1; }
+
+.PHONY: eco-edges eco-edges-test
+
 endif
