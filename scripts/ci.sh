@@ -35,6 +35,8 @@ step eco-src make eco-src
 step eco-model make eco-model
 step eco-function signoff run signoff/clpc_rf_hold.toml --only lock,design,bench --out build/ci/eco_function
 step eco-rules make rules DESIGN_JSON=designs/clpc_rf_hold.json RULES_OUT=build/ci/eco_rules
+step eco-edges make eco-edges
+step eco-edges-test make eco-edges-test
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ] || { echo "failed: ${failures[*]}"; exit 1; }
