@@ -172,24 +172,32 @@ eco-edges: $(ECO_SRC)/applied
 
 # Each fault goes into its own copy of the patched RTL. The bench must end in EDGES FAIL, with
 # every case named before the colon on the fault's first line among those that failed. The
-# cases are named in the bench's order, and the run stops after the last of them.
-eco-edges-test: $(ECO_SRC)/applied
-	@[ -n "$(EDGES_FAULTS)" ] || { echo "no faults in eco/rf_hold/faults"; exit 1; }
-	@missed=; for fault in $(EDGES_FAULTS); do \
-	    name=$$(basename $$fault .patch); dir=$(EDGES_OUT)/faults/$$name; \
-	    rm -rf $$dir/rtl; mkdir -p $$dir; cp -r $(ECO_SRC)/rtl $$dir/; \
-	    if ! patch -s -p1 -d $$dir < $$fault; then echo "$$name: the fault does not apply"; missed="$$missed $$name"; continue; fi; \
-	    cases=$$(head -n 1 $$fault | cut -d: -f1 | tr ',' ' '); caught=yes; \
+# cases are named in the bench's order, and the run stops after the last of them. Each fault
+# writes its line to a report, and the faults can run side by side (make -j).
+EDGES_FAULT_OUT := $(EDGES_OUT)/faults
+EDGES_REPORTS := $(patsubst eco/rf_hold/faults/%.patch,$(EDGES_FAULT_OUT)/%.rpt,$(EDGES_FAULTS))
+
+$(EDGES_FAULT_OUT)/%.rpt: eco/rf_hold/faults/%.patch $(ECO_SRC)/applied FORCE
+	@rm -rf $(EDGES_FAULT_OUT)/$* $@
+	@mkdir -p $(EDGES_FAULT_OUT)/$*
+	@cp -r $(ECO_SRC)/rtl $(EDGES_FAULT_OUT)/$*/
+	@dir=$(EDGES_FAULT_OUT)/$*; \
+	    if ! patch -s -p1 -d $$dir < $<; then echo "$*: NOT caught, the fault does not apply" > $@; exit 0; fi; \
+	    cases=$$(head -n 1 $< | cut -d: -f1 | tr ',' ' '); caught=yes; \
 	    $(call bench_sim,rf_hold_edges_tb,$$dir/edges.log,$(CELL_MODELS) $(subst $(ECO_SRC)/,$$dir/,$(ECO_RTL)) \
 	        $(EDGES_SOURCES),+until=$${cases##* }); \
 	    sed -i '/ Writing \| Reading /d' $$dir/edges.log; \
 	    grep -q '^EDGES FAIL' $$dir/edges.log || caught=no; \
 	    for case in $$cases; do grep -q "^CASE $$case: FAIL" $$dir/edges.log || caught=no; done; \
 	    verdict=$$(grep -m 1 '^EDGES ' $$dir/edges.log || echo 'no verdict'); \
-	    if [ $$caught = yes ]; then echo "$$name: caught, $$verdict"; \
-	    else echo "$$name: NOT caught, expected to fail in: $$cases, $$verdict"; missed="$$missed $$name"; fi; \
-	    grep -m 1 '^  FAIL' $$dir/edges.log; \
-	done; [ -z "$$missed" ] || { echo "faults not caught:$$missed"; exit 1; }
+	    if [ $$caught = yes ]; then echo "$*: caught, $$verdict" > $@; \
+	    else echo "$*: NOT caught, expected to fail in: $$cases, $$verdict" > $@; fi; \
+	    grep -m 1 '^  FAIL' $$dir/edges.log >> $@ || true
+
+eco-edges-test: $(EDGES_REPORTS)
+	@[ -n "$(EDGES_REPORTS)" ] || { echo "no faults in eco/rf_hold/faults"; exit 1; }
+	@cat $^
+	@! grep -l 'NOT caught' $^ || { echo "faults not caught"; exit 1; }
 
 .PHONY: eco-edges eco-edges-test
 

@@ -36,7 +36,8 @@ step eco-model make eco-model
 step eco-function signoff run signoff/clpc_rf_hold.toml --only lock,design,bench --out build/ci/eco_function
 step eco-rules make rules DESIGN_JSON=designs/clpc_rf_hold.json RULES_OUT=build/ci/eco_rules
 step eco-edges make eco-edges
-step eco-edges-test make eco-edges-test
+# two faults at a time, each simulation built with four threads
+step eco-edges-test make -j2 eco-edges-test THREADS=4
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ] || { echo "failed: ${failures[*]}"; exit 1; }

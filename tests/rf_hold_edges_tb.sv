@@ -270,9 +270,9 @@ module rf_hold_edges_tb;
   int hold_updates = 0;
   int rf_thresholds = 'h2000_0800;
 
-  // The gain word settles near 0x2170 (0x2148 to 0x219C seen), at least 30% clear of both
-  // RF_HIGH of RULE_UP and RF_LOW of RULE_DOWN, so the step rule moves the step up, or down,
-  // on every result that no hold keeps
+  // The gain word settles near 0x2170 (0x2134 to 0x21A0 seen), more than 20% clear of RF_HIGH
+  // of RULE_UP and of RF_LOW of RULE_DOWN, so the step rule moves the step up, or down, on
+  // every result that no hold keeps
   localparam int RULE_UP = 'h1800_0400;
   localparam int RULE_DOWN = 'h3000_2C00;
 
