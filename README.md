@@ -217,6 +217,7 @@ versions.
 | `make eco-layout` | release 1.1: the patched sources, their synthesis, the ECO on release 1.0's routed database, GDS and views in build/rf_hold (release 1.0 is built first where it is missing); about 6 minutes after release 1.0 |
 | `make eco-checks`, `make eco-image` | our own checks of the ECO layout, and its pictures with the new cells marked |
 | `make eco-model`, `make rules DESIGN_JSON=designs/clpc_rf_hold.json` | the patched model's checks, and the patched bench with its bound rules |
+| `make eco-edges`, `make eco-edges-test` | the RF step hold's edge cases (counts of 1 and 15, steps 0 and 63) on the patched RTL, and the same bench failing on five hand-made faults (notes "Release 1.1: RF step hold", section "Edge cases of the hold") |
 | `make signoff` | every result from a clean checkout: release 1.0 to GDS, its whole sign-off and our own checks, then the ECO level, its sign-off and our own checks on it; about 100 minutes |
 | `make image` | the pictures of the placed and routed layouts at 3 um a pixel (runs/placed.png and runs/layout.png are copies) |
 
