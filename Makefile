@@ -35,6 +35,7 @@ VIEWS := $(VIEW_DIR)/clpc.gds $(VIEW_DIR)/clpc.lef $(VIEW_DIR)/clpc.v $(VIEW_DIR
     $(foreach corner,ss tt ff,$(VIEW_DIR)/clpc_$(corner).lib $(VIEW_DIR)/clpc_$(corner).spef) \
     $(foreach mode,func shift capture,$(VIEW_DIR)/clpc_$(mode).sdc)
 
+.PHONY: final-chains def-check
 .PHONY: ci synth floorplan place report chains cts route eco final gds views signoff ci-flow equiv early check-floorplan test-check-floorplan image clean FORCE \
     scan-sim reset-check clock-check clock-levels fb-paths hold-table worst-paths cell-causes layout-checks test-checks check-chains test-check-chains rules
 
@@ -246,13 +247,19 @@ test-views-check: $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/layout
 # Sign-off, from a clean build
 # Sign-off, from a clean build: the command, then our own checks (which go on after a miss)
 SIGNOFF_FLAGS ?=
-# Release 1.0 first, then the ECO level of release 1.1 on its routed database
+# Release 1.0 first, then the ECO level of release 1.1 on its routed database, then the
+# derivative of release 1.2. Release 1.0's and 1.1's final DEFs must equal the recorded ones.
 signoff:
 	$(MAKE) clean
 	$(MAKE) report gds views image
 	signoff run signoff/clpc.toml -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS); \
 	    status=$$?; $(MAKE) -k check-chains layout-checks views-check cell-causes || status=1; \
-	    $(MAKE) eco-signoff || status=1; exit $$status
+	    $(MAKE) eco-signoff || status=1; $(MAKE) def-check || status=1; \
+	    $(MAKE) compact-signoff || status=1; exit $$status
+
+# Final DEFs of the released levels against their record
+def-check:
+	md5sum -c runs/final-defs.md5
 
 $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 	IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(LOGS)/image_$*.log 2>&1 || { tail $(LOGS)/image_$*.log; exit 1; }
@@ -267,8 +274,10 @@ test-check-floorplan: $(PLACED_DEF)
 
 ci-flow: report check-floorplan test-check-floorplan check-chains test-check-chains
 
-# Scan chains, traced in the stitched layout
+# Scan chains, traced in the stitched layout and again in the final one
 check-chains: $(BUILD)/3_scan_chains.def
+	python3 scripts/check_chains.py --def $<
+final-chains: $(BUILD)/6_final.def
 	python3 scripts/check_chains.py --def $<
 
 test-check-chains: $(BUILD)/3_scan_chains.def

@@ -15,7 +15,7 @@ set utilization_window {55.0 65.0}
 # and two in one column in the west arm, data edges facing a spine of their own. The capture
 # windows take the middle and east columns of the south block, nearest the ADC corner, and the
 # reference ring the west column of that block and the west arm's column, nearest the DFE pins.
-set sram_column_gap 22.0
+set sram_column_gap 30.0
 set sram_spine 150.0
 set west_sram_spine 150.0
 set sram_tie_channel 20.0
