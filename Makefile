@@ -266,10 +266,12 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 image: $(BUILD)/3_place.png $(BUILD)/6_final.png
 
 # Checks
-check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl
+# The floorplan check reads the level's settings and its locked die area.
+FLOOR_LIMITS ?= signoff/$(LEVEL).limits.toml
+check-floorplan: $(PLACED_DEF) $(SRAM_LEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl --limits $(FLOOR_LIMITS)
 
-test-check-floorplan: $(PLACED_DEF)
+test-check-floorplan: $(PLACED_DEF) $(SRAM_LEF)
 	python3 tests/check_floorplan_test.py $(PLACED_DEF) $(BUILD)/tests
 
 ci-flow: report check-floorplan test-check-floorplan check-chains test-check-chains
