@@ -274,7 +274,25 @@ check-floorplan: $(PLACED_DEF) $(SRAM_LEF)
 test-check-floorplan: $(PLACED_DEF) $(SRAM_LEF)
 	python3 tests/check_floorplan_test.py $(PLACED_DEF) $(BUILD)/tests
 
-ci-flow: report check-floorplan test-check-floorplan check-chains test-check-chains
+ci-flow: report check-floorplan test-check-floorplan check-chains test-check-chains scan-crossings-check test-scan-crossings
+
+# Crossing entries of the scan outputs, generated from the chain report of the scan step
+SCAN_REPORT ?= $(BUILD)/reports/scan_chains.rpt
+SCAN_CROSSINGS ?= signoff/$(LEVEL).scan.toml
+SCAN_GENERATOR = python3 scripts/scan_crossings.py --report $(SCAN_REPORT) --level $(LEVEL) --output $(SCAN_CROSSINGS)
+
+scan-crossings: $(SCAN_REPORT)
+	$(SCAN_GENERATOR)
+
+scan-crossings-check: $(SCAN_REPORT)
+	$(SCAN_GENERATOR) --check
+
+# The generator must fail on a stale list, a first-stage tail and a report it can't read
+test-scan-crossings: $(SCAN_REPORT)
+	python3 tests/scan_crossings_test.py --report $(SCAN_REPORT) --level $(LEVEL) --committed $(SCAN_CROSSINGS) \
+	    --other $(filter-out $(SCAN_CROSSINGS),$(wildcard signoff/*.scan.toml)) --out $(BUILD)/tests/scan_crossings
+
+.PHONY: scan-crossings scan-crossings-check test-scan-crossings
 
 # Scan chains, traced in the stitched layout and again in the final one
 check-chains: $(BUILD)/3_scan_chains.def
