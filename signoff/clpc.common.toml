@@ -67,13 +67,6 @@ output_ns = [0.0, 1.0]
 name = ["u_mem.u_*_ram*.u_macro/addr0*", "u_mem.u_*_ram*.u_macro/wmask0*"]
 reason = "the SRAM view limits these pins to 0.04 ns, which no cell of the kit meets at ss; each pin has a 16x inverter next to it and is held to the SDC's limit (72 of 104 pins read 0.058 to 0.083 ns at ss)"
 
-# chain 7 ends on a held register of the host bridge, which stitching by location picks
-[[crossing]]
-scheme = "other"
-from = ["u_host_bridge.addr_held"]
-to = ["scan_out"]
-reason = "scan_out[7] is the tail of scan chain 7, whose last flop is a held register of the host bridge (u_host_bridge.addr_held in this layout), read by the tester in the test modes only; in func mode the port is timed against clk_core with no budget and carries no data"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fb_fifo.wr_gray"]

@@ -1,4 +1,4 @@
-include = ["signoff/clpc.limits.toml", "signoff/clpc.common.toml"]
+include = ["signoff/clpc.limits.toml", "signoff/clpc.common.toml", "signoff/clpc.scan.toml"]
 design = "design.json"
 patience = 3
 

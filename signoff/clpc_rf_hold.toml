@@ -1,4 +1,4 @@
-include = ["signoff/clpc.limits.toml", "signoff/clpc.common.toml", "signoff/clpc_rf_hold.frozen.toml"]
+include = ["signoff/clpc.limits.toml", "signoff/clpc.common.toml", "signoff/clpc.scan.toml", "signoff/clpc_rf_hold.frozen.toml"]
 design = "designs/clpc_rf_hold.json"
 patience = 3
 
