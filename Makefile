@@ -253,7 +253,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) report gds views image
 	signoff run signoff/clpc.toml -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS); \
-	    status=$$?; $(MAKE) -k check-chains layout-checks views-check cell-causes || status=1; \
+	    status=$$?; $(MAKE) -k check-chains scan-crossings-check layout-checks views-check cell-causes || status=1; \
 	    $(MAKE) eco-signoff || status=1; $(MAKE) def-check || status=1; \
 	    $(MAKE) compact-signoff || status=1; exit $$status
 

@@ -121,12 +121,14 @@ eco-stage-test: $(ECO_BUILD)/patch/patch.txt $(ECO_BUILD)/start.def $(ECO_BUILD)
 
 .PHONY: eco-start eco-compare eco-compare-test eco-stage-test eco-patch eco-route eco-layout eco-frozen eco-check-placement
 
-# Our own checks of the ECO layout: chains, scan shift, four-state reset, clock trees, ADC
-# paths, hold table in every mode, the start cells' places, and the views read back
+# Our own checks of the ECO layout: chains and their crossing list, scan shift, four-state
+# reset, clock trees, ADC paths, hold table in every mode, the start cells' places, and the
+# views read back
 ECO_CHECK_OUT ?= build/checks/rf_hold
 ECO_VIEWS := $(ECO_BUILD)/views
 eco-checks:
 	python3 scripts/check_chains.py --def $(ECO_BUILD)/6_final.def
+	$(MAKE) scan-crossings-check SCAN_REPORT=$(ECO_BUILD)/reports/scan_chains.rpt
 	$(MAKE) eco-check-placement
 	$(MAKE) -k layout-checks CHECK_NETLIST=$(ECO_BUILD)/6_final.v CHECK_DEF=$(ECO_BUILD)/6_final.def \
 	    CHECK_CHAINS=$(ECO_BUILD)/reports/scan_chains.rpt CHECK_OUT=$(ECO_CHECK_OUT) \

@@ -39,5 +39,8 @@ step eco-edges make eco-edges
 # two faults at a time, each simulation built with four threads
 step eco-edges-test make -j2 eco-edges-test THREADS=4
 
+# Release 1.2, the compact outline: its placement, floorplan check and scan crossing list
+step compact-flow make compact-check-floorplan compact-test-check-floorplan compact-scan-crossings-check compact-test-scan-crossings
+
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ] || { echo "failed: ${failures[*]}"; exit 1; }

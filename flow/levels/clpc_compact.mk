@@ -12,11 +12,12 @@ compact-%: eco-src
 compact-layout: eco-src
 	$(COMPACT_MAKE) report gds views image
 
-# Our own checks of the derivative: floorplan and utilization, chains, scan shift, four-state
-# reset, clock trees, ADC paths, hold table in every mode, views read back, cells by cause
+# Our own checks of the derivative: floorplan and utilization, the scan crossing list, chains,
+# scan shift, four-state reset, clock trees, ADC paths, hold table in every mode, views read
+# back, cells by cause
 COMPACT_CHECK_OUT ?= build/checks/compact
 compact-checks:
-	$(COMPACT_MAKE) -k check-floorplan final-chains layout-checks views-check cell-causes \
+	$(COMPACT_MAKE) -k check-floorplan scan-crossings-check final-chains layout-checks views-check cell-causes \
 	    CHECK_OUT=$(COMPACT_CHECK_OUT) VIEW_CHECK=$(COMPACT_CHECK_OUT)/views
 
 # The derivative's sign-off, then our own checks, which go on after a miss

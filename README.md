@@ -204,12 +204,14 @@ versions.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, the case files' check, the sign-off function group (lock, design, bench, coverage, mutants), the testbench with its bound rules, the flow through placement and scan stitching with the floorplan and scan chain checks, the equivalence proof and the early sign-off, then the ECO level's patched model, lock, design, bench and bound rules; about 12 minutes |
+| `make ci` | the test command: model checks, the case files' check, the sign-off function group (lock, design, bench, coverage, mutants), the testbench with its bound rules, the flow through placement and scan stitching with the floorplan and scan chain checks and the scan crossing list, the equivalence proof and the early sign-off, then the ECO level's patched model, lock, design, bench and bound rules, and the compact outline's placement with its floorplan check and scan crossing list; about 15 minutes |
 | `make rules` | the testbench with the rules of tb/clpc_rules.sv bound into the units, which the sign-off's bench can't hold; about 25 s |
 | `make report` | synthesis through placement, with reports |
 | `make gds views` | the routed layout (with the ECO stage on the routed database, `make eco`), the GDS and the hand-off views in build/clpc/views |
 | `make views-check` | every hand-off view read back by a tool other than its writer, and the timing views' arcs against the layout (`make test-views-check` shows each check failing on a broken copy) |
 | `make layout-checks` | our own checks of the routed layout: scan shift simulation, four-state reset check, clock trees, paths from the ADC pins, hold table in every mode |
+| `make check-floorplan`, `make test-check-floorplan` | the placed floorplan against its level's settings: outline and die area, utilization, the ADC band, pin edges, rows beside every SRAM edge with pins, channels and spines; the test shows it failing on broken copies (`make compact-check-floorplan` for the compact outline) |
+| `make scan-crossings`, `make scan-crossings-check` | the sign-off's crossing entries for scan_out (signoff/LEVEL.scan.toml), written from the scan step's chain report, and the check that the committed list still matches the report; `make test-scan-crossings` shows the check failing on a stale list |
 | `make clock-levels`, `make cell-causes` | the clk_core latency by tree level, and the cells of each stage by the step that added them |
 | `make worst-paths` | the two worst setup paths at ss in func and the worst hold path at ff in each mode, taken apart into clock latency, cells by type and wire (runs/worst_paths.rst) |
 | `make eco-layout` | release 1.1 as an ECO on release 1.0's routed database: the patched netlist, its comparison with the layout, the patch and its route, then release 1.0's ECO stage, fill, GDS and views in build/rf_hold (run record "Release 1.1 ECO: the RF step dwell on release 1.0's routed database"); about 6 minutes after release 1.0 |
