@@ -33,7 +33,8 @@ VIEWS := $(VIEW_DIR)/clpc.gds $(VIEW_DIR)/clpc.lef $(VIEW_DIR)/clpc.v $(VIEW_DIR
     $(foreach mode,func shift capture,$(VIEW_DIR)/clpc_$(mode).sdc)
 
 .PHONY: ci synth floorplan place report chains cts route eco final gds views signoff ci-flow equiv early check-floorplan test-check-floorplan image clean FORCE \
-    scan-sim reset-check clock-check clock-levels fb-paths hold-table worst-paths cell-causes layout-checks test-checks check-chains test-check-chains rules
+    scan-sim reset-check clock-check clock-levels fb-paths hold-table worst-paths cell-causes layout-checks test-checks check-chains test-check-chains rules \
+    timing-gap test-timing-gap
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -344,6 +345,46 @@ $(CHECK_OUT)/worst_hold_ff.txt: scripts/worst_paths.tcl scripts/load_layout.tcl 
 worst-paths: scripts/worst_paths.py $(CHECK_OUT)/worst_setup_ss.txt $(CHECK_OUT)/worst_hold_ff.txt
 	python3 $< --require max:ss:func min:ff:func min:ff:shift min:ff:capture --source "$(WORST_SOURCE)" \
 	    --table $(CHECK_OUT)/worst_paths.rst $(filter-out $<,$^)
+
+# Our timing against the sign-off's on one setup path
+# The path is timed on the flow's SPEF, then point for point and edge for edge on the sign-off's,
+# and the table sets both beside the sign-off's own report and its slack list. GAP_FROM (a launch
+# register or pin) and GAP_TO (an endpoint pin) name the path; left empty, our worst setup path
+# in the mode is taken. Names are passed as written, so a '$' in them needs no escape.
+GAP_CORNER ?= ss
+GAP_SIGNOFF_CORNER ?= ss_100C_1v60
+GAP_MODE ?= func
+GAP_DEF ?= $(CHECK_DEF)
+GAP_NETLIST ?= $(CHECK_NETLIST)
+GAP_SPEF ?= $(VIEW_DIR)/clpc_$(GAP_CORNER).spef
+GAP_SIGNOFF ?= build/signoff/full
+GAP_SIGNOFF_SPEF ?= $(GAP_SIGNOFF)/parasitics/$(GAP_SIGNOFF_CORNER).spef
+GAP_SIGNOFF_TIMING ?= $(GAP_SIGNOFF)/timing/$(GAP_MODE)/$(GAP_SIGNOFF_CORNER)
+GAP_FROM ?=
+GAP_TO ?=
+GAP_OUT ?= $(CHECK_OUT)/timing_gap_$(GAP_CORNER).rst
+GAP_SOURCE ?= the layout in $(GAP_DEF)
+GAP_WORK = $(basename $(GAP_OUT))
+
+timing-gap: scripts/timing_gap.tcl scripts/timing_gap.py scripts/load_layout.tcl
+	@mkdir -p $(dir $(GAP_OUT))
+	@rm -f $(GAP_OUT) $(GAP_WORK)_flow.txt $(GAP_WORK)_signoff.txt
+	GAP_FROM='$(value GAP_FROM)' GAP_TO='$(value GAP_TO)' CHECK_CORNER=$(GAP_CORNER) CHECK_MODES=$(GAP_MODE) \
+	    CHECK_DEF=$(GAP_DEF) CHECK_SPEF=$(GAP_SPEF) CHECK_FIGURES=$(GAP_WORK)_flow.txt \
+	    $(call layout_check,scripts/timing_gap.tcl,$(GAP_WORK)_flow.log)
+	GAP_FOLLOW=$(GAP_WORK)_flow.txt CHECK_CORNER=$(GAP_CORNER) CHECK_MODES=$(GAP_MODE) \
+	    CHECK_DEF=$(GAP_DEF) CHECK_SPEF=$(GAP_SIGNOFF_SPEF) CHECK_FIGURES=$(GAP_WORK)_signoff.txt \
+	    $(call layout_check,scripts/timing_gap.tcl,$(GAP_WORK)_signoff.log)
+	python3 scripts/timing_gap.py --flow $(GAP_WORK)_flow.txt --signoff $(GAP_WORK)_signoff.txt \
+	    --flow-spef $(GAP_SPEF) --signoff-spef $(GAP_SIGNOFF_SPEF) --def $(GAP_DEF) --netlist $(GAP_NETLIST) \
+	    --signoff-report $(GAP_SIGNOFF_TIMING)/setup.rpt --signoff-sdc $(GAP_SIGNOFF_TIMING)/effective.sdc \
+	    --signoff-slacks $(GAP_SIGNOFF_TIMING)/sta.tsv --source "$(GAP_SOURCE)" --table $(GAP_OUT)
+
+# The timing gap table must fail on a missing input and on a path that cannot be matched
+test-timing-gap:
+	python3 tests/timing_gap_test.py --def $(GAP_DEF) --netlist $(GAP_NETLIST) --flow-spef $(GAP_SPEF) \
+	    --signoff-spef $(GAP_SIGNOFF_SPEF) --signoff-timing $(GAP_SIGNOFF_TIMING) --threads $(THREADS) \
+	    --out $(CHECK_OUT)/tests/timing_gap
 
 clock-check: $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/clock_$(corner).txt)
 	python3 scripts/clock_check.py $^
