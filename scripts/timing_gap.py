@@ -155,7 +155,8 @@ def stages(points, where):
 # Our timing sessions (scripts/timing_gap.tcl)
 def read_figures(path):
     lines = read_lines(path)
-    figures = {"points": [], "nets": {}, "sdc": [], "libraries": {}, "end": {}, "endpoints": {"max": {}, "min": {}}}
+    figures = {"points": [], "nets": {}, "sdc": [], "libraries": {}, "end": {}, "endpoints": {"max": {}, "min": {}},
+               "starts": {"max": {}, "min": {}}}
     report, inside = [], False
     for number, line in enumerate(lines, 1):
         if inside:
@@ -178,8 +179,9 @@ def read_figures(path):
                 figures["end"][fields[1]] = float(fields[2])
             elif fields[0] == "net" and len(fields) == 5:
                 figures["nets"][fields[1]] = {"wire": float(fields[2]), "pin": float(fields[3]), "pins": int(fields[4])}
-            elif fields[0] == "endpoint" and len(fields) == 4 and fields[1] in ("max", "min"):
+            elif fields[0] == "endpoint" and len(fields) == 5 and fields[1] in ("max", "min"):
                 figures["endpoints"][fields[1]][fields[2]] = float(fields[3])
+                figures["starts"][fields[1]][fields[2]] = fields[4]
             elif fields[0] == "sdc" and len(fields) == 2:
                 figures["sdc"].append(fields[1])
             elif fields[0] == "library" and len(fields) == 3:
@@ -260,19 +262,19 @@ def signoff_slacks(path):
     return slacks
 
 
-def spread(first, second, near):
-    """Second minus first slack over the endpoints that both list."""
-    common = sorted(set(first) & set(second))
+def spread(first, second, near, chosen):
+    """Second minus first slack over the chosen endpoints that both list."""
+    common = sorted(set(first) & set(second) & chosen)
     if not common:
         fail("the two slack lists share no endpoint")
     differences = sorted((second[pin] - first[pin], pin) for pin in common)
     close = [d for d, pin in differences if first[pin] < near]
     quartiles = statistics.quantiles([d for d, _ in differences], n=4)
-    return {"count": len(common), "only_first": len(set(first) - set(second)),
-            "only_second": len(set(second) - set(first)), "low": differences[0], "high": differences[-1],
+    return {"count": len(common), "low": differences[0], "high": differences[-1],
             "quartiles": quartiles, "close": (len(close), min(close) if close else None,
                                               max(close) if close else None),
-            "worst": (min(first.values()), min(second.values())), "differences": differences}
+            "worst": (min(first[pin] for pin in common), min(second[pin] for pin in common)),
+            "differences": differences}
 
 
 # Parasitics
@@ -618,19 +620,27 @@ def main():
     theirs_slacks = signoff_slacks(args.signoff_slacks)
     endpoint_rows, worst_rows = [], []
     for delay, check in (("max", "setup"), ("min", "hold")):
+        # A path that starts or ends at a port has its budget counted from a reference register.
+        starts = flow["starts"][delay]
+        ports = {pin for pin in flow["endpoints"][delay] if "/" not in pin or "/" not in starts[pin]}
+        classes = (("registers", set(flow["endpoints"][delay]) - ports), ("ports", ports))
         for label, first, second in (("B - A", flow["endpoints"][delay], ours["endpoints"][delay]),
                                      ("C - B", ours["endpoints"][delay], theirs_slacks[delay]),
                                      ("C - A", flow["endpoints"][delay], theirs_slacks[delay])):
-            found = spread(first, second, args.near)
-            count, close_low, close_high = found["close"]
-            endpoint_rows.append([check, label, str(found["count"]), f"{found['worst'][0]:.4f}",
-                                  f"{found['worst'][1]:.4f}", f"{found['low'][0]:+.4f}",
-                                  " / ".join(f"{q:+.4f}" for q in found["quartiles"]), f"{found['high'][0]:+.4f}",
-                                  str(count), f"{close_low:+.4f} to {close_high:+.4f}" if count else "none"])
-            if label == "C - A":
-                for difference, pin in found["differences"][:3]:
-                    worst_rows.append([check, f"``{pin}``", f"{first[pin]:.4f}", f"{second[pin]:.4f}",
-                                       f"{difference:+.4f}"])
+            for kind, chosen in classes:
+                if not chosen:
+                    continue
+                found = spread(first, second, args.near, chosen)
+                count, close_low, close_high = found["close"]
+                endpoint_rows.append([check, label, kind, str(found["count"]), f"{found['worst'][0]:.4f}",
+                                      f"{found['worst'][1]:.4f}", f"{found['low'][0]:+.4f}",
+                                      " / ".join(f"{q:+.4f}" for q in found["quartiles"]),
+                                      f"{found['high'][0]:+.4f}", str(count),
+                                      f"{close_low:+.4f} to {close_high:+.4f}" if count else "none"])
+                if label == "C - A":
+                    for difference, pin in found["differences"][:3]:
+                        worst_rows.append([check, kind, f"``{pin}``", f"``{starts[pin]}``", f"{first[pin]:.4f}",
+                                           f"{second[pin]:.4f}", f"{difference:+.4f}"])
 
     # Settings and views
     setting_rows = []
@@ -672,11 +682,14 @@ def main():
                f"and C from the sign-off's list ({args.signoff_slacks}), over the endpoints that both sides list. "
                f"Near endpoints are those under {args.near:.1f} ns of slack in the first of the two timings.")
     out.append("")
-    out += table("Slack differences over every endpoint", ["check", "difference", "endpoints", "worst first",
-                                                           "worst second", "least", "quartiles", "most",
-                                                           "near endpoints", "near, least to most"], endpoint_rows)
+    out.append("Port paths start or end at a block port, and their budgets count from the clock arrival at a "
+               "reference register that the constraints choose in each session.")
+    out.append("")
+    out += table("Slack differences over every endpoint",
+                 ["check", "difference", "paths", "endpoints", "worst first", "worst second", "least", "quartiles",
+                  "most", "near endpoints", "near, least to most"], endpoint_rows)
     out += table("Endpoints where the sign-off is furthest below our timing on the flow SPEF",
-                 ["check", "endpoint", "A", "C", "C - A"], worst_rows)
+                 ["check", "paths", "endpoint", "our startpoint", "A", "C", "C - A"], worst_rows)
     out += table("Clock and derate settings as each timer held them", ["setting", "ours", "sign-off"], setting_rows)
     out.append(f"SRAM cells on the path: {', '.join(sram_on_path) if sram_on_path else 'none'}. Liberty views in our "
                f"sessions: {', '.join(sorted(flow['libraries'].values()))}.")

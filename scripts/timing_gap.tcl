@@ -110,10 +110,14 @@ foreach delay {max min} {
                           -endpoint_path_count 1] {
         set pin [get_full_name [$path_end pin]]
         set slack [expr {[$path_end slack] * 1e9}]
-        if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} { dict set worst $pin $slack }
+        if {![dict exists $worst $pin] || $slack < [lindex [dict get $worst $pin] 0]} {
+            dict set worst $pin [list $slack [get_full_name [$path_end startpoint]]]
+        }
     }
     if {![dict size $worst]} { error "no $delay path in $mode mode" }
-    dict for {pin slack} $worst { puts $figures [format "endpoint\t%s\t%s\t%.6f" $delay $pin $slack] }
+    dict for {pin found} $worst {
+        puts $figures [format "endpoint\t%s\t%s\t%.6f\t%s" $delay $pin {*}$found]
+    }
 }
 
 # Clock and variation settings as the timer holds them, and the views it reads
