@@ -5,6 +5,8 @@ import re
 import statistics
 import sys
 
+import numpy as np
+
 POINT_EDGES = ("^", "v")
 STEP = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(clock (\S+) \((rise|fall) edge\)|clock source latency|"
                   r"clock network delay \((?:propagated|ideal)\)|input external delay|output external delay|"
@@ -355,8 +357,8 @@ def read_spef(path, wanted):
     return header, nets, totals, every
 
 
-def read_routes(path, wanted):
-    """Routed length by layer and vias by cut layer of the nets asked, from the DEF."""
+def read_routes(path):
+    """Routed length by layer and vias by cut layer of every net, from the DEF."""
     routes, current, inside, scale = {}, None, False, None
     try:
         handle = open(path)
@@ -375,9 +377,9 @@ def read_routes(path, wanted):
                 break
             tokens = line.split()
             if tokens[:1] == ["-"]:
-                name = tokens[1].replace("\\", "")
-                current = routes.setdefault(name, {"length": {}, "vias": {}}) if name in wanted else None
-                tokens = []
+                current = {"length": {}, "vias": {}, "routed": False}
+                routes[tokens[1].replace("\\", "")] = current
+                tokens = tokens[2:]
             if current is None:
                 continue
             layer, previous = None, None
@@ -386,9 +388,16 @@ def read_routes(path, wanted):
                 token = tokens[at]
                 if token in ("ROUTED", "NEW", "FIXED", "COVER"):
                     layer, previous = tokens[at + 1], None
+                    current["routed"] = True
                     at += 2
                     continue
-                if token == "(" and layer is not None:
+                if token == "+" or token == ";":
+                    at += 1
+                    continue
+                if token == "(" and layer is None:
+                    at = tokens.index(")", at) + 1
+                    continue
+                if token == "(":
                     close = tokens.index(")", at)
                     x, y = tokens[at + 1], tokens[at + 2]
                     x = previous[0] if x == "*" else float(x)
@@ -407,10 +416,33 @@ def read_routes(path, wanted):
                     cut = CUT_ABOVE.get(layer, layer)
                     current["vias"][cut] = current["vias"].get(cut, 0) + 1
                 at += 1
-    missing = sorted(set(wanted) - set(routes))
-    if missing:
-        fail(f"{path} has no routed net {', '.join(missing)}")
+    if scale is None or not routes:
+        fail(f"{path} is no DEF with units and nets")
     return routes
+
+
+def fit_by_layer(routes, flow_all, signoff_all):
+    """Capacitance and resistance per um of each layer and per via of each cut, by least squares over
+    every routed net that both SPEF files hold."""
+    names = [name for name in routes if routes[name]["routed"] and name in flow_all and name in signoff_all]
+    layers = sorted({layer for name in names for layer in routes[name]["length"]})
+    cuts = sorted({cut for name in names for cut in routes[name]["vias"]})
+    if len(names) < 10 * (len(layers) + len(cuts) + 1):
+        fail("too few routed nets to fit capacitance and resistance by layer")
+    columns = np.array([[routes[name]["length"].get(layer, 0.0) for layer in layers] +
+                        [routes[name]["vias"].get(cut, 0) for cut in cuts] + [1.0]
+                        for name in names])
+    fits = {}
+    for key, spef in (("flow", flow_all), ("signoff", signoff_all)):
+        for quantity in ("capacitance", "resistance"):
+            if quantity == "capacitance":
+                values = np.array([spef[name]["ground"] + spef[name]["coupling"] for name in names])
+            else:
+                values = np.array([spef[name]["resistance"] for name in names])
+            coefficients = np.linalg.lstsq(columns, values, rcond=None)[0]
+            residual = float(np.sqrt(np.mean((columns @ coefficients - values) ** 2)))
+            fits[key, quantity] = (coefficients, residual)
+    return len(names), layers, cuts, fits
 
 
 def read_netlist(path, instances):
@@ -532,7 +564,10 @@ def main():
             timed, extracted = figures["nets"][name]["wire"], spef_nets[name]["ground"] + spef_nets[name]["coupling"]
             if abs(timed - extracted) > 0.01 + 0.01 * extracted:
                 fail(f"the timer holds {timed:.4f} fF of wire on {name}, and {spef} gives {extracted:.4f} fF")
-    routes = read_routes(args.def_file, set(nets))
+    routes = read_routes(args.def_file)
+    missing = [name for name in nets if name not in routes]
+    if missing:
+        fail(f"{args.def_file} has no net {', '.join(missing)}")
     flow_sdc, signoff_sdc = sdc_settings(flow["sdc"]), read_sdc(args.signoff_sdc)
     if not flow_sdc or not signoff_sdc:
         fail("no clock or derate settings to compare")
@@ -642,6 +677,19 @@ def main():
                         worst_rows.append([check, kind, f"``{pin}``", f"``{starts[pin]}``", f"{first[pin]:.4f}",
                                            f"{second[pin]:.4f}", f"{difference:+.4f}"])
 
+    # Per um and per via over every routed net
+    fitted, layers, cuts, fits = fit_by_layer(routes, flow_all, signoff_all)
+    fit_rows = []
+    labels = [f"{layer} wire, per um" for layer in layers] + [f"{cut} via, each" for cut in cuts] + ["net, each"]
+    for index, label in enumerate(labels):
+        flow_c, signoff_c = fits["flow", "capacitance"][0][index], fits["signoff", "capacitance"][0][index]
+        flow_r, signoff_r = fits["flow", "resistance"][0][index], fits["signoff", "resistance"][0][index]
+        fit_rows.append([label, f"{1000 * flow_c:.0f}", f"{1000 * signoff_c:.0f}", f"{1000 * (signoff_c - flow_c):+.0f}",
+                         f"{flow_r:.3f}", f"{signoff_r:.3f}", f"{signoff_r - flow_r:+.3f}"])
+    fit_rows.append(["root mean square misfit of a net", f"{1000 * fits['flow', 'capacitance'][1]:.0f}",
+                     f"{1000 * fits['signoff', 'capacitance'][1]:.0f}", "", f"{fits['flow', 'resistance'][1]:.3f}",
+                     f"{fits['signoff', 'resistance'][1]:.3f}", ""])
+
     # Settings and views
     setting_rows = []
     for line in sorted(set(flow_sdc) | set(signoff_sdc)):
@@ -690,6 +738,14 @@ def main():
                   "most", "near endpoints", "near, least to most"], endpoint_rows)
     out += table("Endpoints where the sign-off is furthest below our timing on the flow SPEF",
                  ["check", "paths", "endpoint", "our startpoint", "A", "C", "C - A"], worst_rows)
+    out.append(f"Each SPEF's wire capacitance (aF) and resistance (ohm) of a net, fitted by least squares over the "
+               f"{fitted} routed nets as a sum over its routed length on each layer, its vias on each cut layer "
+               "and a constant. A pin lands on one mcon via, so that row holds the pin's share too. Lengths and vias come from the DEF. The figures share out each net's "
+               "totals and are not the extraction's own per-layer values.")
+    out.append("")
+    out += table("Wire capacitance and resistance by layer and via", ["item", "C flow", "C sign-off",
+                                                                           "difference", "R flow", "R sign-off",
+                                                                           "difference"], fit_rows)
     out += table("Clock and derate settings as each timer held them", ["setting", "ours", "sign-off"], setting_rows)
     out.append(f"SRAM cells on the path: {', '.join(sram_on_path) if sram_on_path else 'none'}. Liberty views in our "
                f"sessions: {', '.join(sorted(flow['libraries'].values()))}.")
