@@ -15,7 +15,7 @@ TOTAL = re.compile(r"^\s*(-?\d+\.\d+)\s+(data arrival time|data required time)$"
 SLACK = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)$")
 NET = re.compile(r"^\s+(\S+) \(net\)$")
 HEADER = re.compile(r"^(Startpoint|Endpoint|Path Group|Path Type): (.*)$")
-SPEF_HEADER = ("*DESIGN_FLOW", "*C_UNIT", "*R_UNIT", "*PROGRAM")
+SPEF_HEADER = ("*DESIGN_FLOW", "*C_UNIT", "*R_UNIT")
 # Cut layer above each routing layer, as a via placed on that layer in the DEF
 CUT_ABOVE = {"li1": "mcon", "met1": "via", "met2": "via2", "met3": "via3", "met4": "via4"}
 # Our report and the sign-off's print four decimals.
@@ -624,8 +624,8 @@ def main():
                              f"{100 * sy['coupling'] / (sy['ground'] + sy['coupling']):.0f}%" if sy["ground"] + sy["coupling"] else "",
                              f"{fx['pin']:.3f}", f"{fy['pin']:.3f}",
                              f"{sx['resistance']:.1f}", f"{sy['resistance']:.1f}",
-                             f"{1000 * fx['wire'] / length:.3f}" if length else "",
-                             f"{1000 * fy['wire'] / length:.3f}" if length else ""])
+                             f"{1000 * fx['wire'] / length:.0f}" if length else "",
+                             f"{1000 * fy['wire'] / length:.0f}" if length else ""])
 
     # Every net of the layout
     common = [name for name in flow_all if name in signoff_all]
@@ -676,6 +676,23 @@ def main():
                     for difference, pin in found["differences"][:3]:
                         worst_rows.append([check, kind, f"``{pin}``", f"``{starts[pin]}``", f"{first[pin]:.4f}",
                                            f"{second[pin]:.4f}", f"{difference:+.4f}"])
+
+    # Net by net, by routed length
+    length_rows = []
+    for low, high in ((0, 5), (5, 20), (20, 100), (100, 500), (500, None)):
+        ratios = []
+        for name, route in routes.items():
+            length = sum(route["length"].values())
+            if name not in flow_all or name not in signoff_all or length < low or (high and length >= high):
+                continue
+            flow_c = flow_all[name]["ground"] + flow_all[name]["coupling"]
+            if flow_c > 1e-3:
+                ratios.append((signoff_all[name]["ground"] + signoff_all[name]["coupling"]) / flow_c)
+        if len(ratios) > 1:
+            span = f"{low} to {high} um" if high else f"over {low} um"
+            length_rows.append([f"net by net, wire capacitance of nets {span}, quartiles", f"{len(ratios)} nets", "",
+                                " / ".join(f"{q:.3f}" for q in statistics.quantiles(ratios, n=4))])
+    design_rows[7:7] = length_rows
 
     # Per um and per via over every routed net
     fitted, layers, cuts, fits = fit_by_layer(routes, flow_all, signoff_all)
