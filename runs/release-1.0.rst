@@ -111,7 +111,9 @@ paths at the top, in the opposite order. We find +0.437 ns from
 where the sign-off gives +0.668 and +0.599 ns. The sign-off extracts its own
 parasitics, while our checks read the router's extraction in the views. The
 0.13 to 0.23 ns between the two was not traced further, so the +0.599 ns in
-the README is the sign-off's figure and ours is the more pessimistic one.
+the README is the sign-off's figure and ours is the more pessimistic one. Run
+record "Timing gap between our timing and the sign-off's" later traced it to
+the two extractions.
 
 The sign-off's worst path ends in k3, the cubic coefficient of the Farrow
 interpolator. Of its 10.62 ns data path, eight full adders (fa_2) take

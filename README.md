@@ -211,6 +211,7 @@ versions.
 | `make views-check` | every hand-off view read back by a tool other than its writer, and the timing views' arcs against the layout (`make test-views-check` shows each check failing on a broken copy) |
 | `make layout-checks` | our own checks of the routed layout: scan shift simulation, four-state reset check, clock trees, paths from the ADC pins, hold table in every mode |
 | `make clock-levels`, `make cell-causes` | the clk_core latency by tree level, and the cells of each stage by the step that added them |
+| `make timing-gap` | one setup path (our worst in func at ss unless `GAP_FROM` and `GAP_TO` name one) timed on the flow's SPEF and on the sign-off's, stage by stage, beside the sign-off's report and slack list (run record "Timing gap between our timing and the sign-off's"); about 45 s. `make test-timing-gap` shows it failing on broken inputs |
 | `make worst-paths` | the two worst setup paths at ss in func and the worst hold path at ff in each mode, taken apart into clock latency, cells by type and wire (runs/worst_paths.rst) |
 | `make eco-layout` | release 1.1 as an ECO on release 1.0's routed database: the patched netlist, its comparison with the layout, the patch and its route, then release 1.0's ECO stage, fill, GDS and views in build/rf_hold (run record "Release 1.1 ECO: the RF step dwell on release 1.0's routed database"); about 6 minutes after release 1.0 |
 | `make eco-check-placement`, `make eco-compare-test`, `make eco-stage-test` | no start cell of the ECO moved; the comparison, the patch stage and the placement check failing on broken inputs |
