@@ -23,7 +23,8 @@ set corner_libs [dict create \
 set corner_rc [dict create ss max tt nom ff min]
 set mode_sdcs [dict create func $func_sdc shift constraints/shift.sdc capture constraints/capture.sdc]
 
-set thread_count 8
+# Threads of the make call (THREADS), 8 without one
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Routing layers
 set signal_layers met1-met4
