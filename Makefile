@@ -96,7 +96,7 @@ $(BUILD)/2_3_pdn.odb: $(STAMPS)/pdn.md5
 	$(call layout_stage,flow/pdn.tcl,$(LOGS)/2_3_pdn.log)
 
 # Placement
-$(STAMPS)/place.md5: flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/2_3_pdn.odb FORCE
+$(STAMPS)/place.md5: flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/2_3_pdn.odb FORCE
 	$(stamp)
 $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(STAMPS)/place.md5
 	$(call layout_stage,flow/place.tcl,$(LOGS)/3_place.log)

@@ -25,6 +25,9 @@ foreach box [sram_spines $block] {
 global_placement -timing_driven -density $place_density -overflow $place_overflow -skip_io
 foreach spine $spines { odb::dbBlockage_destroy $spine }
 
+# Spare cells, where the level plans them
+if {[info exists spare_gates]} { source flow/spares.tcl }
+
 estimate_parasitics -placement
 repair_design
 

@@ -128,3 +128,22 @@ proc sram_spines {block} {
 proc trunk_corner {spines start_x start_y end_x end_y} {
     return [list $start_x $end_y]
 }
+
+# Spare cells
+# A group of common gates and two scan flops in every tile of the placed logic that its cells
+# fill to at least the given share. About 34 groups of 131 um2 give 1% of the cell area.
+set spare_gates {
+    sky130_fd_sc_hd__nand2_2 2
+    sky130_fd_sc_hd__nor2_2 2
+    sky130_fd_sc_hd__inv_2 2
+    sky130_fd_sc_hd__buf_4 1
+    sky130_fd_sc_hd__mux2_2 1
+    sky130_fd_sc_hd__and2_2 1
+    sky130_fd_sc_hd__or2_2 1
+    sky130_fd_sc_hd__a21oi_1 1
+    sky130_fd_sc_hd__o21ai_1 1
+}
+set spare_flops {sky130_fd_sc_hd__sdfxtp_1 2}
+set spare_group_pitch 160.0
+set spare_tile_fill 0.2
+set spare_row_width 24.0
