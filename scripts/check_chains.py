@@ -8,6 +8,8 @@ import sys
 CHAINS = 8
 BALANCE = 0.05
 FIRST_STAGES = [r"\.stage\[0\]", r"^u_reset_\w+\.released\[0\]"]
+SPARE = "spare_"
+SPARE_CLOCK = "clk_core"
 PASS_THROUGH = {"A": ("X", "Y")}
 
 
@@ -131,8 +133,9 @@ def main():
     failures = []
     lengths = []
     chained = set()
-    print(f"read {args.def_file}: {len(masters)} instances, {len(flops)} scan flops")
-    print("chain  length  lockups  domains")
+    spares = {inst for inst in flops if inst.startswith(SPARE)}
+    print(f"read {args.def_file}: {len(masters)} instances, {len(flops)} scan flops, {len(spares)} of them spare")
+    print("chain  length  spares  lockups  domains")
 
     for k in range(CHAINS):
         try:
@@ -176,11 +179,23 @@ def main():
         if members and any(re.search(p, members[-1]) for p in FIRST_STAGES):
             failures.append(f"chain {k} ends on a synchronizer's first stage, {members[-1]}")
         lockups = sum(cell == "lockup" for _, cell in elements)
-        print(f"{k:5d}  {len(members):6d}  {lockups:7d}  {','.join(str(d) for d in domains)}")
+        spare_count = sum(inst.startswith(SPARE) for inst in members)
+        print(f"{k:5d}  {len(members):6d}  {spare_count:6d}  {lockups:7d}  {','.join(str(d) for d in domains)}")
 
     missing = flops - chained
     if missing:
         failures.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
+
+    # A spare flop is only tested if it shifts on the rising edge of clk_core
+    for inst in sorted(spares):
+        domain, falling = clock_domain(inst, masters, pins_of_net, net_of_pin)
+        if domain != SPARE_CLOCK or falling:
+            edge = "falling" if falling else "rising"
+            failures.append(f"spare flop {inst} is clocked from {domain or 'no clock port'} ({edge}), not {SPARE_CLOCK}")
+        if inst not in chained:
+            failures.append(f"spare flop {inst} is on no chain")
+    if spares:
+        print(f"spare flops {len(spares)}, {len(spares & chained)} of them on a chain")
     if len(lengths) == CHAINS:
         mean = sum(lengths) / CHAINS
         deviation = max(abs(length - mean) for length in lengths) / mean
