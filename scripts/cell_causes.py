@@ -11,6 +11,7 @@ import sys
 RULES = [
     ("filler", "fillers", "master", "filler_masters", "filler_placement, final stage"),
     ("sram", "SRAM macros", "master", "sram_master", "synthesis"),
+    ("spare", "spare cells", "name", r"^spare_\d+_", "spare step after global placement (levels with a spare plan)"),
     ("tap", "tap cells", "master", "tap_master", "tapcell, floorplan"),
     ("tie", "tie cells", "master", "tie_master", "synthesis, and repair_tie_fanout in the floorplan"),
     ("diode", "diodes", "master", "diode_master", "repair_antennas after global route, and the detailed router"),
