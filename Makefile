@@ -37,7 +37,8 @@ VIEWS := $(VIEW_DIR)/clpc.gds $(VIEW_DIR)/clpc.lef $(VIEW_DIR)/clpc.v $(VIEW_DIR
     $(foreach mode,func shift capture,$(VIEW_DIR)/clpc_$(mode).sdc)
 
 .PHONY: ci synth floorplan place report chains cts route eco final gds views signoff ci-flow equiv early check-floorplan test-check-floorplan image clean FORCE \
-    scan-sim reset-check clock-check clock-levels fb-paths hold-table worst-paths cell-causes layout-checks test-checks check-chains test-check-chains rules
+    scan-sim reset-check clock-check clock-levels fb-paths hold-table worst-paths cell-causes layout-checks test-checks check-chains test-check-chains rules \
+    spares
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -274,6 +275,14 @@ check-chains: $(BUILD)/3_scan_chains.def
 
 test-check-chains: $(BUILD)/3_scan_chains.def
 	python3 tests/check_chains_test.py $< $(BUILD)/tests
+
+# Spare cells by name, type and place, from the final layout unless SPARE_DEF names another
+SPARE_DEF ?= $(BUILD)/6_final.def
+SPARE_TARGET ?= make spares
+$(BUILD)/reports/spares.rst: scripts/spare_table.py scripts/check_chains.py $(SPARE_DEF) FORCE
+	@mkdir -p $(@D)
+	python3 $< --def $(SPARE_DEF) --lef $(CELL_LEF) --table $@ --target "$(SPARE_TARGET)"
+spares: $(BUILD)/reports/spares.rst
 
 # Checks of the routed layout
 # They read the flow's final files unless others are named on the command line, so any copy

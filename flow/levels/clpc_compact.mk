@@ -9,6 +9,10 @@ ifneq ($(abspath $(BUILD)),$(abspath $(COMPACT_BUILD)))
 compact-%: eco-src
 	$(COMPACT_MAKE) $*
 
+# Spare table in build/clpc_compact/reports/spares.rst
+compact-spares: eco-src
+	$(COMPACT_MAKE) spares SPARE_TARGET="make compact-spares"
+
 compact-layout: eco-src
 	$(COMPACT_MAKE) report gds views image
 
@@ -16,6 +20,6 @@ compact-clean:
 	rm -rf $(COMPACT_BUILD)
 clean: compact-clean
 
-.PHONY: compact-layout compact-clean
+.PHONY: compact-spares compact-layout compact-clean
 
 endif
