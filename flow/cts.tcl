@@ -152,6 +152,8 @@ for {set k 0} {$k < [llength $spines]} {incr k} {
     for {set part 0} {$part < $branches} {incr part} {
         set first [expr {[llength $sorted] * $part / $branches}]
         set last [expr {[llength $sorted] * ($part + 1) / $branches - 1}]
+        # The compact level's west spine holds no registers, and an empty branch gets no tree.
+        if {$last < $first} continue
         lappend heads [clock_levels [lmap item [lrange $sorted $first $last] {lindex $item 1}] clk_spine $spine_levels]
     }
 }
