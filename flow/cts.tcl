@@ -193,6 +193,30 @@ foreach load [concat $hub_loads $heads] {
 }
 puts "clk_core tree: [llength $main] free pins, $spine_count in spines, [llength $gates] gates, $clock_tree_count buffers"
 
+# Spare flops on their nearest leaf
+# Clusters follow the spread of the free registers, which are sparse where most flops sit
+# behind clock gates, so a spare can land on a leaf well away from the nearest one.
+set free_leaves [lmap inst [$block getInsts] { expr {[regexp {^clk_(core|spine)_leaf_\d+$} [$inst getName]] ? $inst : [continue]} }]
+set spare_moves 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    set box [$inst getBBox]
+    set best {}
+    foreach leaf $free_leaves {
+        set at [$leaf getBBox]
+        set distance [expr {abs([$at xCenter] - [$box xCenter]) + abs([$at yCenter] - [$box yCenter])}]
+        if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+    }
+    set pin [$inst findITerm CLK]
+    set net [[[lindex $best 1] findITerm X] getNet]
+    if {[$pin getNet] ne $net} {
+        $pin disconnect
+        $pin connect $net
+        incr spare_moves
+    }
+}
+if {[llength $free_leaves]} { puts "spare flops moved to their nearest leaf: $spare_moves" }
+
 # Other trees
 set clock_tree_options {}
 hook clock_tree
