@@ -119,7 +119,7 @@ $(BUILD)/3_scan_chains.odb $(BUILD)/3_scan_chains.def &: $(STAMPS)/scan_chains.m
 # Clock trees and timing repair
 $(STAMPS)/cts.md5: flow/cts.tcl $(FLOW_COMMON) $(TIMED) $(HOOKS) $(BUILD)/3_scan_chains.odb FORCE
 	$(stamp)
-$(BUILD)/4_cts.odb: $(STAMPS)/cts.md5
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.v &: $(STAMPS)/cts.md5
 	$(call layout_stage,flow/cts.tcl,$(LOGS)/4_cts.log)
 
 # Routing

@@ -522,3 +522,4 @@ foreach scene [sta::scenes] {
 close $fd
 
 write_db $build_dir/4_cts.odb
+write_verilog $build_dir/4_cts.v
