@@ -197,9 +197,11 @@ puts "clk_core tree: [llength $main] free pins, $spine_count in spines, [llength
 # Clusters follow the spread of the free registers, which are sparse where most flops sit
 # behind clock gates, so a spare can land on a leaf well away from the nearest one.
 set free_leaves [lmap inst [$block getInsts] { expr {[regexp {^clk_(core|spine)_leaf_\d+$} [$inst getName]] ? $inst : [continue]} }]
+set spare_flops 0
 set spare_moves 0
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    incr spare_flops
     set box [$inst getBBox]
     set best {}
     foreach leaf $free_leaves {
@@ -215,7 +217,7 @@ foreach inst [$block getInsts] {
         incr spare_moves
     }
 }
-if {[llength $free_leaves]} { puts "spare flops moved to their nearest leaf: $spare_moves" }
+if {$spare_flops} { puts "spare flops moved to their nearest leaf: $spare_moves of $spare_flops" }
 
 # Other trees
 set clock_tree_options {}
