@@ -38,7 +38,7 @@ VIEWS := $(VIEW_DIR)/clpc.gds $(VIEW_DIR)/clpc.lef $(VIEW_DIR)/clpc.v $(VIEW_DIR
 
 .PHONY: ci synth floorplan place report chains cts route eco final gds views signoff ci-flow equiv early check-floorplan test-check-floorplan image clean FORCE \
     scan-sim reset-check clock-check clock-levels fb-paths hold-table worst-paths cell-causes layout-checks test-checks check-chains test-check-chains rules \
-    spares
+    spares test-spares
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -283,6 +283,9 @@ $(BUILD)/reports/spares.rst: scripts/spare_table.py scripts/check_chains.py $(SP
 	@mkdir -p $(@D)
 	python3 $< --def $(SPARE_DEF) --lef $(CELL_LEF) --table $@ --target "$(SPARE_TARGET)"
 spares: $(BUILD)/reports/spares.rst
+
+test-spares: $(SPARE_DEF)
+	python3 tests/spare_table_test.py $< $(CELL_LEF) $(BUILD)/tests/spares
 
 # Checks of the routed layout
 # They read the flow's final files unless others are named on the command line, so any copy
