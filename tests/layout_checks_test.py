@@ -47,6 +47,12 @@ def cut_scan_input(text):
     return text[:cut.start()] + ".SCD()" + text[cut.end():]
 
 
+def tie_spare_clock(text):
+    # A spare flop's clock goes to its group's tie net, so the flop stops shifting.
+    name = sorted(re.findall(r"^\s*sky130_fd_sc_hd__sdf\w+\s+(spare_\d+_flop_\d+)\s+\(", text, re.M))[0]
+    return set_pin(text, name, "CLK", name.rsplit("_flop_", 1)[0] + "_low")
+
+
 def host_rdata_without_reset(text):
     return set_pin(text, "u_host_bridge.host_rdata[0]$_DFFE_PP0P_", "RESET_B", "1'b1")
 
@@ -142,12 +148,13 @@ CAUSE_CELLS = [("FILLER_0_1", "sky130_fd_sc_hd__fill_1"), ("TAP_TAPCELL_ROW_0_1"
                ("sram_clock_buffer_0", "sky130_fd_sc_hd__clkbuf_8"),
                ("clock_port_buffer", "sky130_fd_sc_hd__clkbuf_16"), ("port_buffer17", "sky130_fd_sc_hd__buf_4"),
                ("scan_in_buffer_2", "sky130_fd_sc_hd__buf_4"), ("scan_lockup_6_0", "sky130_fd_sc_hd__dlxtn_1"),
-               ("antload3", "sky130_fd_sc_hd__buf_1")]
+               ("antload3", "sky130_fd_sc_hd__buf_1"), ("spare_03_nand2_1", "sky130_fd_sc_hd__nand2_2"),
+               ("spare_03_tie", "sky130_fd_sc_hd__conb_1")]
 CAUSE_COUNTS = {"tap cells": "1", "tie cells": "1", "diodes": "1", "SRAM address and mask drivers": "1",
                 "synthesis cells": "2", "setup repair": "2", "slew, cap and fanout buffers": "1", "hold cells": "1",
-                "clock tree buffers": "1", "clk_dfe delay chain": "1", "SRAM clock copies": "1",
+                "clock tree buffers": "1", "clock delay buffers": "1", "SRAM clock copies": "1",
                 "clock port buffers": "1", "port buffers": "2", "lockup latches": "1",
-                "antenna repeaters and loads": "1", "standard cells": "18", "SRAM macros": "1",
+                "antenna repeaters and loads": "1", "spare cells": "2", "standard cells": "20", "SRAM macros": "1",
                 "fillers (not counted)": "1", "synthesized instances no longer present": "1"}
 
 
@@ -223,6 +230,10 @@ def main():
              ("reset-check", "netlist", None, r"reset check PASSED"),
              ("reset-check", "host_rdata_without_reset", host_rdata_without_reset, r"reset check FAILED"),
              ("reset-check", "dfe_gain_without_reset", dfe_gain_without_reset, r"reset check FAILED")]
+    if re.search(r"^\s*sky130_fd_sc_hd__sdf\w+\s+spare_", text, re.M):
+        cases.insert(3, ("scan-sim", "spare_clock_tied", tie_spare_clock, r"scan shift FAILED"))
+    else:
+        print("scan-sim on spare_clock_tied: not run, the netlist has no spare flops")
     for target, name, damage, reason in cases:
         folder = os.path.join(args.out, target, name)
         netlist = args.netlist
@@ -306,7 +317,7 @@ def main():
     cases = [("one_cell_of_each_cause", {}, None),
              ("unknown_name", {"extra": [("mystery7", "sky130_fd_sc_hd__buf_2")]}, None),
              ("cut_short", {"end": False}, r"incomplete \(no end line\)"),
-             ("miscounted", {"count": 5}, r"incomplete \(20 cells against an end count of 5\)"),
+             ("miscounted", {"count": 5}, r"incomplete \(22 cells against an end count of 5\)"),
              ("short_cell_line", {"extra": [("hold9",)]}, r"unparsed line: cell\thold9")]
     for name, change, reason in cases:
         path = os.path.join(folder, name, "6_final.txt")
@@ -321,7 +332,7 @@ def main():
             counts = {row[0]: row[1] for row in table_rows(table)}
             expected = dict(CAUSE_COUNTS, unclassified="0")
             if "extra" in change:
-                expected.update({"unclassified": "1", "standard cells": "19"})
+                expected.update({"unclassified": "1", "standard cells": "21"})
             tally.expect_text(f"cell-causes sorts {name}", [counts.get(title) for title in expected],
                               list(expected.values()))
     table = os.path.join(folder, "unknown_name", "cell_causes.rst")
