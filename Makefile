@@ -5,6 +5,7 @@ LEVEL ?= clpc
 BUILD ?= build/$(LEVEL)
 export BUILD_DIR := $(BUILD)
 export FLOW_LEVEL := $(LEVEL)
+export FLOW_THREADS = $(THREADS)
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 DESIGN_JSON ?= design.json
@@ -38,7 +39,7 @@ VIEWS := $(VIEW_DIR)/clpc.gds $(VIEW_DIR)/clpc.lef $(VIEW_DIR)/clpc.v $(VIEW_DIR
 .PHONY: final-chains def-check
 .PHONY: ci synth floorplan place report chains cts route eco final gds views signoff ci-flow equiv early check-floorplan test-check-floorplan image clean FORCE \
     scan-sim reset-check clock-check clock-levels fb-paths hold-table worst-paths cell-causes layout-checks test-checks check-chains test-check-chains rules \
-    timing-gap test-timing-gap
+    timing-gap test-timing-gap spares test-spares
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -97,7 +98,7 @@ $(BUILD)/2_3_pdn.odb: $(STAMPS)/pdn.md5
 	$(call layout_stage,flow/pdn.tcl,$(LOGS)/2_3_pdn.log)
 
 # Placement
-$(STAMPS)/place.md5: flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/2_3_pdn.odb FORCE
+$(STAMPS)/place.md5: flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/2_3_pdn.odb FORCE
 	$(stamp)
 $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(STAMPS)/place.md5
 	$(call layout_stage,flow/place.tcl,$(LOGS)/3_place.log)
@@ -119,7 +120,7 @@ $(BUILD)/3_scan_chains.odb $(BUILD)/3_scan_chains.def &: $(STAMPS)/scan_chains.m
 # Clock trees and timing repair
 $(STAMPS)/cts.md5: flow/cts.tcl $(FLOW_COMMON) $(TIMED) $(HOOKS) $(BUILD)/3_scan_chains.odb FORCE
 	$(stamp)
-$(BUILD)/4_cts.odb: $(STAMPS)/cts.md5
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.v &: $(STAMPS)/cts.md5
 	$(call layout_stage,flow/cts.tcl,$(LOGS)/4_cts.log)
 
 # Routing
@@ -303,6 +304,17 @@ final-chains: $(BUILD)/6_final.def
 
 test-check-chains: $(BUILD)/3_scan_chains.def
 	python3 tests/check_chains_test.py $< $(BUILD)/tests
+
+# Spare cells by name, type and place, from the final layout unless SPARE_DEF names another
+SPARE_DEF ?= $(BUILD)/6_final.def
+SPARE_TARGET ?= make spares
+$(BUILD)/reports/spares.rst: scripts/spare_table.py scripts/check_chains.py $(SPARE_DEF) FORCE
+	@mkdir -p $(@D)
+	python3 $< --def $(SPARE_DEF) --lef $(CELL_LEF) --table $@ --target "$(SPARE_TARGET)"
+spares: $(BUILD)/reports/spares.rst
+
+test-spares: $(SPARE_DEF)
+	python3 tests/spare_table_test.py $< $(CELL_LEF) $(BUILD)/tests/spares
 
 # Checks of the routed layout
 # They read the flow's final files unless others are named on the command line, so any copy

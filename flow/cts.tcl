@@ -152,6 +152,7 @@ for {set k 0} {$k < [llength $spines]} {incr k} {
     for {set part 0} {$part < $branches} {incr part} {
         set first [expr {[llength $sorted] * $part / $branches}]
         set last [expr {[llength $sorted] * ($part + 1) / $branches - 1}]
+        # The compact level's west spine holds no registers, and an empty branch gets no tree.
         if {$last < $first} continue
         lappend heads [clock_levels [lmap item [lrange $sorted $first $last] {lindex $item 1}] clk_spine $spine_levels]
     }
@@ -191,6 +192,32 @@ foreach load [concat $hub_loads $heads] {
     incr count
 }
 puts "clk_core tree: [llength $main] free pins, $spine_count in spines, [llength $gates] gates, $clock_tree_count buffers"
+
+# Spare flops on their nearest leaf
+# Clusters follow the spread of the free registers, which are sparse where most flops sit
+# behind clock gates, so a spare can land on a leaf well away from the nearest one.
+set free_leaves [lmap inst [$block getInsts] { expr {[regexp {^clk_(core|spine)_leaf_\d+$} [$inst getName]] ? $inst : [continue]} }]
+set spare_flops 0
+set spare_moves 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    incr spare_flops
+    set box [$inst getBBox]
+    set best {}
+    foreach leaf $free_leaves {
+        set at [$leaf getBBox]
+        set distance [expr {abs([$at xCenter] - [$box xCenter]) + abs([$at yCenter] - [$box yCenter])}]
+        if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+    }
+    set pin [$inst findITerm CLK]
+    set net [[[lindex $best 1] findITerm X] getNet]
+    if {[$pin getNet] ne $net} {
+        $pin disconnect
+        $pin connect $net
+        incr spare_moves
+    }
+}
+if {$spare_flops} { puts "spare flops moved to their nearest leaf: $spare_moves of $spare_flops" }
 
 # Other trees
 set clock_tree_options {}
@@ -497,3 +524,4 @@ foreach scene [sta::scenes] {
 close $fd
 
 write_db $build_dir/4_cts.odb
+write_verilog $build_dir/4_cts.v

@@ -9,15 +9,20 @@ ifneq ($(abspath $(BUILD)),$(abspath $(COMPACT_BUILD)))
 compact-%: eco-src
 	$(COMPACT_MAKE) $*
 
+# Spare table in build/clpc_compact/reports/spares.rst
+compact-spares: eco-src
+	$(COMPACT_MAKE) spares SPARE_TARGET="make compact-spares"
+
 compact-layout: eco-src
 	$(COMPACT_MAKE) report gds views image
 
 # Our own checks of the derivative: floorplan and utilization, the scan crossing list, chains,
 # scan shift, four-state reset, clock trees, ADC paths, hold table in every mode, views read
-# back, cells by cause
+# back, cells by cause, the spare table
 COMPACT_CHECK_OUT ?= build/checks/compact
 compact-checks:
-	$(COMPACT_MAKE) -k check-floorplan scan-crossings-check final-chains layout-checks views-check cell-causes \
+	$(COMPACT_MAKE) -k check-floorplan scan-crossings-check final-chains spares layout-checks views-check cell-causes \
+	    SPARE_TARGET="make compact-spares" \
 	    CHECK_OUT=$(COMPACT_CHECK_OUT) VIEW_CHECK=$(COMPACT_CHECK_OUT)/views
 
 # The derivative's sign-off, then our own checks, which go on after a miss
@@ -29,6 +34,6 @@ compact-clean:
 	rm -rf $(COMPACT_BUILD)
 clean: compact-clean
 
-.PHONY: compact-layout compact-checks compact-signoff compact-clean
+.PHONY: compact-spares compact-layout compact-checks compact-signoff compact-clean
 
 endif
