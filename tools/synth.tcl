@@ -4,7 +4,7 @@ lassign $argv netlist stages sdc sram_lib
 set sources [lrange $argv 4 end]
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 
-set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+set_thread_count 8
 
 read_liberty $cells/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty $sram_lib
