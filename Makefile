@@ -5,7 +5,6 @@ LEVEL ?= clpc
 BUILD ?= build/$(LEVEL)
 export BUILD_DIR := $(BUILD)
 export FLOW_LEVEL := $(LEVEL)
-export FLOW_THREADS = $(THREADS)
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 DESIGN_JSON ?= design.json

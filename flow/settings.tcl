@@ -23,8 +23,7 @@ set corner_libs [dict create \
 set corner_rc [dict create ss max tt nom ff min]
 set mode_sdcs [dict create func $func_sdc shift constraints/shift.sdc capture constraints/capture.sdc]
 
-# Threads of the make call (THREADS), 8 without one
-set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+set thread_count 8
 
 # Routing layers
 set signal_layers met1-met4
@@ -144,7 +143,7 @@ set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 
 # Detailed route and fill
-set route_threads $thread_count
+set route_threads 8
 set filler_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set fill_rules $::env(FLOW_HOME)/platforms/sky130hd/fill.json
 set metal_fill 1
@@ -152,7 +151,7 @@ set metal_fill 1
 # ECO
 # Rounds of check and repair on the routed database before the stage gives up. Repair on
 # extracted wires reads close to sign-off, so the margins are small.
-set eco_threads [expr {min(4, $thread_count)}]
+set eco_threads 4
 set eco_antenna_rounds 4
 set eco_pin_diodes 8
 set eco_timing_rounds 2
