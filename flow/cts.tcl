@@ -143,7 +143,21 @@ foreach pin $ungated {
     }
     if {!$found} { lappend main $pin }
 }
-set heads [list [clock_levels $main clk_core]]
+set heads {}
+if {$clock_main_branches == 1} {
+    lappend heads [clock_levels $main clk_core]
+} else {
+    # Branches split along the longer side of the registers' spread
+    set xs [lmap pin $main {[[$pin getInst] getBBox] xCenter}]
+    set ys [lmap pin $main {[[$pin getInst] getBBox] yCenter}]
+    set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index 0 [lmap pin $main x $xs y $ys {list [expr {$along ? $y : $x}] $pin}]]
+    for {set part 0} {$part < $clock_main_branches} {incr part} {
+        set first [expr {[llength $sorted] * $part / $clock_main_branches}]
+        set last [expr {[llength $sorted] * ($part + 1) / $clock_main_branches - 1}]
+        lappend heads [clock_levels [lmap item [lrange $sorted $first $last] {lindex $item 1}] clk_core]
+    }
+}
 set spine_count 0
 for {set k 0} {$k < [llength $spines]} {incr k} {
     set branches [lindex $spines $k 4]

@@ -19,6 +19,10 @@ set sram_tie_channel 20.0
 # Pins
 set south_pin_limit 330.0
 
+# Clock tree
+# Branches of clk_core's free registers outside the spines, each with a trunk of its own
+set clock_main_branches 1
+
 # SRAM placement
 # Two rows of four, found by master and sorted by name: the capture RAMs take the two east
 # columns, next to the ADC corner where their data comes in, and the reference RAMs the west.

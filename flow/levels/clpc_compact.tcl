@@ -33,6 +33,13 @@ set sram_slots {
 # Pins
 set south_pin_limit 330.0
 
+# Clock tree
+# Branches of clk_core's free registers outside the spines, each with a trunk of its own. Here
+# the logic runs 2.2 mm north to south, and with one branch a regional buffer of the first
+# layout drove six middle buffers over 800 um, with 0.51 ns of slew at their inputs at ss
+# against the 0.5 ns limit.
+set clock_main_branches 2
+
 # SRAM placement
 # Lower SRAMs are mirrored, so that every data edge faces its spine and port 1's tied pins face
 # a channel. Each top edge stands just above a line of the 6.9 um grid.
