@@ -141,8 +141,7 @@ and ran our own scripts on each. Its verdicts:
 
 Release 1.0's figures in runs/signoff.csv came out unchanged, and both final
 DEFs equal those of the earlier runs byte for byte. Release 1.1 is this
-repository at the commit that carries this section, with the views that
-`make eco-layout` builds.
+repository at commit fe67682, with the views that `make eco-layout` builds.
 
 | target | limit | result | met |
 |---|---|---|---|
@@ -188,7 +187,6 @@ benches to keep under; alone they take 28.6 s.
 | eco/ | release 1.1's ECO: patches of the RTL, model and bench, the ECO's layout scripts and their notes |
 | designs/ | the design description of the ECO level, which names the patched copies |
 | flow/ | layout scripts, one per stage, and their settings |
-| eco/ | release 1.1's RTL patch and the ECO that puts it on release 1.0's routed database |
 | scripts/ | our own checks and the CI script |
 | tools/ | everything tied to the particular synthesis, layout, simulation and equivalence tools, and which tool runs each step |
 | signoff/ | sign-off configuration, the locked limits and the open items |
@@ -215,9 +213,8 @@ versions.
 | `make clock-levels`, `make cell-causes` | the clk_core latency by tree level, and the cells of each stage by the step that added them |
 | `make timing-gap` | one setup path (our worst in func at ss unless `GAP_FROM` and `GAP_TO` name one) timed on the flow's SPEF and on the sign-off's, stage by stage, beside the sign-off's report and slack list (run record "Timing gap between our timing and the sign-off's"); about 45 s. `make test-timing-gap` shows it failing on broken inputs |
 | `make worst-paths` | the two worst setup paths at ss in func and the worst hold path at ff in each mode, taken apart into clock latency, cells by type and wire (runs/worst_paths.rst) |
-| `make eco-layout` | release 1.1 as an ECO on release 1.0's routed database: the patched netlist, its comparison with the layout, the patch and its route, then release 1.0's ECO stage, fill, GDS and views in build/rf_hold (run record "Release 1.1 ECO: the RF step dwell on release 1.0's routed database"); about 6 minutes after release 1.0 |
+| `make eco-layout` | release 1.1 as an ECO on release 1.0's routed database: the patched sources and their synthesis, the comparison with the layout, the patch and its route, then release 1.0's ECO stage, fill, GDS and views in build/rf_hold (run record "RF step dwell ECO"); release 1.0 is built first where it is missing; about 6 minutes after release 1.0 |
 | `make eco-check-placement`, `make eco-compare-test`, `make eco-stage-test` | no start cell of the ECO moved; the comparison, the patch stage and the placement check failing on broken inputs |
-| `make eco-layout` | release 1.1: the patched sources, their synthesis, the ECO on release 1.0's routed database, GDS and views in build/rf_hold (release 1.0 is built first where it is missing); about 6 minutes after release 1.0 |
 | `make eco-checks`, `make eco-image` | our own checks of the ECO layout, and its pictures with the new cells marked |
 | `make eco-model`, `make rules DESIGN_JSON=designs/clpc_rf_hold.json` | the patched model's checks, and the patched bench with its bound rules |
 | `make eco-edges`, `make eco-edges-test` | the RF step hold's edge cases (counts of 1 and 15, steps 0 and 63) on the patched RTL, and the same bench failing on five hand-made faults (notes "Release 1.1: RF step hold", section "Edge cases of the hold") |
