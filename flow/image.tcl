@@ -12,9 +12,16 @@ read_def $build_dir/$stage.def
 # Supply straps, fill and tap cells, li1 and met1 are left out, since they cover the logic
 # cells. Pins stay, but a pin's marker is drawn only while its layer is shown.
 set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 3.0}]
-save_image -resolution $resolution \
+set options [list -resolution $resolution \
     -display_option {{Misc/Detailed view} true} \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {{Instances/Physical/Fill cell} false} -display_option {Instances/Physical/Welltap false} \
-    -display_option {Layers/li1 false} -display_option {Layers/met1 false} \
-    $build_dir/$stage.png
+    -display_option {Layers/li1 false} -display_option {Layers/met1 false}]
+
+# A part of the die, in um, and the cells alone without the signal wires
+if {[info exists ::env(IMAGE_AREA)]} { lappend options -area $::env(IMAGE_AREA) }
+if {[info exists ::env(IMAGE_CELLS_ONLY)]} {
+    foreach layer {met2 met3 met4 met5} { lappend options -display_option [list Layers/$layer false] }
+}
+set output [expr {[info exists ::env(IMAGE_OUT)] ? $::env(IMAGE_OUT) : "$build_dir/$stage.png"}]
+save_image {*}$options $output
