@@ -5,6 +5,57 @@ These notes are for the chip team that places CLPC. The ports, registers and
 reset behaviour are in the interface document, and the function and budgets
 in the specification.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function in a smaller L: the derivative
+``clpc_compact``, laid out afresh from release 1.1's patched sources. The
+ports, their names and timing budgets, the clocks, modes, resets and scan
+are those of release 1.1, and the outline, pin places, supply pins and all
+figures of the layout are new. ``make compact-layout`` writes its views into
+``build/clpc_compact/views`` (the same files as below), and ``make
+compact-checks`` reads them back as for release 1.0. The figures in the
+sections below are release 1.0's, and the derivative's stand in run record
+"Compact outline".
+
+The die is 2,858.44 x 2,205.92 um (6.305 mm^2 as a box, 4.758 mm^2 as the L),
+and the notch is 1,419.10 x 1,090.72 um, cut from the north-east corner, so
+the inside corner of the notch lies at (1,439.34, 1,115.20) um from the die's
+south-west corner. The same 20 um band along both notch edges holds no cells,
+fill or met1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - place along the edge (um)
+     - layer
+   * - clk_fb, fb_i[0:11]
+     - notch floor, eastward from the inside corner
+     - 1,449.7 to 1,504.9 (x)
+     - met2
+   * - fb_q[0:11], fb_valid
+     - notch side, northward from the inside corner
+     - 1,125.4 to 1,180.6 (y)
+     - met3
+   * - DFE pins, clk_dfe, clk_core
+     - west
+     - 1,115.5 to 1,348.1 (y)
+     - met3
+   * - scan, resets, register port, clk_host
+     - south
+     - 20.5 to 339.7 (x)
+     - met2
+   * - VDD and VSS
+     - west (40 each) and east of the south arm (20 each)
+     - the ends of the met5 straps, 54.4 um apart
+     - met5
+
+pin_order.txt in the views gives every pin's place. The supply pins are again
+the last 3.2 um of each met5 strap at the outline, and the chip must join
+every one of them.
+
 Release 1.1
 -----------
 

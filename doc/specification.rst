@@ -468,6 +468,60 @@ supply pins, and the block's supply pins are the met5 strap ends on the
 outline. Static IR drop is held to 3% of the supply on each rail, with 6 mW
 in each SRAM and all eight active.
 
+Compact outline (release 1.2)
+-----------------------------
+
+Release 1.2 places release 1.1's netlist in a smaller L of the same shape, at
+60% utilization over the L. With about 2.79 mm^2 of standard cells, taps
+and SRAMs this gives an L of 4.65 mm^2 and a 1.3:1 core box of about
+2.84 x 2.18 mm. The ADC band, the die margins, the layers and the grid are
+those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (mm^2)
+   * - core bounding box
+     - 2,838.20 (6,170 sites)
+     - 2,184.16 (803 rows)
+     - 6.199
+   * - notch
+     - 1,419.10 (3,085 sites)
+     - 1,090.72 (401 rows)
+     - 1.548
+   * - core (the L)
+     -
+     -
+     - 4.651
+   * - die bounding box
+     - 2,858.44
+     - 2,205.92
+     - 6.305 (L: 4.758)
+
+Release 1.0's SRAM block is about 2.95 mm wide, wider than this core, so the
+SRAMs are placed anew. Six stand in two rows of three in the east of the
+south arm, their data edges facing a spine of about 156 um, with 30 um
+between columns and 20 um tie channels along the south and east core edges.
+The other two stand as one column in the west arm, data edges facing a spine
+of their own, with a 20 um channel on each side between the column and the
+ADC band and the north core edge. Every SRAM edge with pins has rows beside
+it, since a macro blocks met1 to met3 and port 0's address and control pins
+lie on its west edge. The capture windows take the middle and east columns
+of the south block, nearest the ADC corner, and the reference ring takes the
+west column of that block and the column in the west arm, nearest the DFE
+pins.
+
+The logic fills the west part of the south arm (about 0.72 x 1.09 mm) and
+the west arm beside the SRAM column. The channel of about 160 um between the
+south block and the west column leads from the logic to the ADC corner, where
+the capture logic sits. The pins keep release 1.0's edges: DFE pins on the
+west edge of the west arm, the register port, scan, resets and clk_host on
+the south edge at its west end, and the ADC pins on the notch edges next to
+the inside corner.
+
 Clock trees
 -----------
 
