@@ -38,7 +38,7 @@ VIEWS := $(VIEW_DIR)/clpc.gds $(VIEW_DIR)/clpc.lef $(VIEW_DIR)/clpc.v $(VIEW_DIR
 .PHONY: final-chains def-check
 .PHONY: ci synth floorplan place report chains cts route eco final gds views signoff ci-flow equiv early check-floorplan test-check-floorplan image clean FORCE \
     scan-sim reset-check clock-check clock-levels fb-paths hold-table worst-paths cell-causes layout-checks test-checks check-chains test-check-chains rules \
-    timing-gap test-timing-gap spares test-spares
+    timing-gap test-timing-gap spares test-spares candidate-paths
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -428,6 +428,14 @@ test-timing-gap:
 	python3 tests/timing_gap_test.py --def $(GAP_DEF) --netlist $(GAP_NETLIST) --flow-spef $(GAP_SPEF) \
 	    --signoff-spef $(GAP_SIGNOFF_SPEF) --signoff-timing $(GAP_SIGNOFF_TIMING) --threads $(THREADS) \
 	    --out $(CHECK_OUT)/tests/timing_gap
+
+# SRAM paths and pin slews after the clock tree, on placement estimates, for judging SRAM
+# arrangements (make LEVEL=clpc_compact_swapped BUILD=... for a candidate)
+$(BUILD)/reports/candidate_paths.txt: scripts/candidate_paths.tcl $(BUILD)/4_cts.odb
+	@mkdir -p $(@D)
+	CHECK_ODB=$(BUILD)/4_cts.odb CHECK_FIGURES=$@ $(call layout_check,$<,$(LOGS)/candidate_paths.log)
+candidate-paths: $(BUILD)/reports/candidate_paths.txt
+	@cat $<
 
 clock-check: $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/clock_$(corner).txt)
 	python3 scripts/clock_check.py $^
