@@ -1,7 +1,9 @@
 # Release 1.2, the compact outline: a full layout of release 1.1's patched sources in its own build
 
 COMPACT_BUILD ?= build/clpc_compact
-COMPACT_MAKE = $(MAKE) LEVEL=clpc_compact BUILD=$(COMPACT_BUILD) DESIGN_JSON=designs/clpc_rf_hold.json
+COMPACT_CHECK_OUT ?= build/checks/compact
+COMPACT_MAKE = $(MAKE) LEVEL=clpc_compact BUILD=$(COMPACT_BUILD) DESIGN_JSON=designs/clpc_rf_hold.json \
+    CHECK_OUT=$(COMPACT_CHECK_OUT) VIEW_CHECK=$(COMPACT_CHECK_OUT)/views WORST_SOURCE="the compact outline's layout"
 
 ifneq ($(abspath $(BUILD)),$(abspath $(COMPACT_BUILD)))
 
@@ -19,11 +21,9 @@ compact-layout: eco-src
 # Our own checks of the derivative: floorplan and utilization, the scan crossing list, chains,
 # scan shift, four-state reset, clock trees, ADC paths, hold table in every mode, views read
 # back, cells by cause, the spare table
-COMPACT_CHECK_OUT ?= build/checks/compact
 compact-checks:
 	$(COMPACT_MAKE) -k check-floorplan scan-crossings-check final-chains spares layout-checks views-check cell-causes \
-	    SPARE_TARGET="make compact-spares" \
-	    CHECK_OUT=$(COMPACT_CHECK_OUT) VIEW_CHECK=$(COMPACT_CHECK_OUT)/views
+	    SPARE_TARGET="make compact-spares"
 
 # The derivative's sign-off, then our own checks, which go on after a miss
 compact-signoff: compact-layout
