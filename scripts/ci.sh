@@ -39,8 +39,11 @@ step eco-edges make eco-edges
 # two faults at a time, each simulation built with four threads
 step eco-edges-test make -j2 eco-edges-test THREADS=4
 
-# Release 1.2, the compact outline: its placement, floorplan check and scan crossing list
-step compact-flow make compact-check-floorplan compact-test-check-floorplan compact-scan-crossings-check compact-test-scan-crossings
+# Release 1.2, the compact outline: its placement, floorplan check, chains with the spare flops,
+# spare table and scan crossing list
+step compact-flow make compact-check-floorplan compact-test-check-floorplan compact-scan-crossings-check \
+    compact-test-scan-crossings compact-check-chains compact-test-check-chains
+step compact-spares make compact-spares compact-test-spares SPARE_DEF=build/clpc_compact/3_scan_chains.def
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ] || { echo "failed: ${failures[*]}"; exit 1; }
