@@ -56,6 +56,48 @@ pin_order.txt in the views gives every pin's place. The supply pins are again
 the last 3.2 um of each met5 strap at the outline, and the chip must join
 every one of them.
 
+The derivative's clock trees are new, so the chip balances against these
+insertion delays at the clock ports, min / mean / max in ns from the
+derivative's views (``make compact-checks``, layout of the commit named in
+the README's section "Release 1.2"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock port
+     - sinks
+     - ss
+     - tt
+     - ff
+   * - clk_core
+     - 6,857
+     - 2.218 / 2.404 / 2.766
+     - 1.207 / 1.317 / 1.516
+     - 0.798 / 0.878 / 1.014
+   * - clk_core at the SRAMs
+     - 8
+     - 2.278 / 2.488 / 2.691
+     - 1.259 / 1.370 / 1.476
+     - 0.836 / 0.908 / 0.976
+   * - clk_dfe
+     - 119
+     - 2.539 / 2.562 / 2.569
+     - 1.380 / 1.395 / 1.399
+     - 0.917 / 0.930 / 0.934
+   * - clk_fb
+     - 276
+     - 2.047 / 2.124 / 2.158
+     - 1.123 / 1.175 / 1.193
+     - 0.749 / 0.791 / 0.809
+   * - clk_host
+     - 80
+     - 2.857 / 2.859 / 2.862
+     - 1.542 / 1.544 / 1.545
+     - 1.023 / 1.024 / 1.026
+
+The timing views' port arcs agree with the layout within 9.1 ps at ss,
+4.6 ps at tt and 2.3 ps at ff, and the views read back without a message.
+
 Release 1.1
 -----------
 

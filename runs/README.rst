@@ -131,3 +131,53 @@ by title in its last column, give the paths, causes and fixes.
      - 44,757
      - 495,199
      - RF step dwell ECO
+   * - compact outline, 20 um column gaps
+     - placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Compact outline
+   * - compact outline, 22 um column gaps
+     - global route
+     - -
+     - -
+     - -
+     - 6 edges
+     - -
+     - -
+     - -
+     - Compact outline
+   * - compact outline A (plan), 30 um gaps, one clk_core branch
+     - GDS
+     - +0.455
+     - 0
+     - +0.080 (ff)
+     - 0 edges
+     - 26 (as release 1.0)
+     - -
+     - -
+     - Compact outline
+   * - compact outline B (windows swapped)
+     - global route
+     - +0.486 (estimate)
+     - 0
+     - -
+     - 0 edges
+     - -
+     - -
+     - -
+     - Compact outline
+   * - compact outline A, two clk_core branches, spare cells, whole sign-off
+     - GDS
+     - +0.599
+     - 0
+     - +0.081 (ff)
+     - 0 edges
+     - 26 (as release 1.0)
+     - 45,233
+     - 497,047
+     - Compact outline

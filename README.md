@@ -12,15 +12,16 @@ three modes (func, shift and capture).
 
 Release 1.1 adds the RF step hold (register RF_HOLD) as a functional ECO on
 release 1.0's routed database, the ECO level `clpc_rf_hold` (see "Release
-1.1").
+1.1"). Release 1.2 lays release 1.1's function out again in a smaller L with
+spare cells, the derivative `clpc_compact` (see "Release 1.2").
 
-**The block is not signed off.** The whole sign-off of each level ends in
-SIGNOFF OPEN: every check passes except the mutant score, 25 of 30 caught
-against 26 needed, whose five survivors change nothing that the specification
-lets the pins show. The command's own proof leaves them undecided at its
-fixed time limit, so the item stands in `signoff/pending` as a limit of the
-tool, with the checks that stand in for it (run record "Mutant survivors").
-Every script of our own passes on both levels.
+**The block is not signed off.** The whole sign-off of each of the three
+levels ends in SIGNOFF OPEN: every check passes except the mutant score, 25
+of 30 caught against 26 needed, whose five survivors change nothing that the
+specification lets the pins show. The command's own proof leaves them
+undecided at its fixed time limit, so the item stands in `signoff/pending` as
+a limit of the tool, with the checks that stand in for it (run record
+"Mutant survivors"). Every script of our own passes on all three levels.
 
 ![routed layout](runs/layout.png)
 
@@ -174,6 +175,82 @@ has PLACED. The bench's eleven runs took 39.4 s together in the sign-off
 run, with the machine loaded, close to the 40 s that the sign-off asks
 benches to keep under; alone they take 28.6 s.
 
+## Release 1.2
+
+Release 1.2 is release 1.1's function in the next SoC's smaller L: the
+derivative `clpc_compact`, laid out afresh from release 1.1's patched sources
+and their synthesis (the same netlist byte for byte). The outline keeps the
+1.3:1 L with the ADC notch and band, at 60% utilization: a core box of 6,170
+sites by 803 rows and a die of 2,858.44 x 2,205.92 um (specification,
+"Compact outline (release 1.2)"). Six SRAMs stand in two rows of three in
+the east of the south arm and two in a column in the west arm, each pair's
+data edges facing a spine, with rows beside every SRAM edge that has pins.
+The level's outline, SRAM plan and clock-tree plan are in
+flow/levels/clpc_compact.tcl, beside release 1.0's flow/levels/clpc.tcl; the
+stage scripts are shared, and release 1.0's and 1.1's final DEFs still equal
+their recorded checksums (runs/final-defs.md5, checked by `make signoff`).
+Spare cells (510 in 34 groups, 0.90% of the cell area, 68 of them scan
+flops in the chains) allow a later fix in metal only. Run record "Compact
+outline" has the arrangements tried, the pictures, paths, clock trees and
+the comparison with release 1.0.
+
+The derivative is signed off with signoff/clpc_compact.toml: the locked
+limits of `clpc_compact` (release 1.0's with the die area at most 6,310,000
+um^2), the settings shared with release 1.0, and the scan crossing list
+generated from its own chains. Figures are from `make signoff` run from a
+clean checkout of commit OFFICIAL_COMMIT, which built and signed off release
+1.0, the ECO level and the derivative in turn with `--record`, and ran our own
+scripts on each. Its verdicts:
+
+OFFICIAL_VERDICTS
+
+Release 1.2 is this repository at commit RELEASE_COMMIT, with the views that
+`make compact-layout` builds in build/clpc_compact/views (integration notes,
+"Release 1.2").
+
+| target | limit | result | met |
+|---|---|---|---|
+| die area | at most 6,310,000 um^2 | 6,305,490 um^2 (2,858.44 x 2,205.92 um) | yes |
+| utilization over the L | 60% | 59.5% placed, 60.4% routed (our floorplan check) | yes |
+| clk_core at ss (1.60 V, 100 C), 5% OCV, 0.37 ns uncertainty | 81.92 MHz, setup slack >= 0 | +0.599 ns in func | yes |
+| hold at ss, tt and ff in func, shift and capture | slack >= 0 with 50 ps uncertainty | worst +0.081 ns (ff); our table by mode and path class in build/checks/compact/hold_table.rst | yes |
+| hold-fix cells | under 8% of standard-cell area | 935 cells, 6,347 um^2, 1.28% | yes |
+| skew in each domain | 0.6 ns | 0.548 ns (clk_core, ss) | yes |
+| insertion delay, clk_core and clk_dfe | 3.5 ns | clk_core 3.158 ns at ss, clk_dfe 2.670 | yes |
+| insertion delay, clk_fb | 3.0 ns | 2.236 ns at ss | yes |
+| clk_core to clk_dfe match at the crossing flops | 0.4 ns | within, at every corner | yes |
+| port registers within the test modes' window | 1.2 ns | within, at every corner | yes |
+| scan chains | eight, within 5% of their mean | eight of 916 and 917 (0.05%), with the 68 spare flops; shift simulation passes | yes |
+| spare cells | about 1% of cell area, spare flops in the chains | 510 cells, 4,467 um^2 (0.90%), 68 scan flops in the chains | yes |
+| floorplan | rows beside every SRAM edge with pins, band, pin edges | our floorplan check passes (narrowest rows 20.02 um) | yes |
+| signals on met1 to met4, power on met4 and met5 | as limited | as limited | yes |
+| static IR drop per rail, 6 mW in each SRAM | 3% | 8.8 mV on VDD (0.46% on VSS), fed only at the met5 strap ends | yes |
+| router DRC, KLayout DRC with density, LVS, antenna | clean | clean | yes |
+| bench, coverage | every run, 90% lines and branches | 11 runs pass, lines 99.6% and branches 99.5% | yes |
+| mutants | 85% | 25 of 30, release 1.1's draw and survivors | no |
+| power, func workload at tt | none set | 96.8 mW (release 1.1: 95.6) | - |
+
+Closed: the outline in sites and rows (specification, "Compact outline
+(release 1.2)"); the SRAM arrangement, chosen from two candidates and three
+column gaps at placement and global route; the level's files for outline,
+SRAM plan, spines and tree plan, with release 1.0's and 1.1's layouts
+unchanged; the floorplan check for both levels (D1); spare cells with their
+table and their own class in cells by cause (D2); the scan crossing entries
+generated from each level's chain list, and checked against it (D3); the
+derivative's sign-off and our own checks in `make signoff`; views and the
+integration notes' section. Also closed from the review of release 1.1: the
+README's tables, the trace of our timing against the sign-off's (run record
+"Timing gap between our timing and the sign-off's", and on the derivative in
+run record "Compact outline"), and the RF step hold's edge cases as a bench
+of our own in CI (`make eco-edges`).
+
+Open: the mutant score, as for releases 1.0 and 1.1. The sign-off's bench
+took 43 s together in a loaded run, over the 40 s that it asks benches to
+keep under, which it notes without failing; the new edge cases run beside
+it for that reason. clk_core's skew of 0.548 ns at ss is close to its 0.6
+ns limit, since the leaves of the 2.2 mm stripe of logic spread further than
+in release 1.0.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -185,8 +262,8 @@ benches to keep under; alone they take 28.6 s.
 | tests/ | our own checks' benches and tests; tests/cases/ holds the directed measurement cases and their generator |
 | constraints/ | SDC of each mode |
 | eco/ | release 1.1's ECO: patches of the RTL, model and bench, the ECO's layout scripts and their notes |
-| designs/ | the design description of the ECO level, which names the patched copies |
-| flow/ | layout scripts, one per stage, and their settings |
+| designs/ | the design description of the ECO level and the derivative, which names the patched copies |
+| flow/ | layout scripts, one per stage, and their settings; flow/levels/ holds each level's outline, SRAM plan and clock-tree plan, and the derivative's make targets |
 | scripts/ | our own checks and the CI script |
 | tools/ | everything tied to the particular synthesis, layout, simulation and equivalence tools, and which tool runs each step |
 | signoff/ | sign-off configuration, the locked limits and the open items |
@@ -218,7 +295,12 @@ versions.
 | `make eco-checks`, `make eco-image` | our own checks of the ECO layout, and its pictures with the new cells marked |
 | `make eco-model`, `make rules DESIGN_JSON=designs/clpc_rf_hold.json` | the patched model's checks, and the patched bench with its bound rules |
 | `make eco-edges`, `make eco-edges-test` | the RF step hold's edge cases (counts of 1 and 15, steps 0 and 63) on the patched RTL, and the same bench failing on five hand-made faults (notes "Release 1.1: RF step hold", section "Edge cases of the hold") |
-| `make signoff` | every result from a clean checkout: release 1.0 to GDS, its whole sign-off and our own checks, then the ECO level, its sign-off and our own checks on it; about 100 minutes |
+| `make compact-layout` | release 1.2, the compact outline: the patched sources, their synthesis and a full layout to GDS and views in build/clpc_compact; about 9 minutes. `make compact-STAGE` runs any target of the flow on it, e.g. `compact-place` or `compact-image` |
+| `make compact-checks` | our own checks of the derivative: floorplan and utilization, the scan crossing list, chains with the spare flops, the spare table (`make compact-spares`), scan shift, four-state reset, clock trees, ADC paths, hold table in every mode, views read back and cells by cause, into build/checks/compact |
+| `make compact-signoff` | the derivative's layout, its whole sign-off (signoff/clpc_compact.toml) and our own checks |
+| `make candidate-paths` | SRAM read and write paths and SRAM pin slews after the tree, on placement estimates, by which SRAM arrangements were judged (`LEVEL=clpc_compact_swapped` for the candidate with the windows swapped) |
+| `make def-check` | release 1.0's and 1.1's final DEFs against their checksums in runs/final-defs.md5 |
+| `make signoff` | every result from a clean checkout: release 1.0 to GDS, its whole sign-off and our own checks, then the ECO level, its sign-off and our own checks on it, the final DEFs' checksums, and then the derivative, its sign-off and our own checks; about 150 minutes |
 | `make image` | the pictures of the placed and routed layouts at 3 um a pixel (runs/placed.png and runs/layout.png are copies) |
 
 `build/` holds every result and is never committed.
