@@ -305,23 +305,30 @@ Over every endpoint at ss, the sign-off reads setup on the 195 register
 endpoints within 1 ns of slack between 0.012 ns worse and 0.255 ns better
 than we do. A setup closure on our own timing therefore needs about 0.012
 ns of margin for the extraction, which the placement repair's margin of
-0.1 ns covers. Hold moves the other way: near register endpoints read
-up to 0.094 ns worse in the sign-off at ss. Our flow repairs hold with 0.08
-ns in hand before routing and 0.02 ns after it, and the sign-off's worst
-hold at ff is +0.081 ns against our +0.094 ns. At ff the worst setup path
-starts at an input port (fb_valid), whose report the script can't yet read,
-so the ff comparison was not made for the derivative; release 1.0's
-(run record "Timing gap between our timing and the sign-off's") found up to
-0.034 ns of hold lost at ff on register paths.
+0.1 ns covers.
+
+Hold moves the other way. At ff, on the worst setup path of clk_core's group
+(``u_ref_tap.held[3]`` to ``u_ref_tap.held_seen[3]``, +2.555 ns ours, +2.588 ns
+the sign-off's), the script's endpoint table reads the sign-off's hold on
+register endpoints between 0.057 ns worse and 0.077 ns better than ours
+(median 0.005 ns worse), and on port paths up to 0.038 ns worse. The worst
+hold is +0.094 ns ours and +0.081 ns in the sign-off. Our flow repairs hold
+with 0.08 ns in hand through global routing, which covers that, but the ECO
+stage on the routed wires repairs to only 0.02 ns; no endpoint of this
+layout sits in the band that this leaves, and a later layout could. The
+worst setup path at ff starts at an input port (fb_valid), whose report the
+script cannot read, so it was named by hand.
 
 Not checked
 -----------
 
 - Candidate B and the gap variants were judged at global route and not
   routed or signed off.
-- The ff timing gap on the derivative (above), and the gap in shift and
-  capture modes.
+- The timing gap in shift and capture modes, and at tt; a path that starts at
+  a port stops the gap script.
 - The spare cells' use: no metal-only fix has been made with them, and the
   spare table counts a spare as free only while its tie holds every input.
+- A congestion map: the router draws no picture and OpenROAD can't read its
+  database, so congestion is given by the router's own figures above.
 - Windowed metal density: as for release 1.0, the kit's density deck checks
   whole-die bounds only.
