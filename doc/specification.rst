@@ -501,6 +501,10 @@ those of release 1.0.
      - 2,205.92
      - 6.305 (L: 4.758)
 
+The die box is 6,305,490 um^2, under the 6,310,000 um^2 that the limits
+allow. Our floorplan check reads 59.5% of the L filled on the placed layout
+and 60.4% on the routed one (run record "Compact outline").
+
 Release 1.0's SRAM block is about 2.95 mm wide, wider than this core, so the
 SRAMs are placed anew. Six stand in two rows of three in the east of the
 south arm, their data edges facing a spine of about 156 um, with 30 um
@@ -514,7 +518,7 @@ of the south block, nearest the ADC corner, and the reference ring takes the
 west column of that block and the column in the west arm, nearest the DFE
 pins.
 
-The logic fills the west part of the south arm (about 0.72 x 1.09 mm) and
+The logic fills the west part of the south arm (about 0.71 x 1.09 mm) and
 the west arm beside the SRAM column. The channel of about 160 um between the
 south block and the west column leads from the logic to the ADC corner, where
 the capture logic sits. The pins keep release 1.0's edges: DFE pins on the
