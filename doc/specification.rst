@@ -526,6 +526,15 @@ west edge of the west arm, the register port, scan, resets and clk_host on
 the south edge at its west end, and the ADC pins on the notch edges next to
 the inside corner.
 
+The clock trees follow release 1.0's plan with two changes. The free
+registers of clk_core outside the spines form two branches, north and south,
+each with its own trunk from the pin along the west edge, since one tree over
+the 2.2 mm of logic drove its middle level over 800 um with 0.51 ns of slew
+at ss. The south block's spine has two branches of its own, and the west
+column's spine holds no registers. Spare cells, about 1% of the cell area,
+stand in groups over the logic; their flops hang on the nearest clk_core leaf
+and sit in the eight chains.
+
 Clock trees
 -----------
 
