@@ -203,4 +203,41 @@ eco-edges-test: $(EDGES_REPORTS)
 
 .PHONY: eco-edges eco-edges-test
 
+# The sign-off's mutant survivors, applied by hand to the patched RTL: each patch's copy must
+# fail make rules in every run named before the colon on its first line, and the unchanged
+# patched RTL must pass it. Each survivor writes its line to a report.
+SURVIVOR_OUT := $(ECO_BUILD)/survivors
+SURVIVOR_PATCHES := $(wildcard eco/rf_hold/survivors/*.patch)
+SURVIVOR_REPORTS := $(patsubst eco/rf_hold/survivors/%.patch,$(SURVIVOR_OUT)/%.rpt,$(SURVIVOR_PATCHES))
+
+$(SURVIVOR_OUT)/unchanged.rpt: $(ECO_SRC)/applied FORCE
+	@mkdir -p $(SURVIVOR_OUT); rm -f $@
+	@if $(MAKE) -s rules DESIGN_JSON=$(ECO_DESIGN) RULES_OUT=$(SURVIVOR_OUT)/unchanged > $(SURVIVOR_OUT)/unchanged.log 2>&1; \
+	    then echo "unchanged patched RTL: passes make rules" > $@; \
+	    else echo "unchanged patched RTL: FAILS make rules, see $(SURVIVOR_OUT)/unchanged.log" > $@; fi
+
+$(SURVIVOR_OUT)/%.rpt: eco/rf_hold/survivors/%.patch $(ECO_SRC)/applied FORCE
+	@rm -rf $(SURVIVOR_OUT)/$* $@
+	@mkdir -p $(SURVIVOR_OUT)/$*
+	@cp -r $(ECO_SRC)/rtl $(SURVIVOR_OUT)/$*/
+	@dir=$(SURVIVOR_OUT)/$*; \
+	    if ! patch -s -p1 -d $$dir < $<; then echo "$*: NOT caught, the patch does not apply" > $@; exit 0; fi; \
+	    python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = [f.replace(sys.argv[2], sys.argv[3]) for f in d["files"]]; json.dump(d, open(sys.argv[4], "w"), indent=1)' \
+	        $(ECO_DESIGN) $(ECO_SRC)/rtl $$dir/rtl $$dir/design.json; \
+	    runs=$$(head -n 1 $< | cut -d: -f1 | tr ',' ' '); \
+	    if $(MAKE) -s rules DESIGN_JSON=$$dir/design.json RULES_OUT=$$dir/rules > $$dir/rules.log 2>&1; then \
+	        echo "$*: NOT caught, make rules passes" > $@; exit 0; fi; \
+	    failed=$$(grep -m 1 '^rules failed in:' $$dir/rules.log || echo 'no verdict'); caught=yes; \
+	    for run in $$runs; do echo " $${failed#*:} " | grep -q " $$run " || caught=no; done; \
+	    if [ $$caught = yes ]; then echo "$*: caught, $$failed" > $@; \
+	    else echo "$*: NOT caught in every run of: $$runs, $$failed" > $@; fi; \
+	    grep -m 1 '^BENCH FAIL' $$dir/rules.log | cut -c1-160 >> $@ || true
+
+eco-survivors: $(SURVIVOR_OUT)/unchanged.rpt $(SURVIVOR_REPORTS)
+	@[ -n "$(SURVIVOR_REPORTS)" ] || { echo "no patches in eco/rf_hold/survivors"; exit 1; }
+	@cat $^
+	@! grep -l 'NOT caught\|FAILS' $^ || { echo "eco-survivors: FAIL"; exit 1; }
+
+.PHONY: eco-survivors
+
 endif

@@ -184,3 +184,16 @@ Not checked
   the RTL change reaches. The other survivors were not tried on the netlist.
 * ``make rules`` runs only in our own simulation, so its rules count for no
   mutant of the sign-off, whose bench refuses a bind.
+
+Survivors on the patched RTL
+----------------------------
+
+Releases 1.1 and 1.2 draw the same five survivors from the patched sources.
+``make eco-survivors`` applies each, as a patch in eco/rf_hold/survivors, to
+a copy of the patched RTL and runs ``make rules`` on it; the unchanged
+patched RTL passes. On commit e19e79a's sources plus this target, all five
+were caught: 5 in reset_host, 18 in reset_fb and strobes, 20 and 21 in all
+eleven runs, 22 in seven (reset_dfe, reset_fb, abandon, strobes, cases,
+divider, rf_hold). Survivor 5 is applied to u_ack_sync alone, through a
+parameter of that one instance. A patch that only adds a comment was seen
+to give "NOT caught, make rules passes" and fail the target. It runs in CI.

@@ -38,6 +38,8 @@ step eco-rules make rules DESIGN_JSON=designs/clpc_rf_hold.json RULES_OUT=build/
 step eco-edges make eco-edges
 # two faults at a time, each simulation built with four threads
 step eco-edges-test make -j2 eco-edges-test THREADS=4
+# the sign-off's five mutant survivors on the patched RTL, each caught by the rules
+step eco-survivors make -j3 eco-survivors THREADS=4
 
 # Release 1.2, the compact outline: its placement, floorplan check, chains with the spare flops,
 # spare table and scan crossing list
