@@ -8,7 +8,7 @@ compact-signoff``. Synthesis is release 1.1's (the same script, the same
 netlist byte for byte), and everything after it is a new layout: outline,
 SRAM places, pins, grid, clock trees, spare cells and scan chains. The
 level's plan is flow/levels/clpc_compact.tcl. Unless a section says
-otherwise, figures are from the layout of commit 16319ac (scripts as landed,
+otherwise, figures are from the layout of commit 16319ac (the same final DEF as commit e19e79a's release run; scripts as landed,
 built from an empty build/clpc_compact) and from a whole sign-off of it.
 
 Outline
@@ -241,7 +241,22 @@ west edge and 20 on the east edge of the south arm), with 6 mW in each SRAM,
 the sign-off's static drop is 8.8 mV on VDD and 8.3 mV on VSS (0.46%),
 against 3%.
 
-SIGNOFF_LINES
+``make signoff`` from a clean checkout of commit e19e79a, with ``--record``,
+gave for the derivative (2,083 s)::
+
+    PASS  slack        72 of 72 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          10 of 10 items passed
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+    PASS  drc          3 of 3 items passed
+    figures: die_area_um2=6.3055e+06 wire_length_um=1.9314e+06 power_mw=96.756
+             setup_slack_ns=0.5993 hold_slack_ns=0.081338
+    SIGNOFF OPEN clpc_compact (not signed off): 28 passed; open: mutants;
+        not applicable: frozen, rebuilt, levels, faults, record
+
+Its final DEF is byte for byte the one whose figures this record gives
+(checksum 8dc9b481df9d667f352ccc71998fee12).
 
 Release 1.0 against 1.2
 -----------------------
@@ -282,9 +297,9 @@ Release 1.0 against 1.2
    * - IR drop, worst rail
      - 10.3 mV (0.57%)
      - 8.8 mV (0.46%)
-   * - whole sign-off
-     - 2,268 s
-     - TIME_12
+   * - whole sign-off, in one ``make signoff`` of commit e19e79a
+     - 2,827 s
+     - 2,083 s
 
 Timing gap
 ----------

@@ -14,6 +14,21 @@ clpc,setup_slack_ns,0.599186
 clpc,synth_cells,37095
 clpc,timed_endpoints,44892
 clpc,wire_length_um,2.02518e+06
+clpc_compact,bench_search_cycles,13586
+clpc_compact,bench_update_cycles,39689
+clpc_compact,cell_area_um2,497047
+clpc_compact,core_area_um2,6.19908e+06
+clpc_compact,die_area_um2,6.30549e+06
+clpc_compact,excepted_endpoints,258
+clpc_compact,exceptions,17
+clpc_compact,hold_slack_ns,0.081338
+clpc_compact,max_delays_ns,12.207
+clpc_compact,period_ns,12.207
+clpc_compact,power_mw,96.7556
+clpc_compact,setup_slack_ns,0.599303
+clpc_compact,synth_cells,37444
+clpc_compact,timed_endpoints,45167
+clpc_compact,wire_length_um,1.93144e+06
 clpc_rf_hold,bench_search_cycles,13586
 clpc_rf_hold,bench_update_cycles,39689
 clpc_rf_hold,cell_area_um2,495199

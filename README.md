@@ -198,13 +198,22 @@ The derivative is signed off with signoff/clpc_compact.toml: the locked
 limits of `clpc_compact` (release 1.0's with the die area at most 6,310,000
 um^2), the settings shared with release 1.0, and the scan crossing list
 generated from its own chains. Figures are from `make signoff` run from a
-clean checkout of commit OFFICIAL_COMMIT, which built and signed off release
+clean checkout of commit e19e79a, which built and signed off release
 1.0, the ECO level and the derivative in turn with `--record`, and ran our own
 scripts on each. Its verdicts:
 
-OFFICIAL_VERDICTS
+```
+SIGNOFF OPEN clpc (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF OPEN clpc_rf_hold (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+SIGNOFF OPEN clpc_compact (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+```
 
-Release 1.2 is this repository at commit RELEASE_COMMIT, with the views that
+The run ended with exit 0: release 1.0's and 1.1's final DEFs equal their
+recorded checksums, and every one of our own scripts passed on all three
+levels. The derivative's sign-off took 2,083 s in that run.
+
+Release 1.2 is the layout of commit e19e79a, whose final DEF (checksum
+8dc9b481df9d667f352ccc71998fee12) later commits rebuild unchanged, with the views that
 `make compact-layout` builds in build/clpc_compact/views (integration notes,
 "Release 1.2").
 
