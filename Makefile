@@ -501,6 +501,8 @@ ci:
 clean:
 	rm -rf $(BUILD)
 
+include flow/congestion.mk
+
 # Release 1.1, the ECO level
 include eco/rf_hold.mk
 
