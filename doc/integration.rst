@@ -59,7 +59,7 @@ every one of them.
 The derivative's clock trees are new, so the chip balances against these
 insertion delays at the clock ports, min / mean / max in ns from the
 derivative's views (``make compact-checks``, layout of the commit named in
-the README's section "Release 1.2"):
+the CLPC release notes, section "Release 1.2"):
 
 .. list-table::
    :header-rows: 1
