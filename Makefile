@@ -248,15 +248,16 @@ test-views-check: $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/layout
 # Sign-off, from a clean build
 # Sign-off, from a clean build: the command, then our own checks (which go on after a miss)
 SIGNOFF_FLAGS ?=
-# Release 1.0 first, then the ECO level of release 1.1 on its routed database, then the
-# derivative of release 1.2. Release 1.0's and 1.1's final DEFs must equal the recorded ones.
+# Release 1.0 first, then the ECO level of release 1.1 on its routed database, the derivative
+# of release 1.2, and release 1.3's metal-only change on the derivative. The final DEFs of
+# releases 1.0 to 1.2 must equal the recorded ones.
 signoff:
 	$(MAKE) clean
 	$(MAKE) report gds views image
 	signoff run signoff/clpc.toml -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS); \
 	    status=$$?; $(MAKE) -k check-chains scan-crossings-check layout-checks views-check cell-causes || status=1; \
-	    $(MAKE) eco-signoff || status=1; $(MAKE) def-check || status=1; \
-	    $(MAKE) compact-signoff || status=1; exit $$status
+	    $(MAKE) eco-signoff || status=1; $(MAKE) compact-signoff || status=1; $(MAKE) def-check || status=1; \
+	    $(MAKE) new-result-signoff || status=1; exit $$status
 
 # Final DEFs of the released levels against their record
 def-check:
@@ -336,10 +337,12 @@ scan-sim:
 	@sed -n '/^scan shift:/,/^scan shift PASSED/p' $(CHECK_OUT)/scan_shift.log
 	@grep -q '^scan shift PASSED' $(CHECK_OUT)/scan_shift.log
 
+# RESET_DEFINES may name a register to watch beside the outputs (-DSTATE_FLOP=INSTANCE)
+RESET_DEFINES ?=
 reset-check:
 	@mkdir -p $(CHECK_OUT)
 	@echo "reset check of $(CHECK_NETLIST)"
-	$(call gate_sim,reset_tb,$(CHECK_OUT)/reset.log,$(CELL_MODELS) $(CHECK_NETLIST) tests/reset_tb.sv)
+	$(call gate_sim,reset_tb,$(CHECK_OUT)/reset.log,$(RESET_DEFINES) $(CELL_MODELS) $(CHECK_NETLIST) tests/reset_tb.sv)
 	@sed -n '/^reset check:/,/^reset check PASSED/p' $(CHECK_OUT)/reset.log
 	@grep -q '^reset check PASSED' $(CHECK_OUT)/reset.log
 
@@ -508,3 +511,6 @@ include eco/rf_hold.mk
 
 # Release 1.2, the compact outline
 include flow/levels/clpc_compact.mk
+
+# Release 1.3, the new-result flag in metal only
+include eco/new_result.mk

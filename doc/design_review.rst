@@ -6,8 +6,10 @@ it and were given only the requirements and the plan. Each finding below came
 with a failing case, and the plan was changed as shown. A second reading of
 the plan and the requirements added the cases S1 to S6; nothing was run for
 those, so each was checked here against the design with the test named in
-its row. The state column says where each stands at the commit that last
-changed this file.
+its row. The plans for the compact outline of release 1.2 and the
+metal-only change of release 1.3 were reviewed in the same way, which gave
+D1 to D3 and M1 to M3. The state column says where each stands at the
+commit that last changed this file.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +191,126 @@ changed this file.
        switched at capture start, with bank and sequence number in STATUS
      - bench run registers (host window bank switching)
      - bench run registers passes
+
+Compact outline (release 1.2)
+-----------------------------
+
+Release 1.2 is signed off as SIGNOFF OPEN, with every check passing except
+the mutant score, so the sign-off runs named below pass on its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 25 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - state
+   * - D1
+     - Two SRAMs side by side in the west arm take 1,366.2 of the 1,399.1 um
+       that the ADC band leaves, so 33 um remain for three channels. Each
+       macro has pins on both short edges and blocks met1 to met3, so the
+       address drivers would sit over 140 um from their pins, and clk0,
+       csb0 and web0 could not be reached.
+     - blocks sign-off
+     - the two stand as one column with a spine between their data edges
+       and channels on both short edges, so every macro edge with pins has
+       rows beside it
+     - floorplan check that every macro edge with pins has at least 20 um
+       of rows; sign-off electrical at ss on the SRAM pins; sign-off routing
+       with no open
+     - closed. ``make check-floorplan`` passes, and fails on the bad
+       floorplans of ``make test-check-floorplan``, the two SRAMs side by
+       side in the west arm among them
+   * - D2
+     - Spare flops with every input tied have a tied clock and sit in no
+       chain, so the chain check fails on the placed design. A flop taken
+       into use by a metal-only fix would be untested, because a metal
+       change can't make it scannable.
+     - breaks test
+     - spare flops are scan flops with D tied, clocked from the nearest
+       clk_core leaf and stitched into the eight chains within 5%; spare
+       gates keep tied inputs
+     - chain check and shift simulation with the spares in; cells by cause
+       lists the spares as a class of their own
+     - closed. The chain check and the scan shift pass with the 68 spare
+       flops in the eight chains of 916 and 917 flops, and cells by cause
+       lists the spares on their own (run record "Compact outline")
+   * - D3
+     - The crossing entry for scan_out names chain 7's tail in release 1.0's
+       layout (u_host_bridge.addr_held). The derivative stitches by location
+       on a new placement, so its tails differ and the entry points at the
+       wrong flop.
+     - blocks sign-off
+     - the scan step writes each chain's head and tail, and the derivative's
+       crossing entries are generated from that list
+     - sign-off crossings on the derivative; the generator of the entries
+       seen to fail on a stale list
+     - closed. The entries are generated from the chain list and
+       ``make scan-crossings-check`` compares them with it; it was seen to
+       fail on a stale list, and the crossings pass in release 1.2's
+       sign-off
+
+Metal-only change (release 1.3)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 25 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - state
+   * - M1
+     - Software reads STATUS (NEW_RESULT = 1), then LAST_GAIN (result k).
+       Result k+1 is recorded 10 cycles later, with the flag already 1. The
+       ACK_RESULT write lands about 20 cycles after that with no set in its
+       cycle, so the flag clears and result k+1 is never reported. The
+       same-cycle rule covers only one cycle.
+     - breaks function
+     - the interface gives the order: acknowledge first, then read the
+       results. A result in between leaves the flag set and is read again,
+       a repeat but never a loss. "Never lost" is claimed only for that
+       order
+     - bench case of a result recorded between the acknowledge and the
+       result reads, and one in the acknowledge's own cycle; the order in
+       the interface, section "New-result flag"
+     - open: release 1.3 in progress. The interface gives the order, and
+       the model's checks of both orders and of the same-cycle rule pass;
+       the bench cases are not yet written
+   * - M2
+     - Every bench run's power-up fails on VERSION's revision check (expects
+       2, reads 3), and the registers run's host-reset expectations fail
+       likewise, on the RTL and both netlists. No run sets or clears the
+       flag, so its mutants survive.
+     - blocks sign-off
+     - model and bench patches on top of release 1.1's: revision 3 at
+       power-up and in the register checks, and cases for a set, an
+       acknowledge, a set and a clear in one cycle, OPEN_LOOP, COMMAND with
+       bits 0 and 1, and a clk_core reset alone in mid-traffic
+     - the release 1.3 bench patch, with revision 3 and the flag cases, on
+       the RTL and both netlists; three hand-made faults (clear wins, flag
+       kept through a core reset, revision 2), each of which must fail it
+     - open: release 1.3 in progress. The model patch holds revision 3 and
+       the flag's rules, and its checks pass and fail on each of the three
+       faults; the bench patch is not yet written
+   * - M3
+     - Release 1.2's final masks carry density fill on met1 to met5. A new
+       met2 route needs a 0.42 um gap, so it either merges with fill or
+       breaks spacing, and the plan allowed no change to fill. A spare's
+       open li1 output also needs a new mcon.
+     - blocks sign-off
+     - the change is made on release 1.2's database before fill (end of its
+       ECO stage), and the final stage runs again. Filler cells return to
+       the same places and metal fill is drawn again on met1 to met4. The
+       frozen layers are met5 and via4 with their fill; mcon to via3 and
+       met1 to met4 may change
+     - the change made before fill and the final stage run again; the
+       sign-off's frozen check (base_layers, with met5 and via4 as frozen
+       layers) and DRC with density on the new GDS
+     - open: release 1.3 in progress

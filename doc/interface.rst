@@ -243,8 +243,8 @@ ignored. The reset values are those after a clk_core reset.
      - VERSION
      - RO
      - see fields
-     - [7:0] number of correlator lanes, [15:8] revision (2; release 1.0
-       reads 1)
+     - [7:0] number of correlator lanes, [15:8] revision (3, so 0x0314 at
+       20 lanes; releases 1.1 and 1.2 read 2, release 1.0 reads 1)
    * - 0x02
      - CONTROL
      - RW
@@ -256,14 +256,17 @@ ignored. The reset values are those after a clk_core reset.
      - WO
      - 0
      - [0] CLEAR_COUNTERS: writing 1 clears the counters at 0x19 to 0x1D
-       and UPDATE_CYCLES_MAX
+       and UPDATE_CYCLES_MAX; [1] ACK_RESULT: writing 1 clears NEW_RESULT
+       (see "New-result flag"; new in release 1.3)
    * - 0x04
      - STATUS
      - RO
      - 0
      - [3:0] STATE (table below); [4] BUSY (STATE not idle);
        [5] SHADOW_PENDING; [6] DFE_IN_RESET; [7] FB_IN_RESET; [8] HOST_BANK;
-       [23:16] HOST_SEQ; [31:24] SEQ
+       [9] NEW_RESULT: a result was recorded since the last ACK_RESULT (see
+       "New-result flag"; new in release 1.3); [23:16] HOST_SEQ;
+       [31:24] SEQ
    * - 0x05
      - CAPTURE_OFFSET
      - RW
@@ -525,6 +528,54 @@ a hold or used one up, but the same reset ends the hold, so it leaves none
 behind. The next result follows the RF step rule from the step read back,
 which is 0 after the DFE reset.
 
+New-result flag
+---------------
+
+NEW_RESULT lets software poll one register for a new result rather than
+compare the result registers from one poll to the next. It is set when a
+result is recorded and stays set until software writes COMMAND with
+ACK_RESULT set. NEW_RESULT and ACK_RESULT are new in release 1.3; earlier
+releases read STATUS bit 9 as 0 and ignore COMMAND bit 1. Release 1.3
+changes nothing at the pins: the ports, their timing and the register port
+protocol are those of release 1.2.
+
+A result (see "RF step hold") is recorded in the clk_core cycle where
+LAST_GAIN takes it. That is the shadow write, or with OPEN_LOOP set the cycle
+where the shadow would have been written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect on NEW_RESULT
+   * - result recorded, written to the shadow or with OPEN_LOOP set
+     - set
+   * - measurement abandoned, for any cause, or strobe ignored
+     - none: no result is recorded
+   * - COMMAND written with ACK_RESULT set, with or without CLEAR_COUNTERS
+     - cleared, unless a result is recorded in the same cycle, which wins
+   * - clk_core reset
+     - cleared. It reads 0 during the reset, and stays 0 until the next
+       result
+   * - clk_dfe reset
+     - none. A pending result that the reset cancels (cause 3) has already
+       set the flag, and the reset records no new result
+   * - clk_fb or clk_host reset
+     - none
+
+On NEW_RESULT = 1, software must write ACK_RESULT first and then read the
+result registers. A result recorded between the acknowledge and the reads
+leaves the flag set, so software reads it at once and again at the next poll.
+It sees the result twice but never misses it.
+
+Reading first and acknowledging after can lose a result. For example,
+software reads STATUS (NEW_RESULT = 1) and then LAST_GAIN (result k), and
+result k+1 is recorded 10 clk_core cycles after that read while the flag is
+still 1. The ACK_RESULT write reaches the core about 20 cycles later, with
+no result in its own cycle, so it clears the flag and result k+1 is never
+reported. The rule that a result wins over the acknowledge covers only the
+one cycle. Every result is reported only when software acknowledges first.
+
 Offset limits
 -------------
 
@@ -585,16 +636,17 @@ strobes, samples and register accesses running.
        so dfe_gain keeps its last value. Strobes are neither accepted nor
        counted. No host request is acknowledged; a request that is up waits.
        Feedback samples are discarded by the FIFO reset handshake.
+       NEW_RESULT is cleared.
      - ENABLE is clear, so no strobe is accepted until software sets it
        again. A host request that waited, or one raised in the first cycle
        after the release, is performed once the core is out of reset and
-       sees reset values.
+       sees reset values, NEW_RESULT = 0 among them.
    * - rst_dfe_n
      - dfe_gain reads 0x1000 and dfe_rf_step 0. Strobes and reference
        samples are ignored and not counted. A measurement between its gain
        read-back and its shadow load is abandoned with cause 3, and a
        pending shadow result is cancelled with cause 3. An RF step hold in
-       progress ends.
+       progress ends. NEW_RESULT keeps its value.
      - the next accepted measurement reads back 0x1000 and starts from it.
        The reference ring counts as stale until 1,024 new samples have been
        written. A strobe in the first cycle after the reset ends is ignored
@@ -604,7 +656,7 @@ strobes, samples and register accesses running.
        gaps, and is abandoned with cause 0 otherwise.
    * - rst_fb_n
      - the FIFO is emptied on both sides; samples are dropped. A capture in
-       progress is abandoned with cause 2.
+       progress is abandoned with cause 2. NEW_RESULT keeps its value.
      - the reader sees the FIFO empty until the writer's release has
        crossed; the first sample written after it is the first sample read.
        Up to three clk_core cycles of samples written before the reset can
@@ -614,6 +666,7 @@ strobes, samples and register accesses running.
    * - rst_host_n
      - host_ack is low and host_rdata is 0. A request that the core has seen
        is completed in the core (a write takes effect), but not acknowledged.
+       NEW_RESULT keeps its value.
      - the host must start with host_req low. The first request after the
        release is acknowledged normally.
 
@@ -649,3 +702,19 @@ Requests that meet
      - the second is ignored and counted
    * - host write to CAPTURE_OFFSET or LAG_BASE outside the limits
      - the value is clamped on write and reads back clamped
+   * - result recorded in the clk_core cycle where ACK_RESULT is written
+     - the result wins: NEW_RESULT stays 1 and the result is reported
+   * - result recorded after the ACK_RESULT write and before software's
+       result reads
+     - NEW_RESULT stays 1. Software reads the result now and again at its
+       next poll, a repeat and never a loss
+   * - result recorded after software's result reads and before its
+       ACK_RESULT write
+     - the acknowledge clears NEW_RESULT and the result is never reported.
+       This is why software must acknowledge first (see "New-result flag")
+   * - COMMAND written with bits 0 and 1 set
+     - the counters and NEW_RESULT are cleared. A result recorded in that
+       cycle still sets NEW_RESULT
+   * - clk_core reset in the cycle of a result or an ACK_RESULT write
+     - the reset wins and NEW_RESULT is cleared. An access performed in the
+       first cycle after the reset reads NEW_RESULT as 0

@@ -535,6 +535,21 @@ column's spine holds no registers. Spare cells, about 1% of the cell area,
 stand in groups over the logic; their flops hang on the nearest clk_core leaf
 and sit in the eight chains.
 
+New-result flag (release 1.3)
+-----------------------------
+
+Release 1.3 adds the new-result flag of the interface (section "New-result
+flag") to release 1.1's function. The flag is one flop in the register file
+(u_regfile.new_result) with a synchronous reset, set by the same event that
+writes LAST_GAIN.
+
+The layout is a metal-only change on release 1.2's, made with its spare
+cells. The flag takes a spare scan flop, which already hangs on a clk_core
+leaf and sits in a scan chain, and the gates around it are spare gates. No
+cell is added, removed, moved or resized. Only mcon to met4 change on the
+touched nets, and since the change is made before fill, the fill on met1 to
+met4 is drawn again. met5, via4 and the power grid are those of release 1.2.
+
 Clock trees
 -----------
 

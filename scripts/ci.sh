@@ -47,5 +47,16 @@ step compact-flow make compact-check-floorplan compact-test-check-floorplan comp
     compact-test-scan-crossings compact-check-chains compact-test-check-chains
 step compact-spares make compact-spares compact-test-spares SPARE_DEF=build/clpc_compact/3_scan_chains.def
 
+# Release 1.3, the new-result flag: its patched sources and model, the sign-off's bench, the rules,
+# the hand-made faults, and the metal-only change on release 1.2's routed database, held to the
+# sign-off's frozen table, which must be the one that the patch gives
+step new-result-src make new-result-src
+step new-result-model make new-result-model
+step new-result-function signoff run signoff/clpc_new_result.toml --only lock,design,bench --out build/ci/new_result_function
+step new-result-rules make rules DESIGN_JSON=designs/clpc_new_result.json RULES_OUT=build/ci/new_result_rules
+step new-result-faults make -j3 new-result-faults THREADS=4
+step new-result-layout make new-result-gds new-result-frozen
+step new-result-frozen sh -c 'git diff --exit-code signoff/clpc_new_result.frozen.toml && signoff run signoff/clpc_new_result.toml --only frozen --out build/ci/new_result_frozen'
+
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ] || { echo "failed: ${failures[*]}"; exit 1; }

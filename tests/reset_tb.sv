@@ -107,6 +107,10 @@ module reset_tb;
       count("host_rdata", $isunknown(host_rdata));
       count("dfe_gain", $isunknown(dfe_gain));
       count("dfe_rf_step", $isunknown(dfe_rf_step));
+`ifdef STATE_FLOP
+      // A register with no output of its own, such as a flag that only a read shows
+      count(`"`STATE_FLOP`", $isunknown(dut.`STATE_FLOP.Q));
+`endif
     end
   end
 
