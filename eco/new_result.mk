@@ -92,7 +92,7 @@ route_pass = $(NEW_RESULT_ENV) NEW_RESULT_INPUT=$(1) NEW_RESULT_NETS=$(2) NEW_RE
 	    { echo "router violations in pass $(6), see $(NEW_RESULT_BUILD)/reports/5_2_route.drc.rpt"; exit 1; }; } && \
 	python3 eco/new_result/splice.py --patched $(4) --scratch $(NEW_RESULT_BUILD)/5_2_$(6)_scratch.def --nets $(2) --output $(5)
 
-$(NEW_RESULT_STAMPS)/route.md5: eco/new_result/route.tcl eco/new_result/splice.py flow/views.tcl flow/settings.tcl \
+$(NEW_RESULT_STAMPS)/route.md5: eco/new_result/route.tcl eco/new_result/splice.py flow/views.tcl flow/settings.tcl $(HOOKS) \
     $(NEW_RESULT_BUILD)/5_1_patch.odb $(NEW_RESULT_BUILD)/5_1_patch.def $(NEW_RESULT_PATCH)/touched.txt \
     $(NEW_RESULT_PATCH)/first.txt FORCE
 	$(stamp)
@@ -139,6 +139,18 @@ $(NEW_RESULT_BUILD)/new_result.png $(NEW_RESULT_BUILD)/new_result_zoom.png &: ec
 	@grep '^used spares' $(NEW_RESULT_LOGS)/image.log
 new-result-image: $(NEW_RESULT_BUILD)/new_result.png
 .PHONY: new-result-image
+
+# Worst setup at ss and hold at ff through each touched net, on the sign-off's parasitics
+new-result-paths: $(NEW_RESULT_PATCH)/touched.txt
+	@mkdir -p $(NEW_RESULT_CHECK_OUT)
+	NEW_RESULT_NETS=$< CHECK_CORNER=ss CHECK_MODES=func CHECK_DEF=$(NEW_RESULT_BUILD)/6_final.def \
+	    CHECK_SPEF=$(NEW_RESULT_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef CHECK_FIGURES=$(NEW_RESULT_CHECK_OUT)/paths_ss.txt \
+	    $(call layout_check,eco/new_result/paths.tcl,$(NEW_RESULT_CHECK_OUT)/paths_ss.log)
+	NEW_RESULT_NETS=$< CHECK_CORNER=ff CHECK_MODES=func CHECK_DEF=$(NEW_RESULT_BUILD)/6_final.def \
+	    CHECK_SPEF=$(NEW_RESULT_SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef CHECK_FIGURES=$(NEW_RESULT_CHECK_OUT)/paths_ff.txt \
+	    $(call layout_check,eco/new_result/paths.tcl,$(NEW_RESULT_CHECK_OUT)/paths_ff.log)
+	@paste $(NEW_RESULT_CHECK_OUT)/paths_ss.txt $(NEW_RESULT_CHECK_OUT)/paths_ff.txt | cut -f1,2,6
+.PHONY: new-result-paths
 
 # Our own checks of the change. The placement and the chains are release 1.2's, which the
 # sign-off's frozen check holds them to, so the floorplan check and the crossing list read

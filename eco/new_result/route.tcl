@@ -64,8 +64,11 @@ foreach net [$block getNets] {
 puts "route held nets $held shapes $boxes ([expr {[clock seconds] - $started}] s)"
 
 # Route
-# Antennas are cured by metal bridges alone: a diode or repeater would be a new cell.
+# Antennas must be cured by the route alone: a diode or repeater would be a new cell. The
+# router's own options for that come from a hook.
 set cells [llength [$block getInsts]]
+set route_options {}
+hook new_result_route
 if {$::env(NEW_RESULT_NDR) ne ""} {
     foreach name [dict keys $touched] { assign_ndr -ndr $::env(NEW_RESULT_NDR) -net $name }
 }
@@ -75,7 +78,7 @@ set_thread_count $route_threads
 set report $eco_build/reports/5_2_route
 file mkdir [file dirname $report]
 file delete $report.drc.rpt
-detailed_route -output_drc $report.drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas -verbose 1
+detailed_route -output_drc $report.drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}$route_options
 if {[llength [$block getInsts]] != $cells} {
     error "the route added [expr {[llength [$block getInsts]] - $cells}] cells"
 }
