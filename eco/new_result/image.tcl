@@ -47,9 +47,9 @@ proc draw {} {
         {Instances/Physical/Fill cell} false Instances/Physical/Welltap false
     } { lappend options -display_option [list $control $value] }
     set die [$block getDieArea]
-    save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -width 1200 {*}$options \
+    save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -width 900 {*}$options \
         $eco_build/new_result.png
-    save_image -area [lmap value [list $x0 $y0 $x1 $y1] { expr {double($value) / $dbu} }] -width 1200 {*}$options \
+    save_image -area [lmap value [list $x0 $y0 $x1 $y1] { expr {double($value) / $dbu} }] -width 450 {*}$options \
         $eco_build/new_result_zoom.png
     puts "used spares [llength $spares], touched nets [llength $nets]"
 }
