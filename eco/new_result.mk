@@ -187,7 +187,7 @@ new-result-test-reset: $(NEW_RESULT_PATCH)/spares.tsv $(NEW_RESULT_BUILD)/6_fina
 	grep -m1 '$(NEW_RESULT_FLAG_FLOP) unknown' $(NEW_RESULT_CHECK_OUT)/tests/reset.log
 
 # The change's sign-off, then our own checks, which go on after a miss
-new-result-signoff: new-result-layout new-result-image $(SRAM_LEF)
+new-result-signoff: new-result-layout new-result-image $(SRAM_LEF) $(NEW_RESULT_SRC)/applied $(NEW_RESULT_BUILD)/1_synth.v
 	signoff run signoff/clpc_new_result.toml -j $(THREADS) --out $(NEW_RESULT_SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
 	    status=$$?; $(MAKE) -k new-result-checks new-result-test-reset || status=1; exit $$status
 
