@@ -250,14 +250,14 @@ test-views-check: $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/layout
 SIGNOFF_FLAGS ?=
 # Release 1.0 first, then the ECO level of release 1.1 on its routed database, the derivative
 # of release 1.2, and release 1.3's metal-only change on the derivative. The final DEFs of
-# releases 1.0 to 1.2 must equal the recorded ones.
+# every release must equal the recorded ones.
 signoff:
 	$(MAKE) clean
 	$(MAKE) report gds views image
 	signoff run signoff/clpc.toml -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS); \
 	    status=$$?; $(MAKE) -k check-chains scan-crossings-check layout-checks views-check cell-causes || status=1; \
-	    $(MAKE) eco-signoff || status=1; $(MAKE) compact-signoff || status=1; $(MAKE) def-check || status=1; \
-	    $(MAKE) new-result-signoff || status=1; exit $$status
+	    $(MAKE) eco-signoff || status=1; $(MAKE) compact-signoff || status=1; \
+	    $(MAKE) new-result-signoff || status=1; $(MAKE) def-check || status=1; exit $$status
 
 # Final DEFs of the released levels against their record
 def-check:
