@@ -29,6 +29,21 @@ clpc_compact,setup_slack_ns,0.599303
 clpc_compact,synth_cells,37444
 clpc_compact,timed_endpoints,45167
 clpc_compact,wire_length_um,1.93144e+06
+clpc_new_result,bench_search_cycles,13586
+clpc_new_result,bench_update_cycles,39689
+clpc_new_result,cell_area_um2,497047
+clpc_new_result,core_area_um2,6.19908e+06
+clpc_new_result,die_area_um2,6.30549e+06
+clpc_new_result,excepted_endpoints,258
+clpc_new_result,exceptions,17
+clpc_new_result,hold_slack_ns,0.081325
+clpc_new_result,max_delays_ns,12.207
+clpc_new_result,period_ns,12.207
+clpc_new_result,power_mw,96.7561
+clpc_new_result,setup_slack_ns,0.599303
+clpc_new_result,synth_cells,36169
+clpc_new_result,timed_endpoints,45170
+clpc_new_result,wire_length_um,1.9326e+06
 clpc_rf_hold,bench_search_cycles,13586
 clpc_rf_hold,bench_update_cycles,39689
 clpc_rf_hold,cell_area_um2,495199
