@@ -280,9 +280,10 @@ Metal-only change (release 1.3)
      - bench case of a result recorded between the acknowledge and the
        result reads, and one in the acknowledge's own cycle; the order in
        the interface, section "New-result flag"
-     - open: release 1.3 in progress. The interface gives the order, and
-       the model's checks of both orders and of the same-cycle rule pass;
-       the bench cases are not yet written
+     - closed. The interface gives the order; the bench run new_result
+       lands acknowledges 2 and 1 cycles before a result, in its cycle and
+       one after, and reads the flag 1, 1, 1 and 0, with the result read
+       again at the next poll; the model checks both orders
    * - M2
      - Every bench run's power-up fails on VERSION's revision check (expects
        2, reads 3), and the registers run's host-reset expectations fail
@@ -296,9 +297,10 @@ Metal-only change (release 1.3)
      - the release 1.3 bench patch, with revision 3 and the flag cases, on
        the RTL and both netlists; three hand-made faults (clear wins, flag
        kept through a core reset, revision 2), each of which must fail it
-     - open: release 1.3 in progress. The model patch holds revision 3 and
-       the flag's rules, and its checks pass and fail on each of the three
-       faults; the bench patch is not yet written
+     - closed. The bench passes on the RTL and, in the sign-off's gate
+       runs, on both netlists (12 runs, 19.4 s); ``make new-result-faults``
+       fails it on each of the three faults; the mutants drawn from the
+       patched RTL leave release 1.2's five survivors and no new one
    * - M3
      - Release 1.2's final masks carry density fill on met1 to met5. A new
        met2 route needs a 0.42 um gap, so it either merges with fill or
@@ -313,4 +315,6 @@ Metal-only change (release 1.3)
      - the change made before fill and the final stage run again; the
        sign-off's frozen check (base_layers, with met5 and via4 as frozen
        layers) and DRC with density on the new GDS
-     - open: release 1.3 in progress
+     - closed. The sign-off's frozen check passes (no cell added, removed,
+       moved or resized, 29 nets rerouted), and DRC with density, LVS and
+       antenna are clean on the new GDS

@@ -5,6 +5,37 @@ These notes are for the chip team that places CLPC. The ports, registers and
 reset behaviour are in the interface document, and the function and budgets
 in the specification.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the new-result flag (interface, "New-result flag") as a
+metal-only change on release 1.2's layout, the level ``clpc_new_result``.
+Nothing changes at the pins: the ports, their places and budgets, the
+abstract's outline, the supply pins, the clock trees and the scan chains are
+release 1.2's, and so are the insertion delays and pin places in the section
+below. What software sees changes in three places: STATUS bit 9 is NEW_RESULT,
+COMMAND bit 1 is ACK_RESULT, and VERSION reads 0x0314 (revision 3). Software
+that polls for results writes ACK_RESULT first and then reads the results, as
+the interface gives.
+
+The change reconnects 14 spare cells and reroutes the nets that they join.
+The masks that change are mcon, met1, via, met2, via2, met3, via3 and met4,
+with the metal fill on met1 to met4 drawn again. Every base layer (wells,
+diffusion, poly, li1 and their contacts), via4, met5 with its fill, and the
+supply grid are those of release 1.2. ``make new-result-layout`` writes the
+views into ``build/new_result/views``; run record "New-result flag in metal
+only" lists the spares and the new wires.
+
+A later ECO should keep a hold margin of at least 0.06 ns at ff on the flow's
+extraction, or judge hold on the sign-off's. At ff the sign-off's extraction
+reads hold up to 0.057 ns worse than the flow's (run record "Compact
+outline", section "Timing gap"), and the flow's ECO stage repairs hold to
+0.02 ns only. Release 1.3 was judged on the sign-off's parasitics: setup
++0.599 ns at ss and hold +0.081 ns at ff, as in release 1.2. On the same
+parasitics, release 1.2's clock trees give a clk_core to clk_dfe match of
+0.405 ns at the crossing flops at ss, against the 0.4 ns that our clock check
+allows, and a clk_core skew of 0.579 ns; the sign-off's own clock checks pass.
+
 Release 1.2
 -----------
 

@@ -541,5 +541,145 @@ Make targets of release 1.2
        the patched RTL, and the same bench failing on five hand-made faults
        (notes "Release 1.1: RF step hold", section "Edge cases of the hold")
    * - ``make def-check``
-     - release 1.0's and 1.1's final DEFs against their checksums in
-       runs/final-defs.md5
+     - each release's final DEF against its checksum in runs/final-defs.md5
+       (release 1.2's since release 1.3, release 1.3's since its release)
+
+Release 1.3
+-----------
+
+Release 1.3 adds the new-result flag (interface, "New-result flag"): STATUS
+bit 9 NEW_RESULT, COMMAND bit 1 ACK_RESULT, and VERSION revision 3. It is a
+metal-only change on release 1.2's layout, the level ``clpc_new_result``: 14
+of release 1.2's spare cells are reconnected, and only the 28 nets that the
+patch touches are routed again, on met1 to met4, with every other wire held.
+The change is made on release 1.2's database before fill, and release 1.2's
+final stage then places the same filler cells and draws the metal fill on
+met1 to met4 again; met5 and via4 with their fill are unchanged. The RTL,
+model and bench changes are patches in eco/new_result on top of release 1.1's
+(notes "Release 1.3: new-result flag"). Run record "New-result flag in metal
+only" gives the spares used, the new wires, the timing and the slew misses
+that the first layouts had.
+
+The level is signed off with signoff/clpc_new_result.toml: release 1.2's
+limits under the new name, and a frozen table against release 1.2's final
+DEF that keeps ports, pins, pin order, outline, base layers and clock tree,
+with met5 and via4 as frozen layers, and goals of no cell added, removed,
+moved or resized and at most twice the touched nets rerouted
+(eco/new_result/frozen.py writes it from the patch). ``make signoff`` from a
+clean checkout of commit e43a5a3 built and signed off releases 1.0, 1.1 and
+1.2 with the same verdicts as release 1.2's run, and their final DEFs equal
+the recorded checksums; its sign-off of the new level stopped because the
+patched sources were not built in a clean tree. With that fixed,
+``make new-result-signoff`` from a clean checkout of commit 353fa0e gave::
+
+    SIGNOFF OPEN clpc_new_result (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+The sign-off took 1,043 s. Its final DEF (checksum
+b2b8ddcedee84748de18b0549cac523d) equals the one that the first run built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - result
+     - met
+   * - cells added, removed, moved, resized
+     - none
+     - none
+     - yes
+   * - nets rerouted
+     - at most 56 (twice the 28 touched)
+     - 29
+     - yes
+   * - frozen: ports, pins, pin order, outline, base layers, clock tree,
+       met5 and via4
+     - unchanged
+     - unchanged
+     - yes
+   * - clk_core at ss, setup slack
+     - >= 0
+     - +0.599 ns in func (release 1.2: +0.599)
+     - yes
+   * - hold at ss, tt and ff in every mode
+     - >= 0
+     - +0.081 ns at ff (release 1.2: +0.081); our table on the sign-off's
+       parasitics has no negative slack, hold-fix cells 1.28%
+     - yes
+   * - slack through the touched nets
+     - >= 0
+     - setup +2.413 ns at ss, hold +0.251 ns at ff
+     - yes
+   * - slew, capacitance, fanout
+     - Liberty's and the SDC's
+     - within
+     - yes
+   * - clk_core to clk_dfe match at the crossing flops (our check)
+     - 0.4 ns
+     - 0.405 ns at ss on the sign-off's parasitics; release 1.2's trees,
+       which met it on the flow's
+     - no
+   * - static IR drop, power at tt
+     - 3%, none set
+     - 8.8 mV (0.49%), 96.8 mW
+     - yes
+   * - router DRC, KLayout DRC with density, LVS, antenna
+     - clean
+     - clean
+     - yes
+   * - bench, coverage
+     - every run under 40 s together, 90%
+     - 12 runs in 19.4 s, lines 99.6% and branches 99.5%
+     - yes
+   * - mutants
+     - 85%
+     - 25 of 30, the same draw and survivors as release 1.2
+     - no
+
+Closed: the function with its model, bench run and three hand-made faults
+(M1, M2); the change in metal only with the frozen check and DRC with
+density on the new GDS (M3); the views and the integration notes' section
+"Release 1.3", which also gives the hold margin that a later ECO must keep;
+the design review's table with D1 to D3 and M1 to M3; a congestion picture of
+release 1.2 and of this change, drawn from the routed DEF's wires per gcell
+(``make congestion``); a README of about 7,000 characters with each
+release's account moved here.
+
+Open: the mutant score, as for the earlier levels; our clock check's
+clk_core to clk_dfe match on the sign-off's parasitics, listed in
+signoff/pending. The bench does not produce an abandon in the cycle of a
+result, a COMMAND of 3 in a result's cycle, or a core reset in the cycle of a
+result or an acknowledge; the read-first order that loses a result is shown
+by the model only. The slew margin of the buf_1 that drives bit 8's new branch
+was not read out; it passes the limit.
+
+Make targets of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make new-result-src``, ``make new-result-model``
+     - the patched sources of release 1.3, and the model's checks on them
+   * - ``make new-result-faults``
+     - the three hand-made faults, each of which must fail the bench runs
+       named on its first line
+   * - ``make new-result-layout``
+     - release 1.2's layout if needed, then the change: start, spare plan,
+       patch, route in two passes, splice, final stage, GDS and views in
+       build/new_result
+   * - ``make new-result-checks``, ``make new-result-test-reset``
+     - our own checks of the change on the sign-off's parasitics, with the
+       flag's flop watched in the reset check, and that check failing when the
+       flop holds its own output
+   * - ``make new-result-paths``, ``make new-result-image``
+     - slack through each touched net; pictures with the used spares and
+       touched nets highlighted
+   * - ``make new-result-signoff``
+     - the change's layout, its whole sign-off and our own checks
+   * - ``make congestion``
+     - signal wire usage per gcell and layer of a routed DEF, as a picture
+       and a summary (``make test-congestion`` shows it failing on broken
+       DEFs)

@@ -181,3 +181,23 @@ by title in its last column, give the paths, causes and fixes.
      - 45,233
      - 497,047
      - Compact outline
+   * - new-result flag in metal only, decode from the nets that have it
+     - GDS
+     - +0.599
+     - 0
+     - +0.081 (ff)
+     - -
+     - 0 on the touched nets
+     - 45,233 (no cell added)
+     - 497,047
+     - New-result flag in metal only
+   * - new-result flag, strong drivers, two spare groups, bit 8 routed first
+     - GDS, whole sign-off
+     - +0.599
+     - 0
+     - +0.081 (ff)
+     - -
+     - 0 on the touched nets
+     - 45,233 (no cell added)
+     - 497,047
+     - New-result flag in metal only
