@@ -15,6 +15,9 @@ layout_stage = $(PNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev
 # $(call prove_equal,netlist,sram_lib,sources,stages,folder)
 prove_equal = tools/equiv $(1) $(2) $(4) $(5) $(3)
 
+# $(call prove_release_equal,netlist,sram_lib,sources of the earlier release,stages,folder)
+prove_release_equal = tools/equiv_release $(1) $(2) $(4) $(5) $(3)
+
 # Options that only the place-and-route tool knows, handed to the stages by hooks
 export FLOW_HOOKS := tools/hooks
 HOOKS := $(wildcard tools/hooks/*.tcl)
