@@ -14,13 +14,28 @@ file mkdir [file dirname $report]
 
 # SRAM clocks off the tree
 # The tree builder would give the SRAMs a macro tree of their own, which clocks them well
-# ahead of their registers. They are hung on the register tree once it stands.
+# ahead of their registers. They are hung on the register tree once it stands. Where a clock
+# gate drives clk0, the gate comes off the tree instead, and later takes the place of the
+# leaf buffer that the pin would get.
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     set pin [$inst findITerm clk0]
-    lappend sram_clocks [list $pin [[$pin getNet] getName]]
-    $pin disconnect
+    set gate {}
+    foreach driver [[$pin getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match *dlclkp* [[[$driver getInst] getMaster] getName]]} {
+            set gate [$driver getInst]
+        }
+    }
+    if {$gate ne {}} {
+        set gate_clock [$gate findITerm CLK]
+        lappend sram_gates [list $pin $gate [[$gate_clock getNet] getName]]
+        $gate_clock disconnect
+    } else {
+        lappend sram_clocks [list $pin [[$pin getNet] getName]]
+        $pin disconnect
+    }
 }
 
 # clk_core tree
@@ -50,8 +65,16 @@ proc pin_item {pin} {
 # One buffer for each cluster of at most size pins and span microns, at its centroid unless a
 # place is given; returns the buffers' input pins with their places
 proc drive_clusters {items size span name {place {}}} {
-    global block clock_tree_count clock_buffer_master
+    global block clock_tree_count clock_buffer_master clock_level_masters
     set master $clock_buffer_master
+    if {[info exists clock_level_masters]} {
+        foreach {pattern name_master} $clock_level_masters {
+            if {[string match $pattern $name]} {
+                set master [[ord::get_db] findMaster $name_master]
+                break
+            }
+        }
+    }
     set inputs {}
     set core [$block getCoreArea]
     foreach group [clock_groups $items $size [expr {$span * [$block getDefUnits]}]] {
@@ -87,12 +110,23 @@ proc drive_clusters {items size span name {place {}}} {
 # Above the leaves each level has the same fanout, the root of the leaf count by the number of
 # levels, so that no level is a single buffer and none drives a wide star.
 proc clock_levels {pins name {levels {middle region}} {extra {}}} {
-    global clock_leaf_size clock_leaf_span
-    set items [drive_clusters [lmap pin $pins {pin_item $pin}] $clock_leaf_size $clock_leaf_span ${name}_leaf]
+    global clock_leaf_size clock_leaf_span branch_gate_levels
+    set leaf_pins {}
+    set inserts [dict create]
+    foreach pin $pins {
+        if {[info exists branch_gate_levels] && [dict exists $branch_gate_levels $pin]} {
+            dict lappend inserts [dict get $branch_gate_levels $pin] [pin_item $pin]
+        } else {
+            lappend leaf_pins $pin
+        }
+    }
+    set items [drive_clusters [lmap pin $leaf_pins {pin_item $pin}] $clock_leaf_size $clock_leaf_span ${name}_leaf]
     set fanout [expr {max(2, int(ceil(pow([llength $items], 1.0 / ([llength $levels] + 1)) - 1e-9)))}]
     foreach level $levels {
+        if {[dict exists $inserts $level]} { set items [concat $items [dict get $inserts $level]] }
         set items [drive_clusters $items $fanout 1e6 ${name}_$level]
     }
+    if {[dict exists $inserts head]} { set items [concat $items [dict get $inserts head]] }
     return [lindex [drive_clusters [concat $items $extra] [expr {[llength $items] + [llength $extra]}] 1e6 ${name}_head] 0 2]
 }
 
@@ -108,8 +142,54 @@ foreach pin [$core_net getITerms] {
         lappend ungated $pin
     }
 }
-set hub_loads {}
+# Branch gates
+# A gate over one register bank starts no trunk. Where its registers are more than a leaf
+# drives, they get leaves and middle buffers of their own under it, and the gate stands in the
+# place of a regional buffer of the free tree, else in the place of a leaf buffer, so that they
+# keep the free registers' latency. With leaves alone under it, a gate of the first layout
+# drove ten leaves across its bank, and its registers came 0.55 ns after the mean at ss.
+if {![info exists clock_branch_gates]} { set clock_branch_gates {} }
+set branch_gate_levels [dict create]
+set trunk_gates {}
 foreach gate $gates {
+    if {[lsearch -exact $clock_branch_gates [$gate getName]] < 0} {
+        lappend trunk_gates $gate
+        continue
+    }
+    set gated {}
+    foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$pin isOutputSignal]} { lappend gated $pin }
+    }
+    set items [lmap pin $gated {pin_item $pin}]
+    set name [regsub -all {[.]} [regsub {[.]u_cell$} [$gate getName] {}] _]
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {[llength $gated] <= $clock_leaf_size && $span <= $clock_leaf_span * [$block getDefUnits]} {
+        dict set branch_gate_levels [$gate findITerm CLK] middle
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    } else {
+        set leaves [drive_clusters $items $clock_leaf_size $clock_leaf_span ${name}_leaf]
+        set fanout [expr {max(2, int(ceil(sqrt([llength $leaves]) - 1e-9)))}]
+        set middles [drive_clusters $leaves $fanout 1e6 ${name}_middle]
+        foreach middle $middles { [lindex $middle 2] connect [[$gate findITerm GCLK] getNet] }
+        dict set branch_gate_levels [$gate findITerm CLK] head
+        set x [expr {round([tcl::mathop::+ {*}[lmap middle $middles {lindex $middle 0}]] / double([llength $middles]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap middle $middles {lindex $middle 1}]] / double([llength $middles]))}]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    lappend ungated [$gate findITerm CLK]
+    puts [format "branch gate %s: %d registers, in the place of a %s buffer" [$gate getName] [llength $gated] \
+        [expr {[dict get $branch_gate_levels [$gate findITerm CLK]] eq "middle" ? "leaf" : "regional"}]]
+}
+if {[dict size $branch_gate_levels] != [llength $clock_branch_gates]} {
+    error "[llength $clock_branch_gates] branch gates named, [dict size $branch_gate_levels] found on clk_core"
+}
+
+set hub_loads {}
+foreach gate $trunk_gates {
     set gated {}
     foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
         if {![$pin isOutputSignal]} { lappend gated $pin }
@@ -205,7 +285,7 @@ foreach load [concat $hub_loads $heads] {
     $load connect $core_net
     incr count
 }
-puts "clk_core tree: [llength $main] free pins, $spine_count in spines, [llength $gates] gates, $clock_tree_count buffers"
+puts "clk_core tree: [llength $main] free pins, $spine_count in spines, [llength $trunk_gates] gates, $clock_tree_count buffers"
 
 # Spare flops on their nearest leaf
 # Clusters follow the spread of the free registers, which are sparse where most flops sit
@@ -301,6 +381,32 @@ foreach entry $sram_clocks {
         [expr {[lindex $best 0] / double([$block getDefUnits])}]]
     incr sram_count
 }
+# SRAM clock gates onto the register tree
+# Each gate stands beside its SRAM's clk0 and is driven from the leaf input nearest the pin,
+# in the place of the copy of a leaf buffer that an ungated pin gets.
+foreach entry $sram_gates {
+    lassign $entry pin gate port
+    set leaves [leaf_nets $port]
+    if {![llength $leaves]} { error "no leaf of $port for [[$pin getInst] getName]" }
+    set box [$pin getBBox]
+    set best {}
+    foreach net $leaves {
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set at [[$driver getInst] getBBox]
+            set distance [expr {abs([$at xCenter] - [$box xCenter]) + abs([$at yCenter] - [$box yCenter])}]
+            if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $driver] }
+        }
+    }
+    set leaf [[lindex $best 1] getInst]
+    [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
+    set core [$block getCoreArea]
+    set width [[$gate getMaster] getWidth]
+    $gate setLocation [expr {max([$core xMin], [$box xMin] - $width - 2 * [$block getDefUnits])}] [$box yMin]
+    $gate setPlacementStatus PLACED
+    puts [format "%s/clk0 behind its gate %s, on the input of %s, which stands %.0f um away" [[$pin getInst] getName] \
+        [$gate getName] [$leaf getName] [expr {[lindex $best 0] / double([$block getDefUnits])}]]
+}
 global_connect
 
 # Propagated clocks in every mode and corner
@@ -321,6 +427,7 @@ proc branch_latency {head} {
             if {[$pin isOutputSignal]} continue
             set inst [$pin getInst]
             set output [$inst findITerm X]
+            if {$output eq "NULL"} { set output [$inst findITerm GCLK] }
             if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                 lappend nets [$output getNet]
             } else {

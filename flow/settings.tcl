@@ -158,3 +158,7 @@ set eco_timing_rounds 2
 set eco_hold_margin 0.02
 set eco_slew_margin 10
 set eco_cap_margin 10
+
+# Level overrides
+# A level may set any of the stages' settings above again in a proc of this name.
+if {[llength [info procs level_overrides]]} { level_overrides }
