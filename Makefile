@@ -248,16 +248,30 @@ test-views-check: $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/layout
 # Sign-off, from a clean build
 # Sign-off, from a clean build: the command, then our own checks (which go on after a miss)
 SIGNOFF_FLAGS ?=
-# Release 1.0 first, then the ECO level of release 1.1 on its routed database, the derivative
-# of release 1.2, and release 1.3's metal-only change on the derivative. The final DEFs of
-# every release must equal the recorded ones.
+# Every level is rebuilt from a clean tree in three chains, which run side by side as
+# SIGNOFF_JOBS allows: release 1.0 and then the ECO level of release 1.1 on its routed database,
+# the derivative of release 1.2 and then release 1.3's metal-only change on it, and release
+# 1.4. The patched sources come first, since two chains read release 1.1's. Our own timing
+# checks of each level read the sign-off's parasitics of that level. The final DEFs of every
+# release must equal the recorded ones.
+SIGNOFF_JOBS ?= 2
 signoff:
 	$(MAKE) clean
-	$(MAKE) report gds views image
+	$(MAKE) eco-src new-result-src low-power-src $(SRAM_LEF)
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=recurse signoff-release-1.2 low-power-signoff signoff-release-1.0; \
+	    status=$$?; $(MAKE) def-check || status=1; exit $$status
+
+signoff-release-1.0:
+	$(MAKE) -j 1 report gds views image
 	signoff run signoff/clpc.toml -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS); \
-	    status=$$?; $(MAKE) -k check-chains scan-crossings-check layout-checks views-check cell-causes || status=1; \
-	    $(MAKE) eco-signoff || status=1; $(MAKE) compact-signoff || status=1; \
-	    $(MAKE) new-result-signoff || status=1; $(MAKE) def-check || status=1; exit $$status
+	    status=$$?; $(MAKE) -j 1 -k check-chains scan-crossings-check layout-checks views-check cell-causes \
+	    $(call signoff_spefs,build/signoff/full) || status=1; \
+	    $(MAKE) -j 1 eco-signoff || status=1; exit $$status
+
+signoff-release-1.2:
+	$(MAKE) -j 1 compact-signoff; status=$$?; $(MAKE) -j 1 new-result-signoff || status=1; exit $$status
+
+.PHONY: signoff-release-1.0 signoff-release-1.2
 
 # Final DEFs of the released levels against their record
 def-check:
@@ -325,6 +339,9 @@ CHECK_CHAINS ?= $(BUILD)/reports/scan_chains.rpt
 CHECK_SPEF_ss ?= $(VIEW_DIR)/clpc_ss.spef
 CHECK_SPEF_tt ?= $(VIEW_DIR)/clpc_tt.spef
 CHECK_SPEF_ff ?= $(VIEW_DIR)/clpc_ff.spef
+# $(call signoff_spefs,folder): the sign-off's own parasitics of a level, for the timing checks
+signoff_spefs = CHECK_SPEF_ss=$(1)/parasitics/ss_100C_1v60.spef CHECK_SPEF_tt=$(1)/parasitics/tt_025C_1v80.spef \
+    CHECK_SPEF_ff=$(1)/parasitics/ff_n40C_1v95.spef
 CHECK_OUT ?= build/checks
 CHECK_CORNERS := ss tt ff
 CELL_MODELS := $(CELL_DIR)/verilog/primitives.v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v \
@@ -514,3 +531,6 @@ include flow/levels/clpc_compact.mk
 
 # Release 1.3, the new-result flag in metal only
 include eco/new_result.mk
+
+# Release 1.4, power recovery
+include flow/levels/clpc_low_power.mk

@@ -132,7 +132,7 @@ eco-checks:
 	$(MAKE) eco-check-placement
 	$(MAKE) -k layout-checks CHECK_NETLIST=$(ECO_BUILD)/6_final.v CHECK_DEF=$(ECO_BUILD)/6_final.def \
 	    CHECK_CHAINS=$(ECO_BUILD)/reports/scan_chains.rpt CHECK_OUT=$(ECO_CHECK_OUT) \
-	    CHECK_SPEF_ss=$(ECO_VIEWS)/clpc_ss.spef CHECK_SPEF_tt=$(ECO_VIEWS)/clpc_tt.spef CHECK_SPEF_ff=$(ECO_VIEWS)/clpc_ff.spef
+	    $(call signoff_spefs,build/signoff/rf_hold)
 	$(MAKE) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) -o $(ECO_BUILD)/5_2_route.odb views-check \
 	    VIEW_CHECK=$(ECO_CHECK_OUT)/views
 

@@ -23,7 +23,7 @@ compact-layout: eco-src
 # back, cells by cause, the spare table
 compact-checks:
 	$(COMPACT_MAKE) -k check-floorplan scan-crossings-check final-chains spares layout-checks views-check cell-causes \
-	    SPARE_TARGET="make compact-spares"
+	    SPARE_TARGET="make compact-spares" $(call signoff_spefs,build/signoff/compact)
 
 # The derivative's sign-off, then our own checks, which go on after a miss
 compact-signoff: compact-layout
