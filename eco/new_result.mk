@@ -152,6 +152,25 @@ new-result-paths: $(NEW_RESULT_PATCH)/touched.txt
 	@paste $(NEW_RESULT_CHECK_OUT)/paths_ss.txt $(NEW_RESULT_CHECK_OUT)/paths_ff.txt | cut -f1,2,6
 .PHONY: new-result-paths
 
+# Nets whose wiring differs between release 1.2's and release 1.3's final DEFs, against the
+# touched nets; the metal fill counts apart
+new-result-rerouted: $(NEW_RESULT_PATCH)/touched.txt
+	python3 eco/new_result/rerouted.py --touched $< $(COMPACT_BUILD)/6_final.def $(NEW_RESULT_BUILD)/6_final.def
+
+# Slew and load margins on the nets of the bit 8 read-back branch at ss, on the sign-off's layout
+# and parasitics, which only OpenROAD's own database reader takes
+NEW_RESULT_SLEW_NETS ?= net4194 _01309_
+new-result-slew:
+	@mkdir -p $(NEW_RESULT_CHECK_OUT)
+	SLEW_ODB=$(NEW_RESULT_SIGNOFF_OUT)/layout/final.odb SLEW_SPEF=$(NEW_RESULT_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	    SLEW_NETS="$(NEW_RESULT_SLEW_NETS)" CHECK_CORNER=ss timeout 1200 openroad -exit -no_splash -threads $(THREADS) \
+	    eco/new_result/slew.tcl > $(NEW_RESULT_CHECK_OUT)/slew_ss.log 2>&1 || { tail -20 $(NEW_RESULT_CHECK_OUT)/slew_ss.log; exit 1; }
+	@grep -i '^slew\|^net\|margin' $(NEW_RESULT_CHECK_OUT)/slew_ss.log | head -20
+
+test-rerouted:
+	python3 tests/rerouted_test.py $(NEW_RESULT_BUILD)/tests/rerouted
+.PHONY: new-result-rerouted test-rerouted new-result-slew
+
 # Our own checks of the change. The placement and the chains are release 1.2's, which the
 # sign-off's frozen check holds them to, so the floorplan check and the crossing list read
 # release 1.2's placed design and chain report. Timing checks read the sign-off's own

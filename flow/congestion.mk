@@ -17,3 +17,19 @@ test-congestion:
 	$(PYTHON_EXE) tests/congestion_map_test.py $(BUILD)/tests/congestion
 
 .PHONY: congestion test-congestion
+
+# Standard-cell density per bin of the placed and the final DEF
+DENSITY_DEFS ?= $(BUILD)/3_place.def $(BUILD)/6_final.def
+DENSITY_IMAGE ?= $(BUILD)/density.png
+DENSITY_SUMMARY ?= $(BUILD)/reports/density.txt
+
+density:
+	@mkdir -p $(dir $(DENSITY_IMAGE)) $(dir $(DENSITY_SUMMARY))
+	timeout 300 $(PYTHON_EXE) scripts/density_map.py --def $(DENSITY_DEFS) --title placed final --bin 25 --scale 4 \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --image $(DENSITY_IMAGE) --summary $(DENSITY_SUMMARY)
+
+# The map must give known figures on a small DEF and fail on each broken copy of it
+test-density:
+	$(PYTHON_EXE) tests/density_map_test.py $(BUILD)/tests/density
+
+.PHONY: density test-density
