@@ -58,5 +58,25 @@ step new-result-faults make -j3 new-result-faults THREADS=4
 step new-result-layout make new-result-gds new-result-frozen
 step new-result-frozen sh -c 'git diff --exit-code signoff/clpc_new_result.frozen.toml && signoff run signoff/clpc_new_result.toml --only frozen --out build/ci/new_result_frozen'
 
+# Edge cases of release 1.3's flag that the sign-off's bench does not produce, on a bench of our
+# own, with its hand-made faults
+step rerouted-test make test-rerouted
+step density-test make test-density
+step new-result-edges make new-result-edges
+step new-result-edges-test make -j2 new-result-edges-test THREADS=4
+
+# Release 1.4, power recovery: its patched sources and model, the sign-off's bench, the rules,
+# the hand-made fault of an SRAM gate held open, the power table script's test, and the level's
+# flow through placement with its floorplan, chain and crossing checks
+step low-power-src make low-power-src
+step low-power-model make low-power-model
+step low-power-function signoff run signoff/clpc_low_power.toml --only lock,design,bench --out build/ci/low_power_function
+step low-power-rules make rules DESIGN_JSON=designs/clpc_low_power.json RULES_OUT=build/ci/low_power_rules
+step low-power-faults make -j2 low-power-faults THREADS=4
+step power-table-test python3 tests/power_table_test.py build/ci/power_table
+step mutant-forms-test python3 tests/mutant_forms_test.py build/ci/mutant_forms
+step low-power-flow make low-power-check-floorplan low-power-test-check-floorplan low-power-scan-crossings-check \
+    low-power-check-chains low-power-test-check-chains
+
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ] || { echo "failed: ${failures[*]}"; exit 1; }
