@@ -201,3 +201,24 @@ by title in its last column, give the paths, causes and fixes.
      - 45,233 (no cell added)
      - 497,047
      - New-result flag in metal only
+   * - power recovery, first layout: bank gates over leaves only, 8x leaves
+     - GDS
+     - +0.641
+     - 0
+     - +0.112 (ff)
+     - -
+     - -
+     - -
+     - -
+     - Power recovery
+   * - power recovery, bank gates over middle buffers, release 1.2's leaves,
+       whole sign-off in the release run of all five levels
+     - GDS, whole sign-off
+     - +0.548
+     - 0
+     - +0.090 (ff)
+     - -
+     - 0
+     - 44,415
+     - 492,210
+     - Power recovery

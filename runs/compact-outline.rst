@@ -116,6 +116,54 @@ The routed layout, drawn the same way with met2 to met4.
 Cells at 0.4 um a pixel, without wires, from (450, 700) to (750, 900) um, at
 the west edge of the south block's first SRAM.
 
+Placement density
+-----------------
+
+The placed picture shows the logic packed into the middle and south of the
+west arm, with voids inside it and the north of the arm empty. This is what
+the placement's target density does with a netlist that needs far less than
+the free area: the placer stops at a density of 0.55 (overflow 0.1185 after
+131 iterations), while the 421,080 um^2 of cells need only 0.21 of the
+1,971,174 um^2 of free rows, so the cells sit at about 0.55 wherever their
+nets pull them and the placer's filler area takes the rest. ``make density
+BUILD=build/clpc_compact`` bins cell area over the rows (compact-density.png,
+placed and final): the logic covers 45.6% of the free rows at a median bin
+density of 0.52, 84% of it lies in the 700 um strip west of the SRAMs between
+y 140 and 1,490 um, and the north of that strip holds 22% of the rows and
+0.8% of the logic. The cells gather at the DFE pins on the west edge, the
+host, reset and scan pins on the south edge, the ADC corner and the SRAMs'
+data edges; nothing pulls them north. The voids are filler area trapped in
+the logic (70,000 um^2 in 15 pockets), and a second global placement with
+the same settings left only 10,200 um^2 of them, so their ring shape belongs
+to that run and not to the floorplan.
+
+.. image:: compact-density.png
+   :width: 600
+
+The packing costs neither wire nor power. Of the 41 met4 gcells above 90% in
+the congestion map, 34 form a column along the west edges of ref_ram3 and
+ref_ram0 at x 690 to 710 um, beside logic of ordinary density, and carry
+wires along the SRAM edge; the other 7 lie among the sequencer and register
+file. None is in the empty north or the voids. A global placement sweep on
+release 1.2's placed netlist (OpenROAD, timing-driven, legalized and
+globally routed with the flow's layer adjustments) priced the target:
+
+=======  ====================  ===============  ======================  ========  ==========================
+target   logic covers (rows)   HPWL             global route wire       overflow  switching power, estimated
+=======  ====================  ===============  ======================  ========  ==========================
+0.30     79%                   1.829 m (+33%)   3.23 m (+24%)           0         +9.7%
+0.45     56%                   1.477 m (+7.5%)  2.79 m (+6.9%)          0         +1.3%
+0.55     48%                   1.374 m          2.61 m                  0         reference
+0.65     43%                   1.297 m (-5.6%)  2.52 m (-3.5%)          0         -2.0%
+=======  ====================  ===============  ======================  ========  ==========================
+
+Spreading the logic over the free area would cost about 1 mW of the 10.5 mW
+of switching power and lengthen the clock trunks, and 0.65 saves 5.6% of wire
+but leaves the busiest bins at 0.8 to 1.0 after repair and the trees. Release
+1.4 therefore keeps 0.55 and the spine caps and adds no blockage. The sweep's
+scripts were not kept, so its figures cannot be rebuilt from the repository;
+the placer's padding was not part of it.
+
 Congestion at global route
 --------------------------
 

@@ -198,10 +198,51 @@ extraction. The trees are release 1.2's, which the frozen check holds as they
 are, and release 1.2 met both limits on the flow's extraction; the miss is the
 extraction gap, not the change. It stays listed.
 
+Rerouted nets and the bit 8 slew
+--------------------------------
+
+The sign-off's frozen check counts 29 rerouted nets against the 28 that the
+change touches. ``make new-result-rerouted`` compares the wiring of every net
+of release 1.2's final DEF with release 1.3's, net by net, and on the check's
+own inputs (``frozen/start.def`` and ``frozen/final.def`` of the release run of
+353fa0e) exactly the 28 touched nets differ: the 13 new nets and 15 existing
+ones. No other net was moved by the router, and VDD and VSS are unchanged.
+The 29th item is the metal fill, which the check reads as one more net and
+which the final stage draws again. Every changed fill shape lies within
+32 um of a touched net's wire on its layer, and met5's fill is unchanged.
+
+============  ==================  ==================  =======  =====
+layer         fill shapes, 1.2    fill shapes, 1.3    removed  added
+============  ==================  ==================  =======  =====
+met2          193,289             193,298             125      134
+met3          217,404             217,414             354      364
+met4          255,609             255,434             450      275
+met5          146,629             146,629             0        0
+============  ==================  ==================  =======  =====
+
+The bit 8 branch of the read word is load_slew4202, a buf_1 driven by the
+nor4 _57216_, on net4194. The change moved its only load to the spare
+spare_03_and2_0, and its wire grew from 11.6 to 103.4 um. The sign-off's
+electrical items do not name the pin, so ``make new-result-slew`` measures it
+on the sign-off's own layout and parasitics at ss (OpenSTA, the three modes'
+SDCs, whose max transition of 0.5 ns is the limit):
+
+===============================================  ===============  =======  ========
+pin                                              slew rise/fall   limit    margin
+===============================================  ===============  =======  ========
+load_slew4202/A                                  0.366 / 0.083    0.5 ns   0.134 ns
+load_slew4202/X and spare_03_and2_0/A            0.492 / 0.297    0.5 ns   7.9 ps
+_34507_/X and spare_03_nand2_0/A (net _01309_)   0.480            0.5 ns   20 ps
+===============================================  ===============  =======  ========
+
+The bit 8 branch is the tightest slew of any standard-cell pin in the layout
+at ss, and the register write's net _01309_, also touched, comes next;
+untouched nets peak at 0.479 ns. The load is 26.0 fF against the buf_1's
+81.5 fF. Neither was read at tt or ff.
+
 Not checked
 -----------
 
-The slew margin of the bit 8 buffer, which passes the limit with an unknown
-margin. The change's own slacks before the change, for the existing nets that
+The change's own slacks before the change, for the existing nets that
 it touches. The flag's logic in the bench on the routed netlist, beyond the
 sign-off's gate-level runs.
