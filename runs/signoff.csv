@@ -29,6 +29,21 @@ clpc_compact,setup_slack_ns,0.599303
 clpc_compact,synth_cells,37444
 clpc_compact,timed_endpoints,45167
 clpc_compact,wire_length_um,1.93144e+06
+clpc_low_power,bench_search_cycles,13586
+clpc_low_power,bench_update_cycles,39689
+clpc_low_power,cell_area_um2,492210
+clpc_low_power,core_area_um2,6.19908e+06
+clpc_low_power,die_area_um2,6.30549e+06
+clpc_low_power,excepted_endpoints,256
+clpc_low_power,exceptions,17
+clpc_low_power,hold_slack_ns,0.089676
+clpc_low_power,max_delays_ns,12.207
+clpc_low_power,period_ns,12.207
+clpc_low_power,power_mw,77.7067
+clpc_low_power,setup_slack_ns,0.548477
+clpc_low_power,synth_cells,36691
+clpc_low_power,timed_endpoints,45187
+clpc_low_power,wire_length_um,1.88319e+06
 clpc_new_result,bench_search_cycles,13586
 clpc_new_result,bench_update_cycles,39689
 clpc_new_result,cell_area_um2,497047

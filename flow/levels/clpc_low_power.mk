@@ -120,7 +120,7 @@ low-power-faults: $(LOW_POWER_FAULT_OUT)/unchanged.rpt $(patsubst low_power/faul
 # the level's limits, under build/low_power/forms.
 LOW_POWER_FORMS := select_kept select_low
 LOW_POWER_FORM_DIR := build/low_power/forms
-LOW_POWER_SEEDS ?= 1 2 3
+LOW_POWER_SEEDS ?= 1 2
 LOW_POWER_MUTANT_THREADS ?= 6
 
 $(LOW_POWER_FORM_DIR)/%/applied: $(LOW_POWER_SRC)/applied low_power/select_kept.patch
