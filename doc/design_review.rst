@@ -8,7 +8,8 @@ the plan and the requirements added the cases S1 to S6; nothing was run for
 those, so each was checked here against the design with the test named in
 its row. The plans for the compact outline of release 1.2 and the
 metal-only change of release 1.3 were reviewed in the same way, which gave
-D1 to D3 and M1 to M3. The state column says where each stands at the
+D1 to D3 and M1 to M3, and so was the power recovery of release 1.4, which
+gave L1 to L5. N1 to N5 are findings of the review of release 1.3's results. The state column says where each stands at the
 commit that last changed this file.
 
 .. list-table::
@@ -318,3 +319,159 @@ Metal-only change (release 1.3)
      - closed. The sign-off's frozen check passes (no cell added, removed,
        moved or resized, 29 nets rerouted), and DRC with density, LVS and
        antenna are clean on the new GDS
+
+Power recovery (release 1.4)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 25 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - state
+   * - L1
+     - Every clk_core gate of release 1.2 starts a trunk of its own from a
+       buffer on the clk_core pin's net. The port's buf_4 driving cell
+       reaches the 0.5 ns slew limit at ss at about 0.114 pF, so a seventh
+       trunk fails the electrical check, and a trunk costs about 0.085 mW
+       against about 5 uW for an idle flop's clock.
+     - blocks sign-off, costs the power goal
+     - a bank gate starts no trunk. It stands in the free tree in the place
+       of a regional buffer (registers with leaves and middle buffers under
+       the gate) or of a leaf buffer, and a bank is gated only where the
+       power table shows a credit. The clk_core pin drives release 1.2's
+       trunks and no more
+     - sign-off electrical at ss; sign-off clocks (port skew) and our clock
+       check on the sign-off's parasitics; power by class against release
+       1.3's
+     - closed. The sign-off's electrical and clocks checks pass at every
+       corner; the first layout, with leaves only under a bank gate, put
+       its registers 0.55 ns after the mean and failed port skew, which the
+       middle buffers under the gate cured; clock power 10.84 to 9.02 mW
+   * - L2
+     - Gating the shadow, ref_tap's held samples or gain_out's outputs puts
+       clk_core and clk_dfe crossing flops on branches of different delay,
+       so no clk_dfe delay centres every pair within the 0.4 ns match.
+     - costs a target
+     - the crossing flops and the port registers stay on the free clock;
+       the three gated banks (configuration registers, configuration copy,
+       gain datapath) hold none of them
+     - our clock check of the crossing pairs on the sign-off's parasitics;
+       sign-off slack of both crossing directions at ss and ff in func
+     - closed. Our clock check reads the match at +0.217 ns on the
+       sign-off's parasitics (limit 0.4), and setup and hold pass in both
+       directions
+   * - L3
+     - Dropping every delay cell beyond skew and the match removes the
+       clkbuf_4 chains at the roots of clk_fb and clk_host, which keep the
+       test modes' port registers within the sign-off's 1.2 ns window.
+     - blocks sign-off
+     - the root chains of clk_fb and clk_host stay; the test modes' port
+       window is named beside skew and the match
+     - sign-off clocks (port skew) in shift and capture at ss and ff
+     - closed. Port skew in shift and capture 0.634 ns at ss (limit
+       1.2), with both root chains
+   * - L4
+     - A mutant that holds an SRAM gate open changes no output when csb0 is
+       still the select, so no bench can catch it, and the command's proof
+       or its rule for a RAM's idle pins stopped at their limits before.
+     - costs a target
+     - both forms were built and the sign-off's mutant check was run on each
+       with three draws; csb0 held low (the gate as the only select) left
+       no survivor on the new gates and is taken. A hand-made fault holds
+       one SRAM gate open
+     - ``make low-power-form-mutants`` (run record "Power recovery",
+       section "Mutants of the two forms"); ``make low-power-faults``
+     - closed. Held low: 26, 21 and 26 of 30 caught, every one of the
+       12 mutants drawn on the gates caught; kept: 25, 20 and 26, with three
+       of them surviving; the fault fails the workload run
+   * - L5
+     - The plan called the saving a third, which gives 80.5 mW, where
+       80.0 mW needs 16.8 mW of the design's 48.8 mW.
+     - minor
+     - the saving is stated as 16.8 mW, and the goal power_mw at most 80.0
+       stands in the level's own configuration
+     - ``signoff validate`` of signoff/clpc_low_power.toml; the README's
+       targets table
+     - closed. ``signoff validate`` reads the configuration; 77.7 mW
+       against the goal of 80.0, in the README
+
+Review of release 1.3's results
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 25 20 10
+
+   * - id
+     - finding
+     - severity
+     - fix, or reason for none
+     - test or run
+     - state
+   * - N1
+     - No single clean ``make signoff`` covered all four levels of release
+       1.3: the three older levels came from e43a5a3 and the new one from
+       353fa0e.
+     - process
+     - release 1.4's release run is one clean ``make signoff`` of all five
+       levels, which now runs in three chains side by side (release 1.0
+       with 1.1, release 1.2 with 1.3, and release 1.4)
+     - the release run of release 1.4
+     - closed. One ``make signoff`` of 3409c23 built and signed off all
+       five levels in 69 minutes, and releases 1.0 to 1.3 rebuilt to their
+       recorded final DEFs
+   * - N2
+     - Release 1.3's clock check on the sign-off's parasitics reads the
+       core-DFE match at 0.405 ns on release 1.2's trees, so release 1.2
+       has the same miss, while its README column shows the clock check
+       closed.
+     - wrong record
+     - every level's own timing checks (clock trees, hold table, ADC paths)
+       read that level's sign-off parasitics in ``make signoff``, and each
+       miss is listed under its level
+     - the release run of release 1.4
+     - closed, with the misses listed. Releases 1.0, 1.1 and 1.4 pass;
+       releases 1.2 and 1.3 miss the core-DFE match (0.405 ns), listed in
+       signoff/pending under each level and in the README
+   * - N3
+     - The frozen check of release 1.3 counts 29 rerouted nets against 28
+       touched, and the slew margin of the bit 8 buf_1 was not read out.
+     - record
+     - traced: the 29th is the metal fill, drawn again by the final stage;
+       the bit 8 branch's slew measured on the sign-off's layout and
+       parasitics
+     - ``make new-result-rerouted`` and ``make new-result-slew`` (run record
+       "New-result flag in metal only")
+     - closed. Only the 28 touched nets and the fill differ; the bit 8
+       branch ends at 0.492 ns against 0.5 ns at ss (7.9 ps), the tightest
+       slew of a standard-cell pin in that layout
+   * - N4
+     - The placed picture of release 1.2 shows the logic packed into the
+       middle and south of the west arm with voids inside it and the north
+       empty.
+     - question
+     - explained from the placement's density: the 0.55 target density
+       packs 0.21 of the free area's worth of cells to 0.55, and the empty
+       north is where no net pulls. Spreading costs wire and power; release
+       1.4 keeps the target and adds no blockage
+     - ``make density`` and a global placement sweep (run record "Compact
+       outline", section "Placement density")
+     - closed
+   * - N5
+     - Release 1.3's bench does not produce an abandon, COMMAND 3 or a
+       clk_core reset in a result's cycle, or a reset in an acknowledge's
+       cycle.
+     - gap
+     - a bench of our own produces each, with the cycle alignment checked
+       at the register port (the core reset cases by probes), and three
+       hand-made faults
+     - ``make new-result-edges`` and ``make new-result-edges-test`` (in CI)
+     - closed, with one listed miss: COMMAND 3 in a result's cycle leaves
+       COUNT_UPDATES at 1, where the bench reads the interface's "the clear
+       wins" for the result's cycle and the RTL counts one cycle later; the
+       flag itself behaves as specified in all seven cases

@@ -5,6 +5,41 @@ These notes are for the chip team that places CLPC. The ports, registers and
 reset behaviour are in the interface document, and the function and budgets
 in the specification.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's function in a new layout of release 1.2's
+outline, with the clock gates of the specification's section "Power recovery
+(release 1.4)": the level ``clpc_low_power``. Nothing changes at the pins.
+The ports, their names, places, order and budgets, the outline, the supply
+pins, the register map and VERSION (0x0314) are those of release 1.3, and
+software sees no difference. The layout is new, so every figure of it is
+release 1.4's own: ``make low-power-layout`` writes the views into
+``build/clpc_low_power/views`` (the same files as below), and run record
+"Power recovery" gives the insertion delays, slack and power.
+
+The block draws 77.7 mW in the func workload at tt, against 96.8 mW for
+release 1.3. Of that, 48 mW are the 6 mW per SRAM that the requirements
+assume for the macros' own supply, which the design does not change. The
+SRAMs' clock pins now draw 2.9 mW, since each macro is clocked only in the
+cycles that select it: a reference bank in about 20 to 24% of the
+workload's cycles and a capture bank in about 10%. A chip-level power budget
+that takes the SRAMs at their full clock should use these figures instead.
+
+The gates matter in the test modes. In shift mode scan_en opens all fifteen
+gates, so every chain shifts as before, and every SRAM is clocked with csb0
+held low. The SRAMs are therefore written from scan registers during shift,
+and their contents do not survive a scan test; a test that needs the SRAMs'
+contents must load them after the last shift. In capture mode the gates
+follow their enables as in func, and an SRAM is clocked only where its
+select register, loaded by the shift, asks for it. ATPG sees each SRAM as a
+black box behind a clock gate with scan_en as its test enable.
+
+A later ECO should keep the hold margin of release 1.3 (0.06 ns at ff on the
+flow's extraction, or judge hold on the sign-off's). Release 1.4 was judged
+on the sign-off's parasitics throughout, our own clock and hold checks
+included.
+
 Release 1.3
 -----------
 

@@ -3,18 +3,24 @@ CLPC release notes
 
 CLPC is released one level at a time, each with its own sign-off
 configuration in signoff/ and its own layout. Release 1.0 is the level
-``clpc``, release 1.1 the ECO level ``clpc_rf_hold`` and release 1.2 the
-derivative ``clpc_compact``. Every figure below comes from ``make signoff``
-run from a clean checkout of the commit that its section names, and from our
-own checks on the same layout.
+``clpc``, release 1.1 the ECO level ``clpc_rf_hold``, release 1.2 the
+derivative ``clpc_compact``, release 1.3 the metal-only change
+``clpc_new_result`` and release 1.4 the power recovery ``clpc_low_power``.
+Every figure below comes from ``make signoff`` run from a clean checkout of
+the commit that its section names, and from our own checks on the same
+layout.
 
-**The block is not signed off.** The whole sign-off of each of the three
-levels ends in SIGNOFF OPEN: every check passes except the mutant score, 25
-of 30 caught against 26 needed, whose five survivors change nothing that the
-specification lets the pins show. The command's own proof leaves them
-undecided at its fixed time limit, so the item stands in ``signoff/pending``
-as a limit of the tool, with the checks that stand in for it (run record
-"Mutant survivors"). Every script of our own passes on all three levels.
+**Release 1.4 is signed off**: its whole sign-off gives SIGNOFF PASS and every
+script of our own passes on it. **Releases 1.0 to 1.3 are not signed off.**
+The whole sign-off of each of those four levels ends in SIGNOFF OPEN: every
+check passes except the mutant score, 25 of 30 caught against 26 needed,
+whose five survivors change nothing that the specification lets the pins
+show. The command's own proof leaves them undecided at its fixed time limit,
+so the item stands in ``signoff/pending`` as a limit of the tool, with the
+checks that stand in for it (run record "Mutant survivors"). Our clock check,
+which since release 1.4 reads each level's sign-off parasitics, misses the
+0.4 ns core-DFE match by 0.005 ns on releases 1.2 and 1.3; every other
+script of our own passes on every level.
 
 Release 1.0
 -----------
@@ -683,3 +689,135 @@ Make targets of release 1.3
      - signal wire usage per gcell and layer of a routed DEF, as a picture
        and a summary (``make test-congestion`` shows it failing on broken
        DEFs)
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's function, cycle for cycle at the pins and with
+VERSION unchanged, in a new layout of release 1.2's outline, pins and pin
+order: the level ``clpc_low_power``. Each SRAM's clk0 comes through a clock
+gate opened by its select register, with csb0 held low so that the gate is
+the select, and the configuration registers, the sequencer's configuration
+copy and the gain datapath sit behind gates of their own (specification,
+section "Power recovery (release 1.4)"). The RTL change is
+low_power/rtl.patch on top of release 1.3's patches; the model, bench and
+case files are release 1.3's. Run record "Power recovery" gives the power by
+figure, class and unit before and after, each saving with its credit, the
+trials of the clock tree, both forms' mutant counts and what was not done.
+
+The level is signed off with signoff/clpc_low_power.toml: the locked limits,
+which are release 1.2's, and the goal power_mw at most 80.0 mW in the func
+workload at tt. ``make signoff`` from a clean checkout of 3409c23
+built and signed off all five levels, in three chains side by side, and
+gave for the new level::
+
+    SIGNOFF PASS clpc_low_power: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The sign-off took 1,157 s and the whole run 69 minutes. The same run gave
+SIGNOFF OPEN for releases 1.0 to 1.3 on the mutant score alone, with the same
+draws and survivors as before, and their final DEFs equal the recorded
+checksums. Release 1.4's final DEF is c2fc9ffc29a99d14f0759b0bb7d91e63.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - result
+     - met
+   * - power in the func workload at tt
+     - 80.0 mW (the level's goal)
+     - 77.707 mW (release 1.3: 96.756 mW); SRAM clock pins 2.90 mW, clock
+       trees 8.96 mW, flops 11.65 mW
+     - yes
+   * - clk_core at ss, setup slack
+     - >= 0
+     - +0.548 ns in func (release 1.3: +0.599)
+     - yes
+   * - hold at ss, tt and ff in every mode
+     - >= 0
+     - +0.090 ns at ff; our table on the sign-off's parasitics has no
+       negative slack, hold-fix cells 1.16%
+     - yes
+   * - clock trees on the sign-off's parasitics (our check)
+     - 3.5 ns, 0.6 ns skew, 0.4 ns match
+     - clk_core 2.966 ns and 0.540 ns, match +0.217 ns; clk_fb 2.130 ns
+     - yes
+   * - port skew (sign-off), func and test modes
+     - 0.5 ns, 1.2 ns
+     - 0.225 ns for clk_core at ss, 0.634 ns for clk_scan at ss
+     - yes
+   * - slew, capacitance, fanout
+     - Liberty's and the SDC's
+     - within; worst clock slew 125 ps at tt (limit 150)
+     - yes
+   * - static IR drop
+     - 3%
+     - 6.9 mV (0.38%)
+     - yes
+   * - router DRC, KLayout DRC with density, LVS, antenna
+     - clean
+     - clean
+     - yes
+   * - utilization over the L, spares, chains
+     - 55 to 65%, about 1%, within 5%
+     - 59.3%, 525 (0.93%), 0.10%
+     - yes
+   * - bench, coverage
+     - every run under 40 s together, 90%
+     - 12 runs in 22.5 s, lines 99.6% and branches 99.5%
+     - yes
+   * - mutants
+     - 26 of 30, 14 of 20 in control
+     - 26 of 30, 19 of 20
+     - yes
+
+
+Closed: the power goal; the SRAM gates in the form that leaves no mutant of
+the gates alive, with a hand-made fault of a gate held open that the bench
+catches (L4); bank gates in the place of tree buffers with no trunk of their
+own (L1), the crossing and port registers ungated (L2), the test modes' root
+chains kept (L3); the goal in the level's configuration (L5); the views and
+the integration notes' section "Release 1.4". For release 1.3: the 29th
+rerouted net traced to the metal fill and the bit 8 branch's slew margin
+read (N3), release 1.2's placement density explained (N4), and a bench of our
+own for the edge cases of the flag (N5, one listed miss). The release run
+covered all five levels (N1), and every level's own timing checks read that
+level's sign-off parasitics (N2).
+
+Open: the downsizing of cells after routing, which the router's power
+recovery did not do and no other tool was tried for; the SRAM clock pins,
+which the equivalence proof against release 1.3 leaves out; the extra mutant
+draws' survivors in release 1.3's code; the older levels' items below.
+
+Make targets of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make low-power-src``, ``make low-power-model``
+     - the patched sources of release 1.4, and the model's checks on them
+   * - ``make low-power-layout``
+     - the level's layout, GDS, views and pictures in build/clpc_low_power
+   * - ``make low-power-signoff``, ``make low-power-checks``
+     - the level's whole sign-off and our own checks on its parasitics
+   * - ``make low-power-power-table``
+     - power by the sign-off's figures, class and unit against release 1.3
+   * - ``make low-power-form-mutants``
+     - the sign-off's mutant check on both forms of the SRAM gates, with the
+       default draw and seeds 1 and 2, and their table
+   * - ``make low-power-faults``
+     - the hand-made fault of an SRAM gate held open, which must fail the
+       workload run
+   * - ``make low-power-equiv-release``
+     - release 1.4's netlist against release 1.3's RTL, with the SRAM clock
+       pins left out
+   * - ``make new-result-edges``, ``make new-result-edges-test``
+     - the edge cases of release 1.3's flag on a bench of our own, and its
+       three hand-made faults
+   * - ``make new-result-rerouted``, ``make new-result-slew``, ``make density``
+     - the nets that release 1.3 rerouted, the bit 8 branch's slew, and a
+       placement density map

@@ -550,6 +550,50 @@ cell is added, removed, moved or resized. Only mcon to met4 change on the
 touched nets, and since the change is made before fill, the fill on met1 to
 met4 is drawn again. met5, via4 and the power grid are those of release 1.2.
 
+Power recovery (release 1.4)
+----------------------------
+
+Release 1.4 has release 1.3's function, cycle for cycle at the pins and with
+VERSION unchanged, in a new layout of release 1.2's outline. It adds clock
+gates, so that the SRAMs and three register banks see clock edges only in
+the cycles where they can change. Every gate is the clock_gate cell of the
+existing four (sky130_fd_sc_hd__sdlclkp_4), and its enable is a named signal
+of the RTL.
+
+================================  ===============================  ==========================================
+Gate                              Registers or macro behind it     Enable
+================================  ===============================  ==========================================
+u_mem.u_*_ram*.u_clock_gate       one SRAM's clk0                  the SRAM's select register (csb0 of release 1.3)
+u_regfile.u_config_gate           configuration registers (201)    a register write, or the core reset
+u_sequencer.u_copy_gate           configuration copy (184)         a strobe accepted in IDLE
+u_gain.u_datapath_gate            magnitude, multiplier and        the core reset, a start, or a state other
+                                  multiplicand registers (191)     than IDLE
+================================  ===============================  ==========================================
+
+An SRAM's clk0 runs only in the cycles that select it, and csb0 is held low,
+so the gate is the select. The select register is set in the cycle before
+the access, as csb0 was, and the gate's latch takes it while clk_core is low,
+so the macro sees the rising edge of the access and the falling edge after
+it. A read word stays on dout0 until the next access of that macro, and the
+read register at the pins takes it in the next cycle as before. In the
+workload a reference bank is clocked in 20 to 24% of the cycles (ring writes
+and stream reads) and a capture bank in 10% (window writes, stream reads and
+host window reads). We hold csb0 low rather than keep it as the select
+because a gate that opened in a wrong cycle then reads or writes the bank,
+which a test can see, while with csb0 kept it changes nothing at the pins.
+
+Each bank's enable covers every load of its registers, and the registers
+keep their own load conditions, so a cycle in which the gate is closed is
+one in which none of them would change. The core-DFE crossing flops (the
+shadow, ref_tap's held samples, gain_out's dfe_gain and dfe_rf_step) and the
+registers at the ports stay on the free clock, so the core-DFE match and the
+port budgets are those of the earlier releases.
+
+In shift mode scan_en opens every gate, so every chain shifts and every SRAM
+is clocked with csb0 low: web0 then comes from a scan register, and the SRAMs'
+contents are not kept through a scan test. In capture mode scan_en is low and
+the gates follow their enables, as in func.
+
 Clock trees
 -----------
 

@@ -14,9 +14,15 @@ Release 1.0 is the level `clpc`. Release 1.1 adds the RF step hold (register
 RF_HOLD) as a functional ECO on its routed database (`clpc_rf_hold`), and
 release 1.2 lays that function out again in a smaller L with spare cells
 (`clpc_compact`). Release 1.3 (`clpc_new_result`) adds the new-result flag to release 1.2 in metal only, with its spare cells.
+Release 1.4 (`clpc_low_power`) lays release 1.3's function out again in
+release 1.2's outline with clock gates on the SRAM clocks and three register
+banks, and draws 77.7 mW against 96.8 mW.
 
-**The block is not signed off.** Each level's whole sign-off ends in SIGNOFF
-OPEN for the mutant score alone, 25 of 30 caught against 26 needed.
+**Release 1.4 is signed off**: its whole sign-off gives SIGNOFF PASS, and
+every script of our own passes on it. Releases 1.0 to 1.3 are not signed
+off: each level's whole sign-off ends in SIGNOFF OPEN for the mutant score
+alone, 25 of 30 caught against 26 needed, and our clock check misses on 1.2
+and 1.3 by 0.005 ns.
 
 <img src="runs/compact-layout.png" width="360" alt="routed layout of release 1.2">
 
@@ -28,25 +34,26 @@ six SRAMs in the south arm, two in the west arm and the logic beside them.
 All at ss (1.60 V, 100 C) unless noted. A dash marks a figure that the
 release did not report.
 
-| target | limit | 1.0 | 1.1 | 1.2 | 1.3 |
-|---|---|---|---|---|---|
-| level | | `clpc` | `clpc_rf_hold` | `clpc_compact` | `clpc_new_result` |
-| setup slack, func, 81.92 MHz | >= 0 | +0.599 ns | +0.596 ns | +0.599 ns | +0.599 ns |
-| worst hold slack (ff) | >= 0 | +0.057 ns | +0.097 ns (removal +0.069) | +0.081 ns | +0.081 ns |
-| hold-fix cells | under 8% of cell area | 1.12% | 1.15% | 1.28% | 1.28% |
-| clk_core insertion, skew | 3.5 ns, 0.6 ns | 3.370, 0.392 ns | 3.371, 0.382 ns | 3.158, 0.548 ns | 3.164, 0.579 ns (sign-off's parasitics) |
-| clk_fb insertion | 3.0 ns | 2.636 ns | - | 2.236 ns | 2.261 ns (sign-off's parasitics) |
-| die area (um^2) | 8,360,400 (1.2: 6,310,000) | 8,360,313 | as 1.0 | 6,305,490 | 6,305,490 |
-| utilization over the L, routed | 45% (1.2: 60%) | 45.9% | - | 60.4% | as 1.2 |
-| scan chains from their mean | within 5% | 0.06% | 1.10% | 0.05% | 0.05% |
-| static IR drop | 3% | 10.3 mV (0.57%) | 10.3 mV (0.57%) | 8.8 mV | 8.8 mV (0.49%) |
-| DRC, LVS, antenna | clean | clean | clean | clean | clean |
-| update latency (cycles) | 40,960 | 39,689 | 39,689 | 39,689 | 39,689 |
-| ECO cells added, start cells moved | 698, none | - | 633, 0 | - | 0, 0 (14 spares used, 29 nets rerouted) |
-| spare cells | about 1% of cell area | - | - | 510 (0.90%) | 510, 14 in use |
-| bench runs, line and branch coverage | all, 90% | 10, 99.6% / 99.5% | 11, 99.6% / 99.5% | 11, 99.6% / 99.5% | 12, 99.6% / 99.5% |
-| mutants caught | 85% | 25 of 30, missed | 25 of 30, missed | 25 of 30, missed | 25 of 30, missed |
-| power, func at tt | none set | 95.5 mW | 95.6 mW | 96.8 mW | 96.8 mW |
+| target | limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 |
+|---|---|---|---|---|---|---|
+| level | | `clpc` | `clpc_rf_hold` | `clpc_compact` | `clpc_new_result` | `clpc_low_power` |
+| setup slack, func, 81.92 MHz | >= 0 | +0.599 ns | +0.596 ns | +0.599 ns | +0.599 ns | +0.548 ns |
+| worst hold slack (ff) | >= 0 | +0.057 ns | +0.097 ns (removal +0.069) | +0.081 ns | +0.081 ns | +0.090 ns |
+| hold-fix cells | under 8% of cell area | 1.12% | 1.15% | 1.28% | 1.28% | 1.16% |
+| clk_core insertion, skew (sign-off's parasitics) | 3.5 ns, 0.6 ns | 3.321, 0.396 ns | 3.321, 0.387 ns | 3.164, 0.579 ns | 3.164, 0.579 ns | 2.966, 0.540 ns |
+| clk_fb insertion (sign-off's parasitics) | 3.0 ns | 2.625 ns | 2.625 ns | 2.261 ns | 2.261 ns | 2.130 ns |
+| clk_core to clk_dfe match (sign-off's parasitics) | 0.4 ns | 0.240 ns | 0.271 ns | 0.405 ns, missed | 0.405 ns, missed | 0.217 ns |
+| die area (um^2) | 8,360,400 (1.2: 6,310,000) | 8,360,313 | as 1.0 | 6,305,490 | 6,305,490 | 6,305,490 |
+| utilization over the L, routed | 45% (1.2: 60%) | 45.9% | - | 60.4% | as 1.2 | 59.3% |
+| scan chains from their mean | within 5% | 0.06% | 1.10% | 0.05% | 0.05% | 0.10% |
+| static IR drop | 3% | 10.3 mV (0.57%) | 10.3 mV (0.57%) | 8.8 mV | 8.8 mV (0.49%) | 6.9 mV (0.38%) |
+| DRC, LVS, antenna | clean | clean | clean | clean | clean | clean |
+| update latency (cycles) | 40,960 | 39,689 | 39,689 | 39,689 | 39,689 | 39,689 |
+| ECO cells added, start cells moved | 698, none | - | 633, 0 | - | 0, 0 (14 spares used, 29 nets rerouted) | - |
+| spare cells | about 1% of cell area | - | - | 510 (0.90%) | 510, 14 in use | 525 (0.93%) |
+| bench runs, line and branch coverage | all, 90% | 10, 99.6% / 99.5% | 11, 99.6% / 99.5% | 11, 99.6% / 99.5% | 12, 99.6% / 99.5% | 12, 99.6% / 99.5% |
+| mutants caught | 85% | 25 of 30, missed | 25 of 30, missed | 25 of 30, missed | 25 of 30, missed | 26 of 30, met |
+| power, func at tt | 1.4: 80.0 mW | 95.5 mW | 95.6 mW | 96.8 mW | 96.8 mW | 77.7 mW, met |
 
 ## Closed and open
 
@@ -59,23 +66,29 @@ records its figures in runs/signoff.csv:
 | 1.1 | 4262682 | fe67682 | run record "RF step dwell ECO" |
 | 1.2 | e19e79a, again at e43a5a3 | e19e79a (final DEF 8dc9b481df9d667f352ccc71998fee12) | run record "Compact outline" |
 | 1.3 | 353fa0e (levels 1.0 to 1.2 at e43a5a3) | 353fa0e (final DEF b2b8ddcedee84748de18b0549cac523d) | run record "New-result flag in metal only" |
+| 1.4 | 3409c23, all five levels in one run | 3409c23 (final DEF c2fc9ffc29a99d14f0759b0bb7d91e63) | run record "Power recovery" |
 
 Closed on every level: timing in all three modes at ss, tt and ff, the clock
 trees, DRC, LVS, antenna, the static IR drop, the scan chains, the bench and
-coverage, and our own checks but one on 1.3. The ECO of release 1.1 moved no
+coverage, and our own checks but the clock check on 1.2 and 1.3. On 1.4
+everything is closed, the mutant score and the 80.0 mW power goal included. The ECO of release 1.1 moved no
 start cell, and the release runs rebuilt the earlier levels' final DEFs to
 their recorded checksums. Release 1.3 added, removed, moved and resized no
 cell, and rerouted 29 nets (limit 56).
 
-Open on every level: the mutant score. The five survivors change nothing
+Open on releases 1.0 to 1.3: the mutant score. The five survivors change nothing
 that the specification lets the pins show, and the checkers of `make rules`
 catch each one, but the sign-off's bench refuses binds, so the row stands in
 `signoff/pending` as a limit of the tool (run record "Mutant survivors").
 The sign-off's bench came close to its 40 s in 1.1 (39.4 s) and went over it
-in 1.2 (43 s), and clk_core's skew in 1.2 is close to its limit. On 1.3 our
-clock check reads the sign-off's parasitics and finds release 1.2's trees
-0.005 ns over its 0.4 ns clk_core to clk_dfe match, a row in
-`signoff/pending`. Timing at the
+in 1.2 (43 s), and clk_core's skew in 1.2 is close to its limit. Our clock
+check now reads each level's sign-off parasitics and finds release 1.2's
+trees, which 1.3 keeps, 0.005 ns over its 0.4 ns clk_core to clk_dfe match,
+a row in `signoff/pending` for each. On 1.4 the router's power recovery
+resized nothing, so no cell was made smaller after routing, and the
+equivalence proof against release 1.3 leaves the SRAM clock pins out. A bench
+of our own for release 1.3's flag has one listed miss, on when COUNT_UPDATES
+counts. Timing at the
 SRAM pins on other than the typical SRAM view, the SRAMs' antenna gate area
 and density within windows are not checked, and `signoff run --release` has
 not been run.
@@ -93,7 +106,7 @@ versions.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, the case files' check, the sign-off function group (lock, design, bench, coverage, mutants), the testbench with its bound rules, the flow through placement and scan stitching with the floorplan and scan chain checks and the scan crossing list, the equivalence proof and the early sign-off; then for releases 1.1 and 1.3 the patched sources and model, lock, design, bench, bound rules and hand-made faults, 1.1's edge cases and mutant survivors, 1.2's placement, chains and spare table, and 1.3's metal-only change with the sign-off's frozen check; about 12 minutes |
+| `make ci` | the test command: model checks, the case files' check, the sign-off function group (lock, design, bench, coverage, mutants), the testbench with its bound rules, the flow through placement and scan stitching with the floorplan and scan chain checks and the scan crossing list, the equivalence proof and the early sign-off; then for releases 1.1 and 1.3 the patched sources and model, lock, design, bench, bound rules and hand-made faults, 1.1's edge cases and mutant survivors, 1.2's placement, chains and spare table, 1.3's metal-only change with the sign-off's frozen check and its edge cases, and 1.4's patched sources, model, bench, bound rules, hand-made fault and flow through placement with its checks; about 20 minutes |
 | `make rules` | the testbench with its rules bound into the units; about 25 s |
 | `make gds views` | release 1.0 to GDS and views in build/clpc/views |
 | `make eco-layout` | release 1.1 in build/rf_hold; about 6 minutes after release 1.0 |
@@ -101,12 +114,15 @@ versions.
 | `make layout-checks`, `make eco-checks`, `make compact-checks`, `make new-result-checks` | our own checks of each layout |
 | `make compact-signoff` | release 1.2's layout, sign-off and our own checks |
 | `make new-result-layout`, `make new-result-signoff` | release 1.3's metal-only change in build/new_result, about 5 minutes after release 1.2; its sign-off and our own checks |
+| `make new-result-edges` | the edge cases of release 1.3's flag on a bench of our own |
+| `make low-power-layout`, `make low-power-signoff` | release 1.4 in build/clpc_low_power, about 5 minutes; its sign-off and our own checks |
+| `make low-power-power-table`, `make low-power-form-mutants` | power by figure, class and unit against release 1.3; the mutant check on both forms of the SRAM gates |
 | `make congestion` | signal wire usage per gcell and layer of a routed DEF |
-| `make signoff` | every level from a clean checkout, each with its sign-off and our own checks; about 130 minutes |
+| `make signoff` | every level from a clean checkout, each with its sign-off and our own checks, in three chains side by side; about 70 minutes |
 | `make image` | pictures of the placed and routed layouts |
 
 Release 1.0's sources and layout scripts are in rtl/, tb/, model/,
-constraints/ and flow/. The later levels' patches are in eco/ and their
-design descriptions in designs/. The sign-off configuration, the locked
+constraints/ and flow/. The later levels' patches are in eco/ and low_power/
+and their design descriptions in designs/. The sign-off configuration, the locked
 limits and the open items are in signoff/, the documents in doc/ and the run
 records in runs/. Every result goes to `build/`, which is never committed.
