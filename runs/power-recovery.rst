@@ -86,9 +86,10 @@ Savings and their credit
 
 SRAM clocks. Each clk0 comes through its own clock gate, opened by the
 select register, and csb0 is held low (section "Mutants of the two forms").
-The macros now draw 2.903 mW at their clock pins, 15.36 mW less: the reference banks
-are clocked in 19.6 to 23.7% of the workload's cycles and the capture banks
-in 10.1%, read from each macro's power against its ungated 2.283 mW. The
+The macros now draw 2.903 mW at their clock pins, 15.36 mW less: the
+reference banks are clocked in 19.6 to 23.7% of the workload's cycles and
+the capture banks in 10.1%, read from each macro's power against its
+ungated 2.283 mW. The
 eight gates draw 3 to 4 uW each. The gate stands beside the pin in the place
 of the copy of a leaf buffer that release 1.2 put there, on the same leaf
 input, so the SRAMs keep their registers' latency.
@@ -96,25 +97,27 @@ input, so the SRAMs keep their registers' latency.
 Register banks. A gate pays for itself where its registers idle: the
 configuration registers (201 flops, loaded by a write or the reset), the
 configuration copy (184 flops, loaded when a strobe is accepted) and the gain
-datapath (191 flops, loaded from the start to the end of a gain update) are
-clocked in well under 1% of the cycles. Their units' power fell by 0.65 mW
-(u_regfile), 0.60 mW (u_sequencer) and 0.62 mW (u_gain), and the clock trees
-by about 1.8 mW, most of it the leaves under these gates, which now idle
-with them. Each gate stands in the free tree in the place of a regional
+datapath (191 flops, loaded from the start to the end of a gain update). Their
+units' power fell by 0.65 mW (u_regfile), 0.60 mW (u_sequencer) and 0.62 mW
+(u_gain), each gate drawing about 2 uW, and the clock trees' power by
+1.85 mW; how that splits between the leaves under the bank gates and the
+SRAM pins' former leaf copies was not measured. Each gate stands in the free tree in the place of a regional
 buffer, with leaves and middle buffers of its own under it, and starts no
 trunk (L1). Other banks were not gated: the port and crossing registers stay
-free (L2), the correlator, Farrow and least-squares registers already sit
-behind their gates, and the rest (peak search, refine, FIFO storage on
-clk_fb, host bridge) work in a third or more of the cycles or hold under
-150 flops, each worth 0.1 to 0.3 mW at most.
+free (L2), and the correlator, Farrow and least-squares registers already sit
+behind their gates. Of the rest, release 1.3's table gives the peak search
+0.48 mW of flop power, the FIFO storage on clk_fb 0.70, the host bridge 0.37
+and refine 0.25, which bounds what a gate could save on each; with the goal
+met they were left as they were.
 
 Data held still. None: the lanes' registers are already behind the
 correlator's gate, and the SRAM data registers change only with their
 samples.
 
 Clock tree. The tree keeps release 1.2's plan and leaf clusters (20 registers
-within 200 um on 16x buffers), which two trials below showed to be the
-smallest that meets the 150 ps slew limit at tt for no more power. The
+within 200 um on 16x buffers). In the trials below, 8x leaves over smaller
+clusters met the 150 ps slew limit at tt for the same power with 248 more
+buffers, and larger clusters broke it. The
 balancing delay buffers of clk_core's branches, clk_dfe's match chain and the
 root chains of clk_fb and clk_host stay (L3).
 
@@ -313,6 +316,10 @@ lines and 99.5% of branches; mutants 26 of 30 and 19 of 20 in control; power
 (c2fc9ffc29a99d14f0759b0bb7d91e63) equals the development build's, from
 another thread count, to the byte.
 
+On the flow's own extraction the ECO stage ends with hold +0.099 ns at ff in
+every mode, above the 0.06 ns margin that a later ECO must keep (integration
+notes, section "Release 1.3").
+
 Our own checks on the sign-off's parasitics (``make low-power-checks``) all
 pass: floorplan (59.3% over the L, window 55 to 65%), chains with the spare
 flops (largest deviation 0.10% from the mean), scan shift, four-state reset,
@@ -326,7 +333,9 @@ notes.
 Not checked
 -----------
 
-Downsizing after routing (above). The SRAM clock pins in the equivalence
+Downsizing after routing (above). A tree with fewer levels than release
+1.2's (head, regional, middle and leaf buffers under each trunk) was not
+tried; only the leaves' size and cluster were. The SRAM clock pins in the equivalence
 proof. The extra draws' survivors in release 1.3's code. The SRAMs' contents
 through a scan test, which the gates do not keep (integration notes, section
 "Release 1.4").
