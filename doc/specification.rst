@@ -582,12 +582,15 @@ host window reads). We hold csb0 low rather than keep it as the select
 because a gate that opened in a wrong cycle then reads or writes the bank,
 which a test can see, while with csb0 kept it changes nothing at the pins.
 
-Each bank's enable covers every load of its registers, and the registers
-keep their own load conditions, so a cycle in which the gate is closed is
-one in which none of them would change. The core-DFE crossing flops (the
-shadow, ref_tap's held samples, gain_out's dfe_gain and dfe_rf_step) and the
-registers at the ports stay on the free clock, so the core-DFE match and the
-port budgets are those of the earlier releases.
+Each bank's enable covers every load of its registers, so a cycle in which
+the gate is closed is one in which none of them would change. The
+configuration registers and the gain datapath keep their own load conditions
+behind the gate; the configuration copy loads on every edge of its gated
+clock, which comes only with an accepted strobe. The core-DFE crossing flops
+(the shadow, ref_tap's held samples, gain_out's dfe_gain and dfe_rf_step)
+and the registers at the ports stay on the free clock, so that the core-DFE
+match and the port budgets are met as in the earlier releases. The flop
+counts in the table are those on each gate in the layout.
 
 In shift mode scan_en opens every gate, so every chain shifts and every SRAM
 is clocked with csb0 low: web0 then comes from a scan register, and the SRAMs'
