@@ -25,6 +25,14 @@ set_design_rules -same_polarity
 read_rtl -top clpc {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# Period margin
+# Left to itself, synthesis spends every spare ps on area and builds paths to the whole period
+# by its estimate, which leaves out the scan flops' setup and the repair buffers of placement.
+# A level that needs the margin gives it as a share of the period (SYNTH_PERIOD_MARGIN).
+if {[info exists ::env(SYNTH_PERIOD_MARGIN)] && $::env(SYNTH_PERIOD_MARGIN) ne ""} {
+    set_layout_estimate -figures [list aim [expr {1.0 - $::env(SYNTH_PERIOD_MARGIN)}]]
+}
+
 synthesize -stages $stages
 report_results
 write_netlist $netlist

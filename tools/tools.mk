@@ -7,7 +7,7 @@ EQUIV := eqcheck
 THREADS := 8
 
 # $(call synthesize,netlist,stages,sdc,sram_lib,sources,log)
-synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(6) 2>&1 || { tail -20 $(6); exit 1; }
+synthesize = SYNTH_PERIOD_MARGIN=$(SYNTH_PERIOD_MARGIN) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(6) 2>&1 || { tail -20 $(6); exit 1; }
 
 # $(call layout_stage,script,log)
 layout_stage = $(PNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 || { tail -20 $(2); exit 1; }
