@@ -74,8 +74,11 @@ $(SRAM_LEF): $(KIT_SRAM_LEF)
 	sed -e 's/^VERSION 5\.4 ;/VERSION 5.7 ;/' -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
 # Synthesis
+# A level's period margin for synthesis (a share of the period) counts as an input too.
 $(STAMPS)/synth.md5: $(RTL) $(DESIGN_JSON) tools/synth.tcl $(FUNC_SDC) $(SRAM_LIB) FORCE
-	$(stamp)
+	@mkdir -p $(@D) $(LOGS)
+	@{ md5sum $(filter-out FORCE,$^); [ -z "$(SYNTH_PERIOD_MARGIN)" ] || echo "period margin $(SYNTH_PERIOD_MARGIN)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD)/1_synth.v: $(STAMPS)/synth.md5
 	rm -rf $(BUILD)/stages
 	$(call synthesize,$@,$(BUILD)/stages,$(FUNC_SDC),$(SRAM_LIB),$(RTL),$(LOGS)/1_synth.log)
@@ -534,3 +537,6 @@ include eco/new_result.mk
 
 # Release 1.4, power recovery
 include flow/levels/clpc_low_power.mk
+
+# Release 1.5: the faster speed grade
+include flow/levels/clpc_fast.mk
