@@ -543,6 +543,14 @@ A result (see "RF step hold") is recorded in the clk_core cycle where
 LAST_GAIN takes it. That is the shadow write, or with OPEN_LOOP set the cycle
 where the shadow would have been written.
 
+COUNT_UPDATES and UPDATE_CYCLES_MAX take a result one clk_core cycle later
+than NEW_RESULT does. A COMMAND write with bits 0 and 1 set in the result's
+own cycle therefore clears them first, and the result is then counted, just
+as it still sets NEW_RESULT. A write in the next cycle clears all three. So
+after any clear and acknowledge, the flag and the count agree: a result that
+the flag reports is also counted, and one that the flag has dropped is not.
+This holds in every release that has NEW_RESULT.
+
 .. list-table::
    :header-rows: 1
 
@@ -715,6 +723,15 @@ Requests that meet
    * - COMMAND written with bits 0 and 1 set
      - the counters and NEW_RESULT are cleared. A result recorded in that
        cycle still sets NEW_RESULT
+   * - COMMAND written with bits 0 and 1 set in the cycle where a result is
+       recorded
+     - the result wins in every register that records it. NEW_RESULT stays
+       1, COUNT_UPDATES reads 1 and UPDATE_CYCLES_MAX reads that result's
+       UPDATE_CYCLES
+   * - COMMAND written with bits 0 and 1 set in the cycle after a result is
+       recorded
+     - the clear wins. NEW_RESULT, COUNT_UPDATES and UPDATE_CYCLES_MAX
+       read 0
    * - clk_core reset in the cycle of a result or an ACK_RESULT write
      - the reset wins and NEW_RESULT is cleared. An access performed in the
        first cycle after the reset reads NEW_RESULT as 0
