@@ -57,6 +57,7 @@ proc legalize {names} {
 
 # Reroute of the touched nets
 # Called after global_route -start_incremental and the edits.
+set rerouted {}
 proc reroute {names} {
     global block report route_options routed_violations rerouted
     foreach name $names {
