@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+"""Table of setup endpoints by unit, with the worst path of each, from scripts/unit_paths.tcl."""
+import argparse
+import re
+import sys
+
+CELL = re.compile(r"^\s*(\d+)?\s+(-?\d+\.\d+)\s+(-?\d+\.\d+) [v^] (\S+)/(\S+) \((\S+)\)$")
+SLACK = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)$")
+ARRIVAL = re.compile(r"^\s*(-?\d+\.\d+)\s+data arrival time$")
+BUFFERS = ("buf_", "clkbuf_", "bufbuf_", "dlygate", "clkdlybuf")
+
+
+def unit_of(pin):
+    return re.split(r"[./]", pin, maxsplit=1)[0]
+
+
+def parse(path):
+    endpoints = []
+    paths = {}
+    declared = None
+    current = None
+    with open(path) as report:
+        lines = report.read().splitlines()
+    if not lines or not lines[0].startswith("database\t"):
+        raise ValueError(f"{path}: no database line; not a report of scripts/unit_paths.tcl")
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if fields[0] == "endpoint":
+            if len(fields) != 3:
+                raise ValueError(f"{path}:{number}: cannot read the endpoint line")
+            endpoints.append((fields[1], float(fields[2])))
+        elif fields[0] == "endpoints":
+            declared = int(fields[1])
+        elif fields[0] == "worst":
+            current = {"unit": fields[1], "endpoint": fields[2], "cells": [], "start": None, "slack": None}
+            paths[fields[1]] = current
+        elif current is not None:
+            if line.startswith("Startpoint: "):
+                current["start"] = line.split()[1]
+            elif (match := CELL.match(line)) is not None:
+                current["cells"].append((match.group(4), match.group(6), float(match.group(2))))
+            elif (match := ARRIVAL.match(line)) is not None and "arrival" not in current:
+                current["arrival"] = float(match.group(1))
+            elif (match := SLACK.match(line)) is not None:
+                current["slack"] = float(match.group(1))
+    if declared is None or declared != len(endpoints):
+        raise ValueError(f"{path}: {len(endpoints)} endpoint lines against a count of {declared}")
+    for unit, found in paths.items():
+        if found["slack"] is None or found["start"] is None or "arrival" not in found or not found["cells"]:
+            raise ValueError(f"{path}: the worst path of {unit} is incomplete")
+    units = {unit_of(pin) for pin, _ in endpoints}
+    if units != set(paths):
+        raise ValueError(f"{path}: units with endpoints and units with a worst path differ")
+    return endpoints, paths
+
+
+def table(endpoints, paths, limit):
+    rows = []
+    for unit, found in paths.items():
+        slacks = [slack for pin, slack in endpoints if unit_of(pin) == unit]
+        # The first cell is the launching register and the last the endpoint's; between them
+        # lie the path's stages.
+        endpoint_cell = found["endpoint"].rsplit("/", 1)[0]
+        stages = [cell for cell in found["cells"][1:] if cell[0] != endpoint_cell]
+        logic = [cell for cell in stages if not cell[1].split("__")[-1].startswith(BUFFERS)]
+        rows.append((min(slacks), unit, sum(1 for s in slacks if s < 0.0), len(slacks), found, len(stages), len(logic)))
+    rows.sort(key=lambda row: row[0])
+    header = ("unit", "failing", f"under {limit:g} ns", "worst slack ns", "delay ns", "cells", "logic levels",
+              "worst path")
+    body = []
+    for worst, unit, failing, under, found, cells, levels in rows:
+        endpoint = found["endpoint"].rsplit("/", 1)[0]
+        body.append((unit, str(failing), str(under), f"{found['slack']:.3f}", f"{found['arrival']:.3f}", str(cells),
+                     str(levels), f"{found['start']} to {endpoint}"))
+    widths = [max(len(header[i]), *(len(row[i]) for row in body)) if body else len(header[i]) for i in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)), rule]
+    lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)) for row in body]
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("report", help="output of scripts/unit_paths.tcl")
+    parser.add_argument("--limit", type=float, required=True, help="the slack limit the report was made with, ns")
+    parser.add_argument("--title", required=True, help="a line naming the run, written above the table")
+    parser.add_argument("--table", help="file for the table, besides standard output")
+    args = parser.parse_args()
+    try:
+        endpoints, paths = parse(args.report)
+    except (OSError, ValueError) as error:
+        sys.exit(f"unit_paths: {error}")
+    if not paths:
+        sys.exit(f"unit_paths: {args.report} has no endpoint under {args.limit} ns")
+    text = f"{args.title}\n\n{table(endpoints, paths, args.limit)}\n"
+    if args.table:
+        with open(args.table, "w") as out:
+            out.write(f".. generated by scripts/unit_paths.py from {args.report}\n\n{text}")
+    print(text, end="")
+
+
+if __name__ == "__main__":
+    main()
