@@ -42,10 +42,171 @@ fast-%: $(FAST_SRC)/applied
 fast-layout: $(FAST_SRC)/applied
 	$(FAST_MAKE) report gds views image
 
+# Our own checks of the level, all on the sign-off's parasitics: floorplan and utilization, the
+# scan crossing list, chains with the spare flops, scan shift, four-state reset, clock trees,
+# ADC paths, hold table in every mode, views read back, cells by cause, spare table and worst paths
+fast-checks:
+	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do [ -s $(FAST_SIGNOFF_OUT)/parasitics/$$corner.spef ] || \
+	    { echo "no sign-off parasitics for $$corner in $(FAST_SIGNOFF_OUT)"; exit 1; }; done
+	$(FAST_MAKE) -k check-floorplan scan-crossings-check final-chains spares layout-checks views-check cell-causes \
+	    worst-paths SPARE_TARGET="make fast-spares" $(call signoff_spefs,$(FAST_SIGNOFF_OUT))
+
+# Power by the sign-off's figures, by class and by unit, against release 1.4's sign-off
+FAST_BEFORE ?= $(LOW_POWER_SIGNOFF_OUT)
+fast-power-table: scripts/power_table.py
+	@mkdir -p $(FAST_CHECK_OUT)
+	python3 $< --run "release 1.4=$(FAST_BEFORE)" --run "release 1.5=$(FAST_SIGNOFF_OUT)" \
+	    --source "the sign-off runs in $(FAST_BEFORE) and $(FAST_SIGNOFF_OUT)" --table $(FAST_CHECK_OUT)/power_table.rst
+
+# The level's sign-off, then our own checks, which go on after a miss
+fast-signoff: fast-layout $(SRAM_LEF) $(FAST_SRC)/applied
+	signoff run signoff/clpc_fast.toml -j $(THREADS) --out $(FAST_SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
+	    status=$$?; $(MAKE) -k fast-checks || status=1; exit $$status
+
+# Hand-made faults, each in its own copy of the level's RTL. Every run of the sign-off's bench
+# named before the colon on a fault's first line must end in BENCH FAIL, and the unchanged RTL
+# must pass those runs. The kit's SRAM model prints every access, and those lines are dropped.
+FAST_FAULT_OUT := build/fast/faults
+FAST_FAULTS := $(wildcard fast/faults/*.patch)
+FAST_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FAST_DESIGN) 2>/dev/null)
+FAST_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(FAST_DESIGN) 2>/dev/null)
+FAST_PERIOD = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(FAST_DESIGN) 2>/dev/null)
+
+$(FAST_FAULT_OUT)/unchanged.rpt: $(FAST_FAULTS) $(FAST_SRC)/applied FORCE
+	@rm -rf $(FAST_FAULT_OUT)/unchanged $@
+	@mkdir -p $(FAST_FAULT_OUT)/unchanged
+	@dir=$(FAST_FAULT_OUT)/unchanged; \
+	    runs=$$(for fault in $(FAST_FAULTS); do head -n 1 $$fault | cut -d: -f1 | tr ',' ' '; echo; done | tr ' ' '\n' | sort -u); \
+	    failed=; \
+	    for run in $$runs; do \
+	        $(call bench_sim,clpc_tb,$$dir/$$run.log,$(CELL_MODELS) $(FAST_RTL) $(FAST_BENCH),+test=$$run +period_ns=$(FAST_PERIOD)); \
+	        status=$$?; sed -i '/ Writing \| Reading /d' $$dir/$$run.log; \
+	        if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $$dir/$$run.log || ! grep -q '^BENCH PASS' $$dir/$$run.log; then \
+	            failed="$$failed $$run"; fi; \
+	    done; \
+	    if [ -z "$$runs" ]; then echo "unchanged RTL of release 1.5: FAILS, no runs named" > $@; \
+	    elif [ -n "$$failed" ]; then echo "unchanged RTL of release 1.5: FAILS in:$$failed, see $$dir" > $@; \
+	    else echo "unchanged RTL of release 1.5: passes" $$runs > $@; fi
+
+$(FAST_FAULT_OUT)/%.rpt: fast/faults/%.patch $(FAST_SRC)/applied FORCE
+	@rm -rf $(FAST_FAULT_OUT)/$* $@
+	@mkdir -p $(FAST_FAULT_OUT)/$*
+	@cp -r $(FAST_SRC)/rtl $(FAST_FAULT_OUT)/$*/
+	@dir=$(FAST_FAULT_OUT)/$*; \
+	    if ! patch -s -p1 -d $$dir < $<; then echo "$*: NOT caught, the fault does not apply" > $@; exit 0; fi; \
+	    runs=$$(head -n 1 $< | cut -d: -f1 | tr ',' ' '); \
+	    [ -n "$$runs" ] || { echo "$*: NOT caught, no runs named" > $@; exit 0; }; \
+	    passed=; \
+	    for run in $$runs; do \
+	        $(call bench_sim,clpc_tb,$$dir/$$run.log,$(CELL_MODELS) $(subst $(FAST_SRC)/,$$dir/,$(FAST_RTL)) \
+	            $(FAST_BENCH),+test=$$run +period_ns=$(FAST_PERIOD)); \
+	        sed -i '/ Writing \| Reading /d' $$dir/$$run.log; \
+	        grep -q '^BENCH FAIL' $$dir/$$run.log || passed="$$passed $$run"; \
+	    done; \
+	    if [ -z "$$passed" ]; then echo "$*: caught in" $$runs > $@; \
+	    else echo "$*: NOT caught, no BENCH FAIL in:$$passed" > $@; fi; \
+	    for run in $$runs; do grep -m 1 '^BENCH FAIL' $$dir/$$run.log | cut -c1-140 | sed "s/^/    $$run: /" >> $@; done; true
+
+fast-faults: $(FAST_FAULT_OUT)/unchanged.rpt $(patsubst fast/faults/%.patch,$(FAST_FAULT_OUT)/%.rpt,$(FAST_FAULTS))
+	@[ -n "$(FAST_FAULTS)" ] || { echo "no faults in low_power/faults"; exit 1; }
+	@cat $^
+	@! grep -l 'NOT caught\|FAILS' $^ > /dev/null || { echo "fast-faults: FAIL"; exit 1; }
+
+.PHONY: fast-faults
+
+# The grade's own bench (tests/speed_grade_tb.sv): back-to-back measurements, abandons, a reset
+# of each domain while an access or a step is inside the new registers, a capture with gaps at
+# OFFSET_MAX, and the clamps. Every run must pass on the grade's RTL.
+SPEED_GRADE_OUT := build/fast/speed_grade
+SPEED_GRADE_RUNS := back_to_back abandon resets offset_max_gaps clamp
+SPEED_GRADE_SOURCES := $(FAST_SRC)/tb/clpc_arith.sv tests/speed_grade_tb.sv
+SPEED_GRADE_FAULTS := $(wildcard fast/bench_faults/*.patch)
+
+# $(call speed_grade_run,rtl folder,log folder,run)
+speed_grade_run = $(call bench_sim,speed_grade_tb,$(2)/$(3).log,$(CELL_MODELS) \
+    $(subst $(FAST_SRC)/rtl/,$(1)/,$(FAST_RTL)) $(SPEED_GRADE_SOURCES),+test=$(3)); \
+    sed -i '/ Writing \| Reading /d' $(2)/$(3).log
+
+speed-grade-bench: $(FAST_SRC)/applied
+	@mkdir -p $(SPEED_GRADE_OUT)
+	@failed=; for run in $(SPEED_GRADE_RUNS); do \
+	    $(call speed_grade_run,$(FAST_SRC)/rtl,$(SPEED_GRADE_OUT),$$run); \
+	    if grep -q '^BENCH FAIL' $(SPEED_GRADE_OUT)/$$run.log || ! grep -q '^BENCH PASS' $(SPEED_GRADE_OUT)/$$run.log; then \
+	        failed="$$failed $$run"; echo "$$run: FAIL"; grep -m 1 '^BENCH FAIL' $(SPEED_GRADE_OUT)/$$run.log; \
+	    else echo "$$run: pass"; fi; \
+	done; [ -z "$$failed" ] || { echo "speed-grade-bench: FAIL in:$$failed"; exit 1; }
+
+# Each fault goes into its own copy of the grade's RTL, and every run named before the colon on
+# its first line must end in BENCH FAIL.
+SPEED_GRADE_FAULT_OUT := $(SPEED_GRADE_OUT)/faults
+SPEED_GRADE_REPORTS := $(patsubst fast/bench_faults/%.patch,$(SPEED_GRADE_FAULT_OUT)/%.rpt,$(SPEED_GRADE_FAULTS))
+
+$(SPEED_GRADE_FAULT_OUT)/%.rpt: fast/bench_faults/%.patch $(FAST_SRC)/applied FORCE
+	@rm -rf $(SPEED_GRADE_FAULT_OUT)/$* $@
+	@mkdir -p $(SPEED_GRADE_FAULT_OUT)/$*
+	@cp -r $(FAST_SRC)/rtl $(SPEED_GRADE_FAULT_OUT)/$*/
+	@dir=$(SPEED_GRADE_FAULT_OUT)/$*; \
+	    if ! patch -s -p1 -d $$dir < $<; then echo "$*: NOT caught, the fault does not apply" > $@; exit 0; fi; \
+	    runs=$$(head -n 1 $< | cut -d: -f1 | tr ',' ' '); \
+	    [ -n "$$runs" ] || { echo "$*: NOT caught, no runs named" > $@; exit 0; }; \
+	    passed=; for run in $$runs; do \
+	        $(call speed_grade_run,$$dir/rtl,$$dir,$$run); \
+	        grep -q '^BENCH FAIL' $$dir/$$run.log || passed="$$passed $$run"; \
+	    done; \
+	    if [ -z "$$passed" ]; then echo "$*: caught in" $$runs > $@; \
+	    else echo "$*: NOT caught, no BENCH FAIL in:$$passed" > $@; fi; \
+	    for run in $$runs; do grep -m 1 '^BENCH FAIL' $$dir/$$run.log | cut -c1-140 | sed "s/^/    $$run: /" >> $@; done; true
+
+speed-grade-bench-test: $(SPEED_GRADE_REPORTS)
+	@[ -n "$(SPEED_GRADE_REPORTS)" ] || { echo "no faults in fast/bench_faults"; exit 1; }
+	@cat $^
+	@! grep -l 'NOT caught' $^ > /dev/null || { echo "speed-grade-bench-test: FAIL"; exit 1; }
+
+.PHONY: speed-grade-bench speed-grade-bench-test
+
+# Trial and stage tables: release 1.4's sources placed at the grade without and with the
+# synthesis margin, and the grade's own sources, each with the setup endpoints under 0.6 ns by
+# unit and the worst path of each, before the placer's setup repair and after it
+FAST_TRIAL_OUT := build/checks/fast/trial
+FAST_TRIAL_BUILDS := build/fast_trial build/fast_trial_margin $(FAST_BUILD)
+FAST_LEVEL_ARGS = LEVEL=clpc_fast FUNC_SDC=fast/constraints/func.sdc MODE_SDCS="$(FAST_SDCS)"
+
+# $(call unit_table,build,stage database,place here (0 or 1),table,title)
+unit_table = UNIT_PATHS_SLACK=0.6 UNIT_PATHS_PLACE=$(3) UNIT_PATHS_DB=$(1)/$(2) UNIT_PATHS_OUT=$(4).txt \
+    FLOW_LEVEL=clpc_fast BUILD_DIR=$(1) $(call layout_check,scripts/unit_paths.tcl,$(4).log) && \
+    python3 scripts/unit_paths.py $(4).txt --limit 0.6 --title "$(5)" --table $(4).rst
+
+fast-trial: $(LOW_POWER_SRC)/applied $(FAST_SRC)/applied scripts/unit_paths.tcl scripts/unit_paths.py
+	@mkdir -p $(FAST_TRIAL_OUT)
+	$(MAKE) $(FAST_LEVEL_ARGS) BUILD=build/fast_trial DESIGN_JSON=$(LOW_POWER_DESIGN) SYNTH_PERIOD_MARGIN= report
+	$(MAKE) $(FAST_LEVEL_ARGS) BUILD=build/fast_trial_margin DESIGN_JSON=$(LOW_POWER_DESIGN) SYNTH_PERIOD_MARGIN=0.12 report
+	$(FAST_MAKE) report
+	@set -e; for build in $(FAST_TRIAL_BUILDS); do name=$$(basename $$build); \
+	    $(call unit_table,$$build,2_3_pdn.odb,1,$(FAST_TRIAL_OUT)/$${name}_unrepaired,$$name: before setup repair); \
+	    $(call unit_table,$$build,3_place.odb,0,$(FAST_TRIAL_OUT)/$${name}_placed,$$name: after the placement stage); \
+	done
+
+.PHONY: fast-trial
+
 fast-clean:
-	rm -rf $(FAST_BUILD) build/fast
+	rm -rf $(FAST_BUILD) build/fast build/fast_trial build/fast_trial_margin
 clean: fast-clean
 
-.PHONY: fast-layout fast-clean
+.PHONY: fast-layout fast-clean fast-checks fast-power-table fast-signoff
 
 endif
+
+# met4 beside the west edges of reference SRAMs 3 and 0, by unit and kind, in releases 1.2,
+# 1.4 and 1.5 (finding P1 of the review of release 1.4)
+MET4_TRACE_OUT ?= build/checks/met4_trace
+MET4_TRACE_DEFS := build/clpc_compact/6_final.def build/clpc_low_power/6_final.def $(FAST_BUILD)/6_final.def
+met4-trace: scripts/met4_trace.py $(SRAM_LEF)
+	@mkdir -p $(MET4_TRACE_OUT)
+	python3 $< --def $(MET4_TRACE_DEFS) --label 1.2 1.4 1.5 --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
+	    --sram u_mem.u_ref_ram3 u_mem.u_ref_ram0 --width 60 --extend 82 --report $(MET4_TRACE_OUT)/met4_trace.txt \
+	    --nets $(MET4_TRACE_OUT)/nets.csv --rows $(MET4_TRACE_OUT)/rows.csv --changes $(MET4_TRACE_OUT)/changes.csv > /dev/null
+
+test-met4-trace:
+	python3 -m pytest -q -p no:cacheprovider tests/met4_trace_test.py
+
+.PHONY: met4-trace test-met4-trace
