@@ -1430,12 +1430,11 @@ module speed_grade_tb;
   // CAPTURE_OFFSET at OFFSET_MAX and captures slowed by a gap in fb_valid, so that the
   // measurement takes as long as the grade allows. A gap before y[0] only delays the window, and
   // the radio delay grows by the gap, which keeps the peak inside the lag range. The gaps were
-  // placed in simulation and move with the latency of the capture path. At the odd OFFSET_MAX a
-  // gap of 513 samples fills the window on capture cycle 3,072, the last one the limit allows,
-  // and 514 would fill it on 3,074. At OFFSET_MAX - 1 the capture starts a cycle earlier, so 512
-  // fills it on 3,071 and 513 would on 3,073. Each pair must complete and time out, which pins
-  // the limit to the cycle.
-  localparam int GAP_AT_MAX = 513;
+  // placed in simulation and move with the latency of the capture path. With the strobe's
+  // cycle in ref_tap, a gap of 512 samples completes and 513 times out both at OFFSET_MAX and at
+  // OFFSET_MAX - 1, one cycle apart in the capture's start, so the two pairs hold the limit
+  // within a cycle of 3,072; the hand-made fault with the limit a cycle late is caught here.
+  localparam int GAP_AT_MAX = 512;
   localparam int GAP_BELOW_MAX = 512;
 
   task automatic slow_capture(input int gap, input longint capture_fb_index);
