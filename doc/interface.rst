@@ -27,7 +27,8 @@ bits.
      - 1
      -
      - west
-     - 81.92 MHz core clock, PLL divided by 3
+     - core clock: 81.92 MHz, PLL divided by 3; 122.88 MHz, divided by 2,
+       in release 1.5 (see "Speed grades")
    * - clk_dfe
      - in
      - 1
@@ -270,7 +271,7 @@ ignored. The reset values are those after a clk_core reset.
    * - 0x05
      - CAPTURE_OFFSET
      - RW
-     - 1400
+     - OFFSET_MIN
      - [15:0] clk_core cycles from an accepted strobe to the capture start,
        clamped on write to OFFSET_MIN..OFFSET_MAX (the field's 16 bits are
        taken first); reads the clamped value
@@ -357,6 +358,7 @@ ignored. The reset values are those after a clk_core reset.
      - RO
      - 0
      - [31:0] clk_core cycles from the last accepted strobe to its shadow write
+       (cycles of the grade's clk_core, see "Speed grades")
    * - 0x17
      - UPDATE_CYCLES_MAX
      - RO
@@ -441,8 +443,10 @@ ABANDON_CAUSE bits:
      - stale reference: fewer than 1,024 reference samples written since the
        ring's release at the capture start
    * - 1
-     - capture time-out: both windows not filled within 2,048 cycles of the
-       capture start
+     - capture time-out: both windows not filled within the capture limit,
+       1,536 clk_dfe samples from the capture start (2,048 clk_core cycles;
+       3,072 in release 1.5). The capture start's cycle counts as 0, and a
+       window filled in the cycle numbered by the limit still completes
    * - 2
      - lost feedback: a gap flag in the feedback window, or a clk_fb reset
        during the capture
@@ -587,24 +591,65 @@ one cycle. Every result is reported only when software acknowledges first.
 Offset limits
 -------------
 
-OFFSET_MIN is 1,400 cycles. It covers the largest delay that can be searched
-(1,024 samples, 1,366 cycles), the shadow load two clk_dfe edges after the
-strobe, and the read-back of the loaded gain into clk_core, so a window never
-holds samples sent with the old gain.
+OFFSET_MIN is 1,050 clk_dfe samples: 1,400 cycles, or 2,100 in release 1.5.
+It covers the largest delay that can be searched (1,024 samples), the shadow
+load two clk_dfe edges after the strobe, and the read-back of the loaded gain
+into clk_core, so a window never holds samples sent with the old gain.
 
-OFFSET_MAX is 40,960 - T_MAX - 256 cycles, where T_MAX bounds a measurement
-from capture start to shadow write:
-T_MAX = 2,048 + P x (1,023 + LANES) + 1,536, with P = ceil(256 / LANES)
-correlator passes. At 20 lanes (13 passes) T_MAX = 17,143 and
-OFFSET_MAX = 23,561; at 16 lanes they would be 20,208 and 20,496. The result
-is therefore written at least 256 cycles before the next strobe.
+OFFSET_MAX is SLOT - T_MAX - 256 cycles, where SLOT is the 0.5 ms slot in
+clk_core cycles and T_MAX bounds a measurement from capture start to shadow
+write: T_MAX = CAPTURE_LIMIT + P x (1,023 + LANES) + STAGE_CYCLES + 1,536,
+with P = ceil(256 / LANES) correlator passes, CAPTURE_LIMIT the capture limit
+in cycles, and STAGE_CYCLES the cycles that release 1.5's pipeline stages add
+to a measurement (0 in the earlier releases). At 20 lanes (13 passes):
+
+================  ==============  ============
+figure            releases 1.0    release 1.5
+                  to 1.4
+================  ==============  ============
+SLOT              40,960          61,440
+CAPTURE_LIMIT     2,048           3,072
+STAGE_CYCLES      0               2
+T_MAX             17,143          18,169
+OFFSET_MIN        1,400           2,100
+OFFSET_MAX        23,561          43,015
+================  ==============  ============
+
+At 16 lanes the earlier releases' T_MAX and OFFSET_MAX would be 20,208 and
+20,496. The result is therefore written at least 256 cycles before the next
+strobe.
+
+Speed grades
+------------
+
+Release 1.5 is a faster speed grade of release 1.4: the clock generator
+divides the 245.76 MHz PLL by 2 for clk_core (122.88 MHz, 8.138 ns, 50% duty)
+instead of 3, and clk_dfe stays at the PLL divided by 4. The two clocks are
+then synchronous at 2:1, every clk_dfe edge falls on a clk_core rising edge,
+and clk_dfe still arrives 0 to 0.3 ns after clk_core. clk_fb, clk_host, the
+scan clock, every pin and every budget are the same in both grades.
+
+Every figure that stands for a time or a number of samples keeps that time or
+count, so registers that count clk_core cycles read other values at the
+grade: CAPTURE_OFFSET (its reset value OFFSET_MIN and its clamps, see "Offset
+limits"), UPDATE_CYCLES, UPDATE_CYCLES_MAX and SEARCH_CYCLES. A measurement
+also takes a few more cycles at release 1.5, since its pipeline stages add two
+cycles to the search and the strobe waits one more cycle in the crossing. For
+the same stimulus, every result in samples, every gain word, status bit and
+count of events is the same in both grades.
+
+At 2:1 a strobe that the DFE side samples on the clk_dfe edge where a clk_dfe
+reset takes effect is ignored and not counted. At 4:3 the earlier releases
+accept such a strobe in one of the three phases of the clock frame, and the
+measurement that it starts is abandoned with cause 0.
 
 DFE interface
 -------------
 
 dfe_ref_i and dfe_ref_q are sampled on every clk_dfe edge where
 dfe_ref_valid is high. The reference may run with gaps, but a measurement
-needs 1,024 samples after its capture start within 2,048 clk_core cycles.
+needs 1,024 samples after its capture start within the capture limit (1,536
+samples, see ABANDON_CAUSE bit 1).
 
 dfe_slot is high for exactly one clk_dfe cycle per slot. When the block
 holds a new accepted result (whether or not the strobe itself is accepted

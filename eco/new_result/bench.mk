@@ -66,21 +66,24 @@ NEW_RESULT_EDGE_FAULTS := $(wildcard eco/new_result/edge_faults/*.patch)
 # and every other case must pass.
 NEW_RESULT_EDGE_MISSES := eco/new_result/edge_misses.txt
 
+# $(call edges_check,name,rtl files,arith file,folder,misses file,plusargs): the edge bench on one
+# release's RTL, against that release's list of known misses
+edges_check = mkdir -p $(4); \
+    $(call bench_sim,new_result_edges_tb,$(4)/edges.log,$(CELL_MODELS) $(2) $(3) tests/new_result_edges_tb.sv,$(6)); \
+    status=$$?; log=$(4)/edges.log; sed -i '/ Writing \| Reading /d' $$log; \
+    grep '^CASE \|^EDGES ' $$log; \
+    misses=$$(grep -v '^\#' $(5) | cut -d: -f1); \
+    unlisted=; for case in $$(sed -n 's/^CASE \([^:]*\): FAIL.*/\1/p' $$log); do \
+        echo " $$misses " | tr '\n' ' ' | grep -qw -- "$$case" || unlisted="$$unlisted $$case"; done; \
+    stale=; for case in $$misses; do grep -q "^CASE $$case: FAIL" $$log || stale="$$stale $$case"; done; \
+    if [ $$status -ne 0 ] || ! grep -q '^EDGES ' $$log || [ -n "$$unlisted" ] || [ -n "$$stale" ]; then \
+        echo "$(1): FAIL, simulator exit $$status, failed and not listed:$${unlisted:- none}," \
+            "listed and not failing:$${stale:- none}, see $$log"; tail -n 3 $$log; exit 1; \
+    fi; \
+    echo "$(1): every case passes but the listed misses:" $$misses
+
 new-result-edges: $(NEW_RESULT_SRC)/applied $(NEW_RESULT_EDGE_MISSES)
-	@mkdir -p $(NEW_RESULT_EDGES_OUT)
-	@$(call bench_sim,new_result_edges_tb,$(NEW_RESULT_EDGES_OUT)/edges.log,$(CELL_MODELS) $(NEW_RESULT_RTL) \
-	    $(NEW_RESULT_EDGES_SOURCES)); \
-	    status=$$?; log=$(NEW_RESULT_EDGES_OUT)/edges.log; sed -i '/ Writing \| Reading /d' $$log; \
-	    grep '^CASE \|^EDGES ' $$log; \
-	    misses=$$(grep -v '^#' $(NEW_RESULT_EDGE_MISSES) | cut -d: -f1); \
-	    unlisted=; for case in $$(sed -n 's/^CASE \([^:]*\): FAIL.*/\1/p' $$log); do \
-	        echo " $$misses " | tr '\n' ' ' | grep -qw -- "$$case" || unlisted="$$unlisted $$case"; done; \
-	    stale=; for case in $$misses; do grep -q "^CASE $$case: FAIL" $$log || stale="$$stale $$case"; done; \
-	    if [ $$status -ne 0 ] || ! grep -q '^EDGES ' $$log || [ -n "$$unlisted" ] || [ -n "$$stale" ]; then \
-	        echo "new-result-edges: FAIL, simulator exit $$status, failed and not listed:$${unlisted:- none}," \
-	            "listed and not failing:$${stale:- none}, see $$log"; tail -n 3 $$log; exit 1; \
-	    fi; \
-	    echo "new-result-edges: every case passes but the listed misses:" $$misses
+	@$(call edges_check,new-result-edges,$(NEW_RESULT_RTL),$(NEW_RESULT_SRC)/tb/clpc_arith.sv,$(NEW_RESULT_EDGES_OUT),$(NEW_RESULT_EDGE_MISSES),)
 
 # Each fault goes into its own copy of the patched RTL. The bench must end in EDGES FAIL, with
 # every case named before the colon on the fault's first line among those that failed, and the

@@ -163,3 +163,10 @@ low-power-equiv-release: $(LOW_POWER_SRC)/applied $(NEW_RESULT_SRC)/applied $(SR
 .PHONY: low-power-equiv-release
 
 endif
+
+# The new-result flag's edge cases on release 1.4's RTL (tests/new_result_edges_tb.sv)
+ifeq ($(filter $(abspath $(BUILD)),$(abspath $(LOW_POWER_BUILD)) $(abspath $(COMPACT_BUILD)) $(abspath $(NEW_RESULT_BUILD))),)
+low-power-edges: $(LOW_POWER_SRC)/applied low_power/edge_misses.txt
+	@$(call edges_check,low-power-edges,$(LOW_POWER_RTL),$(LOW_POWER_SRC)/tb/clpc_arith.sv,build/low_power/edges,low_power/edge_misses.txt,)
+.PHONY: low-power-edges
+endif
