@@ -251,17 +251,17 @@ test-views-check: $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/layout
 # Sign-off, from a clean build
 # Sign-off, from a clean build: the command, then our own checks (which go on after a miss)
 SIGNOFF_FLAGS ?=
-# Every level is rebuilt from a clean tree in three chains, which run side by side as
-# SIGNOFF_JOBS allows: release 1.0 and then the ECO level of release 1.1 on its routed database,
-# the derivative of release 1.2 and then release 1.3's metal-only change on it, and release
-# 1.4. The patched sources come first, since two chains read release 1.1's. Our own timing
-# checks of each level read the sign-off's parasitics of that level. The final DEFs of every
-# release must equal the recorded ones.
-SIGNOFF_JOBS ?= 2
+# Every level is rebuilt from a clean tree in four chains, which run side by side as
+# SIGNOFF_JOBS allows: release 1.5, release 1.0 and then the ECO level of release 1.1 on its
+# routed database, the derivative of release 1.2 and then release 1.3's metal-only change on
+# it, and release 1.4. The patched sources come first, since two chains read release 1.1's.
+# Our own timing checks of each level read the sign-off's parasitics of that level. The final
+# DEFs of releases 1.0 to 1.4 must equal the recorded ones.
+SIGNOFF_JOBS ?= 3
 signoff:
 	$(MAKE) clean
-	$(MAKE) eco-src new-result-src low-power-src $(SRAM_LEF)
-	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=recurse signoff-release-1.2 low-power-signoff signoff-release-1.0; \
+	$(MAKE) eco-src new-result-src low-power-src fast-src $(SRAM_LEF)
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=recurse fast-signoff signoff-release-1.2 low-power-signoff signoff-release-1.0; \
 	    status=$$?; $(MAKE) def-check || status=1; exit $$status
 
 signoff-release-1.0:
