@@ -188,6 +188,50 @@ fast-trial: $(LOW_POWER_SRC)/applied $(FAST_SRC)/applied scripts/unit_paths.tcl 
 
 .PHONY: fast-trial
 
+# Tests of the mutant survivors of release 1.4's extra draws (tests/survivors_tb.sv), on release
+# 1.4's RTL at its grade and on release 1.5's at the new one, and its hand-made fault
+SURVIVORS_OUT := build/fast/survivors
+SURVIVORS_RUNS := measure stamps window
+SURVIVORS_FAULTS := $(wildcard tests/survivors_faults/*.patch)
+
+# $(call survivors_run,rtl files,log folder,run,grade plusargs)
+survivors_run = $(call bench_sim,survivors_tb,$(2)/$(3).log,$(CELL_MODELS) $(1) tests/survivors_tb.sv,+test=$(3) $(4)); \
+    sed -i '/ Writing \| Reading /d' $(2)/$(3).log
+
+survivors-bench: $(FAST_SRC)/applied $(LOW_POWER_SRC)/applied
+	@mkdir -p $(SURVIVORS_OUT)/release_1.4 $(SURVIVORS_OUT)/release_1.5
+	@failed=; for run in $(SURVIVORS_RUNS); do \
+	    $(call survivors_run,$(LOW_POWER_RTL),$(SURVIVORS_OUT)/release_1.4,$$run,+core_divide=3 +period_ns=12.207); \
+	    $(call survivors_run,$(FAST_RTL),$(SURVIVORS_OUT)/release_1.5,$$run,+core_divide=2 +period_ns=8.138); \
+	    for release in 1.4 1.5; do log=$(SURVIVORS_OUT)/release_$$release/$$run.log; \
+	        if grep -q '^BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log; then \
+	            failed="$$failed $$run@$$release"; echo "$$run, release $$release: FAIL"; grep -m 1 '^BENCH FAIL' $$log; \
+	        else echo "$$run, release $$release: pass"; fi; \
+	    done; \
+	done; [ -z "$$failed" ] || { echo "survivors-bench: FAIL in:$$failed"; exit 1; }
+
+$(SURVIVORS_OUT)/faults/%.rpt: tests/survivors_faults/%.patch $(FAST_SRC)/applied FORCE
+	@rm -rf $(SURVIVORS_OUT)/faults/$* $@
+	@mkdir -p $(SURVIVORS_OUT)/faults/$*
+	@cp -r $(FAST_SRC)/rtl $(SURVIVORS_OUT)/faults/$*/
+	@dir=$(SURVIVORS_OUT)/faults/$*; \
+	    if ! patch -s -p1 -d $$dir < $<; then echo "$*: NOT caught, the fault does not apply" > $@; exit 0; fi; \
+	    runs=$$(head -n 1 $< | cut -d: -f1 | tr ',' ' '); \
+	    [ -n "$$runs" ] || { echo "$*: NOT caught, no runs named" > $@; exit 0; }; \
+	    passed=; for run in $$runs; do \
+	        $(call survivors_run,$(subst $(FAST_SRC)/rtl/,$$dir/rtl/,$(FAST_RTL)),$$dir,$$run,+core_divide=2 +period_ns=8.138); \
+	        grep -q '^BENCH FAIL' $$dir/$$run.log || passed="$$passed $$run"; \
+	    done; \
+	    if [ -z "$$passed" ]; then echo "$*: caught in" $$runs > $@; \
+	    else echo "$*: NOT caught, no BENCH FAIL in:$$passed" > $@; fi
+
+survivors-bench-test: $(patsubst tests/survivors_faults/%.patch,$(SURVIVORS_OUT)/faults/%.rpt,$(SURVIVORS_FAULTS))
+	@[ -n "$(SURVIVORS_FAULTS)" ] || { echo "no faults in tests/survivors_faults"; exit 1; }
+	@cat $^
+	@! grep -l 'NOT caught' $^ > /dev/null || { echo "survivors-bench-test: FAIL"; exit 1; }
+
+.PHONY: survivors-bench survivors-bench-test
+
 fast-clean:
 	rm -rf $(FAST_BUILD) build/fast build/fast_trial build/fast_trial_margin
 clean: fast-clean
@@ -210,3 +254,22 @@ test-met4-trace:
 	python3 -m pytest -q -p no:cacheprovider tests/met4_trace_test.py
 
 .PHONY: met4-trace test-met4-trace
+
+# Mutant draws on release 1.5's sources (default and seeds 1 and 2), counted with the locked
+# bench and the project's own benches (fast/function.toml); the runs go side by side under -j.
+FAST_MUTANT_OUT := build/fast/mutants
+FAST_MUTANT_SEEDS ?= default 1 2
+FAST_MUTANT_THREADS ?= 4
+FAST_MUTANT_RUNS := $(foreach seed,$(FAST_MUTANT_SEEDS),$(FAST_MUTANT_OUT)/mutants_$(seed).verdict)
+
+$(FAST_MUTANT_OUT)/mutants_%.verdict: $(FAST_SRC)/applied fast/function.toml tests/survivors_tb.sv tests/speed_grade_tb.sv
+	@mkdir -p $(@D)
+	@flags=$$([ $* = default ] || echo "--seed $*"); \
+	    signoff run fast/function.toml --only mutants -j $(FAST_MUTANT_THREADS) $$flags \
+	        --out $(FAST_MUTANT_OUT)/mutants_$* > $(FAST_MUTANT_OUT)/mutants_$*.log 2>&1; \
+	    tail -n 1 $(FAST_MUTANT_OUT)/mutants_$*.log | sed "s#^#$*: #" > $@
+
+fast-mutants: $(FAST_MUTANT_RUNS)
+	@cat $^
+
+.PHONY: fast-mutants
