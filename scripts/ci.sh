@@ -78,5 +78,25 @@ step mutant-forms-test python3 tests/mutant_forms_test.py build/ci/mutant_forms
 step low-power-flow make low-power-check-floorplan low-power-test-check-floorplan low-power-scan-crossings-check \
     low-power-check-chains low-power-test-check-chains
 
+step low-power-edges make low-power-edges
+
+# Release 1.5, the faster speed grade: its patched sources and model, the sign-off's bench with
+# the grade's patch, the rules, the hand-made faults of the grade's constants, the grade's own
+# bench and the survivors' bench with their faults, the table scripts' tests, and the level's
+# flow through placement with its checks
+step fast-src make fast-src
+step fast-model make fast-model
+step fast-function signoff run signoff/clpc_fast.toml --only lock,design,bench --out build/ci/fast_function
+step fast-rules make rules DESIGN_JSON=designs/clpc_fast.json RULES_OUT=build/ci/fast_rules
+step fast-faults make -j3 fast-faults THREADS=4
+step speed-grade-bench make speed-grade-bench
+step speed-grade-bench-test make -j3 speed-grade-bench-test THREADS=4
+step survivors-bench make survivors-bench
+step survivors-bench-test make survivors-bench-test
+step unit-paths-test python3 tests/unit_paths_test.py
+step met4-trace-test make test-met4-trace
+step fast-flow make fast-check-floorplan fast-test-check-floorplan fast-scan-crossings-check \
+    fast-check-chains fast-test-check-chains
+
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ] || { echo "failed: ${failures[*]}"; exit 1; }
