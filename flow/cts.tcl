@@ -462,6 +462,45 @@ for {set round 0} {$round < 10} {incr round} {
     estimate_parasitics -placement
 }
 
+# clk_core leaves balanced
+# Where a level asks for it, a leaf whose latest register at ss is early by more than a step
+# gets a delay buffer ahead of it, until every leaf ends within the step of the latest leaf.
+# The bank gates stand in the place of regional buffers and end their branches late, which
+# leaves the free leaves of the same branch early.
+proc leaf_latency {leaf} {
+    set latest 0.0
+    foreach pin [[[$leaf findITerm X] getNet] getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set arrival [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return $latest
+}
+
+set leaf_delays 0
+if {$clock_leaf_step ne {}} {
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[regexp {_leaf_[0-9]+$} [$inst getName]] && [$inst findITerm X] ne "NULL"} { lappend leaves $inst }
+    }
+    for {set round 0} {$round < 6} {incr round} {
+        set latencies [lmap leaf $leaves {leaf_latency $leaf}]
+        set latest [tcl::mathfunc::max {*}$latencies]
+        set moved 0
+        foreach leaf $leaves latency $latencies {
+            if {$latest - $latency < $clock_leaf_step} continue
+            insert_buffer -buffer_cell $clock_branch_buffer -load_pins [list [$leaf getName]/A] \
+                -buffer_name clk_core_leaf_delay -net_name clk_core_leaf_delay
+            incr leaf_delays
+            incr moved
+        }
+        puts [format "clk_core leaves: latest %.3f ns, earliest %.3f ns, %d delayed" $latest \
+            [tcl::mathfunc::min {*}$latencies] $moved]
+        if {!$moved} break
+        estimate_parasitics -placement
+    }
+}
+
 # Clock ports far from their root
 # A small tree has its root among its sinks, which can leave the wire from the pin too long
 # for the slew limit at ss (clk_host runs 620 um from the south edge). Such a port gets a
@@ -553,7 +592,7 @@ while {1} {
     lassign [crossing_latency] core_mean core_min core_max core_count dfe_mean dfe_min dfe_max dfe_count
     puts [format "crossing flops: clk_core %d at %.3f ns (%.3f to %.3f), clk_dfe %d at %.3f ns (%.3f to %.3f)" \
         $core_count $core_mean $core_min $core_max $dfe_count $dfe_mean $dfe_min $dfe_max]
-    if {$core_mean - $dfe_mean < $crossing_match_step} break
+    if {$core_mean - $dfe_mean + $crossing_match_offset < $crossing_match_step} break
     incr chain_length
     if {$chain_length > 20} { error "clk_dfe delay chain does not converge" }
     chain_buffer $dfe_port clk_dfe_delay

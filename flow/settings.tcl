@@ -121,6 +121,12 @@ set clock_trunk_reach 900
 # Early clk_core branches are delayed by these until within a step of the latest.
 set clock_branch_buffer sky130_fd_sc_hd__clkbuf_2
 set clock_branch_step 0.13
+# Early clk_core leaves are delayed by the same buffers until within this step of the latest
+# leaf, where a level sets it.
+set clock_leaf_step {}
+# How much later than clk_core the DFE tree aims at the crossing flops on the placement
+# estimate, where a level sets it, for the gap between that estimate and extraction.
+set crossing_match_offset 0.0
 
 # Timing repair
 # Hold is repaired with a margin at every corner and mode, because the estimate after the

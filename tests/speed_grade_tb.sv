@@ -125,6 +125,7 @@ module speed_grade_tb;
     if (reason == "" && failures == 0 && cases_run == cases_planned && cases_passed == cases_planned) begin
       $display("BENCH PASS %s", detail);
       $finish;
+      return;
     end
     if (reason != "") fail(reason);
     if (failed_cases != "") detail = {detail, ", failed:", failed_cases};
