@@ -123,7 +123,8 @@ module speed_grade_tb;
   task automatic verdict(input string reason = "");
     string detail = $sformatf("%0d of %0d cases passed in %0.3f ms", cases_passed, cases_planned, $realtime / 1e6);
     if (reason == "" && failures == 0 && cases_run == cases_planned && cases_passed == cases_planned) begin
-      $display("BENCH PASS %s", detail);
+      $display("%s", detail);
+      $display("BENCH PASS");
       $finish;
       return;
     end

@@ -1,0 +1,300 @@
+Faster speed grade
+==================
+
+Release 1.5 runs release 1.4's function and clock gates with clk_core at
+8.138 ns (122.88 MHz, the PLL divided by 2) in release 1.2's outline, as
+level clpc_fast. Unless a row names a trial, figures come from the layouts of
+the development build named in the run table at the end.
+
+Trial
+-----
+
+Release 1.4's sources were synthesized at 8.138 ns and placed in the level's
+outline, with scan flops, clock gates, 5% OCV and 0.37 ns of uncertainty in
+(``make fast-trial``, build/fast_trial). The tables count the clk_core
+endpoints under 0.6 ns of slack by unit at ss with ideal clocks, and give each
+unit's worst path: cells between the launching and the capturing register,
+logic levels (the same without buffers) and arrival. "Before setup repair" is
+placed and design-repaired but not yet setup-repaired, so that the paths are
+the synthesized logic's own.
+
+Before setup repair (83 failing endpoints, worst -0.562 ns):
+
+===========  =======  ============  ==============  ========  =====  ============  ===================================================
+unit         failing  under 0.6 ns  worst slack ns  delay ns  cells  logic levels  worst path
+===========  =======  ============  ==============  ========  =====  ============  ===================================================
+u_ls         40       155           -0.562          7.802     21     18            u_ls.fb[13] to u_ls.low_qq[21]
+u_regfile    11       38            -0.459          7.743     14     8             u_host_bridge.access_addr[6] to u_regfile.peak_threshold[3]
+u_corr       12       328           -0.242          7.511     17     16            u_corr.tap_i[19][1] to lane 19 product_im[11]
+u_gain       6        83            -0.230          7.523     22     20            u_gain.count[3] to u_gain.x[31]
+u_sequencer  12       109           -0.219          7.487     17     12            u_sequencer.offset_count[15] to last_energy[12]
+u_refine     1        17            -0.086          7.367     21     19            u_peak.peak_mag[0] to u_refine.curvature[19]
+u_peak       1        110           -0.002          7.268     23     20            u_peak.peak_mag[1] to u_peak.peak_mag[26]
+u_farrow     0        82            0.037           7.242     16     15            t_copy[2][2] to h0[18] (part 1)
+u_mem        0        4             0.162           7.267     16     15            u_mem.start_pointer[0] to ring_select_n[0]
+===========  =======  ============  ==============  ========  =====  ============  ===================================================
+
+After the placement stage's own repair the worst was -0.375 ns in u_regfile,
+with 23 endpoints failing in u_regfile, u_ls and u_corr.
+
+The paths were not deep. The worst in u_ls is one 7 x 16 partial product
+behind 1.3 ns of buffering from the pair register's fan-out, u_regfile's is
+the address decode in front of the write enables, and u_sequencer's is a
+16-bit zero test of the offset counter that sits in front of every register
+load through the abandon. The synthesis log gives the cause of the rest:
+"the clock of 8.14 ns is met with 0.01 ns to spare, by an estimate of the
+layout". Synthesis builds every path out to the whole period and spends the
+rest on area, and its estimate leaves out the scan flops' setup (0.47 to
+0.52 ns at ss) and the buffers of placement's repair. In a separate test a
+12-bit register-to-register add at 8.138 ns came out as a ripple of full
+adders arriving at 7.82 ns, and the same 23-bit add arrived at 7.35, 4.42 and
+2.89 ns at clocks of 8.138, 5 and 3 ns.
+
+So the stages were planned from a second trial, the same sources with 12% of
+the period kept free in synthesis (build/fast_trial_margin):
+
+============  =======  ============  ==============  ========  =====  ============
+unit          failing  under 0.6 ns  worst slack ns  delay ns  cells  logic levels
+============  =======  ============  ==============  ========  =====  ============
+u_sequencer   0        12            0.118           7.158     17     12
+u_peak        0        1             0.333           6.965     24     22
+u_ls          0        9             0.340           6.904     18     16
+u_gain        0        4             0.398           6.851     21     19
+u_fb_capture  0        1             0.453           6.565     1      0
+u_corr        0        2             0.535           6.893     17     15
+u_regfile     0        2             0.588           6.683     15     8
+============  =======  ============  ==============  ========  =====  ============
+
+The margin cost 0.8% of cell area (2,665,380 to 2,685,896 um^2 in synthesis)
+and 10% more cells (41,878 to 46,273), as synthesis took faster, smaller
+cells. That trial placed at +0.320 ns after the placement stage, routed at
++0.233 ns on the flow's extraction and signed off at +0.248 ns at ss, with
+every timing check of the sign-off passing.
+
+Stages by unit
+--------------
+
+Each unit's stage is at its own cut, and the control that follows the data is
+delayed with it. Flops are those of the synthesized netlist.
+
+=============  ==============================================================  =========  =====  ========================
+unit           stage                                                           latency    flops  placed worst, no margin
+                                                                               1.4 to 1.5         before and after (ns)
+=============  ==============================================================  =========  =====  ========================
+regfile        address decode registered one-hot, loaded every cycle from      1 to 1     25     +0.249 to +1.080
+               the held address; writes and reads act in the access_done
+               cycle
+sequencer      offset and capture counter tests registered from the next       unchanged  5      +0.148 to +0.899
+               count; energy compare in two registered halves
+gain_update    each CORDIC step in two cycles (shift, then add), inside the     88 to 88   65     -0.671 to -0.095
+               32 run cycles that the multiplier already takes
+peak_search    each square in its own cycle; the peak compare one cycle        4 to 6     117    -0.002 to +0.551
+               ahead, with a forward of the sample that the running peak
+               takes in that cycle
+refine         curvature 2P - (L + R) in two steps                             37 to 37   33     +0.171 to 0.000
+ref_tap        the strobe waits a core cycle (see "The strobe at a DFE         2 to 3     1      -
+               reset")
+=============  ==============================================================  =========  =====  ========================
+
+Latencies are from access to access_done (regfile), the last lag in to done
+(peak_search), start to done (gain_update, refine) and the strobe's first
+clk_core sample to the sequencer's strobe (ref_tap). The stages add 2 cycles
+to the search (STAGE_CYCLES, counted in T_MAX) and the strobe's cycle moves
+the capture start one cycle later. Registers went from 7,265 to 7,511.
+
+With the margin every unit above clears +0.55 ns before repair. The units
+left unchanged:
+
+* corr_lane and corr_array. One stage was built and measured: the four 6 x 6
+  partial products registered and each 23-bit accumulator split 12 and 11
+  with a 2-bit registered carry (541 flops, the search one cycle longer).
+  u_corr placed worse, -0.28 to -0.47 ns without the margin and +0.54 to
+  +0.40 ns with it, since synthesis rebuilt the shorter halves as slower
+  ripple chains. It was not taken.
+* farrow, ls_accum and the divider: +0.34 to +0.54 ns or more with the
+  margin, with their worst paths in a single multiply or add between
+  registers.
+
+The strobe at a DFE reset
+-------------------------
+
+The grade's bench failed reset_dfe until the ref_tap stage went in. The
+boundary register takes dfe_slot on the clk_dfe edge where the DFE reset
+synchronizer asserts, and in_reset follows on the next clk_dfe edge. At 4:3
+the sequencer judged the strobe in a cycle after the core had copied
+in_reset. At 2:1 the core edge that would copy it comes 0.1 ns before that
+clk_dfe edge, so the sequencer saw the strobe a cycle before the reset,
+counted it as ignored during a measurement, and while idle started a
+measurement inside the DFE reset. From a probe of a scratch copy of the bench:
+
+.. code-block:: text
+
+   release 1.4, DFE reset while idle
+   PROBE 24711 core strobe (dfe_in_reset 1) state 0
+   release 1.5 before the fix
+   PROBE 28575 core strobe (dfe_in_reset 0) state 0
+   PROBE 28576 state 0 -> 1, core dfe_in_reset -> 1
+   release 1.5
+   PROBE 28576 core strobe (dfe_in_reset 1) state 0
+
+With the strobe a cycle later the sequencer sees both together and ignores
+the strobe. At 4:3 the earlier releases take such a strobe in one of the
+three phases of the clock frame; the locked bench's strobe lands in another
+phase, so they pass. This is listed for releases 1.0 to 1.4.
+
+Constants
+---------
+
+================  ==============  ============  =====================================
+figure            releases 1.0    release 1.5   stands for
+                  to 1.4
+================  ==============  ============  =====================================
+SLOT              40,960          61,440        0.5 ms
+OFFSET_MIN        1,400           2,100         1,050 samples
+CAPTURE_LIMIT     2,048           3,072         1,536 samples
+STAGE_CYCLES      0               2             the peak search's two stages
+T_MAX             17,143          18,169        CAPTURE_LIMIT + 13 x 1,043 +
+                                                STAGE_CYCLES + 1,536
+OFFSET_MAX        23,561          43,015        SLOT - T_MAX - 256
+================  ==============  ============  =====================================
+
+They are parameters of regfile and sequencer, set from the top's CORE_DIVIDE
+(3 and 2). Hand-made faults that leave OFFSET_MIN, the capture limit or the
+slot at release 1.4's values are each caught by the locked bench with the
+grade's patch (``make fast-faults``): OFFSET_MIN in registers and
+reset_core, the capture limit in reset_fb and reset_host (captures with gaps
+time out), the slot in registers. The grade's own bench catches the same
+three and six more (``make speed-grade-bench-test``).
+
+Bench and model
+---------------
+
+The grade's patch keeps every figure that stands for a time or a number of
+samples and counts it again at two clk_core cycles to a sample. Figures that
+count steps of the datapath or the core's own cycles stay. The PLL tick of
+the bench becomes half of +period_ns, clk_core is high for one tick and low
+for one, and clk_dfe keeps its four ticks, now two core periods, 0.1 ns late.
+
+=============================================  ========================  ==================================  ==========================================
+figure                                         release 1.4               release 1.5                         derivation
+=============================================  ========================  ==================================  ==========================================
+PLL tick                                       period / 3                period / 2                          clk_core is the PLL divided by 2
+clk_core waveform                              2 ticks high, 1 low       1 tick high, 1 low                  a divide-by-2 is symmetric
+SLOT_CYCLES                                    40,960                    61,440                              0.5 ms
+OFFSET_MIN                                     1,400                     2,100                               1,050 samples
+capture (CAPTURE_CYCLES)                       1,366                     2,048                               1,024 samples
+CAPTURE_LIMIT                                  2,048                     3,072                               1,536 samples
+STAGE_CYCLES                                   none                      2                                   the interface's value
+t_max, offset_max at 20 lanes                  17,143, 23,561            18,169, 43,015                      as the interface
+first STATUS look of a measurement             offset + 2,300            offset + 3,450                      1,725 samples, past the capture limit
+start of STATUS polling                        offset + 1,166 + search   offset + CAPTURE_CYCLES - 200       200 cycles before the search ends
+                                                                         + search
+UPDATE_CYCLES lower bound                      offset + 1,366 + search   offset + CAPTURE_CYCLES + search    capture and search at least
+SEARCH_CYCLES upper bound                      search + 64               search + STAGE_CYCLES + 64          the added stages
+idle watch without a strobe                    1,500                     2,250                               18.3 us
+offset written by core_pulse                   1,500                     2,250                               1,125 samples
+offset before the load-edge reset              3,000                     4,500                               2,250 samples
+core reset in the search (reset_core)          offset + 4,000            offset + CAPTURE_CYCLES + 2,634     the same beat of the search
+core period in core_pulse_before_load          3 ticks                   2 ticks                             one clk_core period
+window read of measure_with_readback           offset + 200              offset + 300                        150 samples into the capture
+DFE reset in the search                        offset + 3,000            offset + CAPTURE_CYCLES + 1,634     the same beat of the search
+SEARCH_TAIL                                    7                         7 + STAGE_CYCLES                    placed in simulation
+EARLY_LEAST_SQUARES                            89                        87 + STAGE_CYCLES                   placed in simulation
+GAIN_STEP_RESET                                17,436                    18,816 + STAGE_CYCLES               placed in simulation
+feedback reset in the capture                  offset + 400              offset + 600                        300 samples into the capture
+offset of reset_host                           3,000                     4,500                               2,250 samples
+wait before the cut host write                 2,000                     3,000                               1,500 samples
+stalled fb_valid (abandon)                     offset - 200 to + 2,600   offset - 300 to + 3,900             150 samples before, 1,950 after the start
+strobe in the capture (strobes)                offset + 600              offset + 900                        450 samples in
+strobes in the search and least squares        1,366 in the sum          CAPTURE_CYCLES in the sum           the capture is 1,024 samples
+CAPTURE_OFFSET clamp list (registers)          1,399, 1,400,             2,099, 2,100,                       either side of the grade's minimum;
+                                               0x1_0000 + 5,000          0x1_0000 + 7,500                    3,750 samples
+host window read (registers)                   offset + 100              offset + 150                        75 samples in
+strobe placement (strobe_in_frame, cases,      the next 4:3 frame edge   the next edge, one edge steps       no frame at 2:1
+new_result trials)
+host reset inside a hold (rf_hold)             2,000                     3,000                               1,500 samples after the strobe
+UPDATE_GUESS (new_result)                      17,528                    18,911 + STAGE_CYCLES               read back as UPDATE_CYCLES in simulation
+core reset in mid-traffic (new_result)         offset + 2,500            offset + CAPTURE_CYCLES + 1,134     the same beat of the search
+model capture in measurement_cycles            1,370                     2,052                               the 1,024-sample capture and 4 cycles
+model test late-result offset                  20,000                    40,000                              still a late result at 12 lanes
+=============================================  ========================  ==================================  ==========================================
+
+Reset tests' steps as read from a probe of STATE in a scratch copy of the
+bench (the committed bench does not reach inside the design). Cycles count
+from the bench's strobe_cycle; a DFE or feedback reset counts where the core
+first sees it, a core or host reset where the pin falls.
+
+============================================  =================================  =================================
+run, step                                     release 1.4                        release 1.5
+============================================  =================================  =================================
+reset_core, core reset in the search          +5,402, STATE 3, 2,634 in          +6,784, STATE 3, 2,632 in
+reset_core, one-cycle pulse at the load       core in reset at the load,         the same
+                                              COUNT_LOADS 0
+reset_dfe, DFE reset in the search            +4,407, STATE 3                    +5,793, STATE 3
+reset_dfe, strobes inside the DFE resets      not counted                        not counted (after the ref_tap
+                                                                                 stage)
+reset_dfe, end of the search (SEARCH_TAIL)    +16,340, STATE 3, 13 after the     +17,727, STATE 3, 16 after the
+                                              last pass, 14 before the peak      last pass, 13 before the peak
+reset_dfe, early least squares                +16,421, STATE 5, 28 into the      +17,807, STATE 5, 28 into the
+                                              pass                               pass
+divider, gain step (GAIN_STEP_RESET)          +17,443, STATE 6, 2 into the       +18,829, STATE 6, 3 into the
+                                              step, division after the abandon   step, division after the abandon
+reset_fb and rf_hold, feedback reset          +1,803, STATE 2, 300 samples in    +2,703, STATE 2, 300 samples in
+reset_host, host resets                       +2,032 to +2,184, STATE 1          +3,044 to +3,249, STATE 1
+rf_hold, host reset inside a hold             +2,005, STATE 2                    +3,008, STATE 2
+rf_hold, DFE reset in a held measurement      +4,408, STATE 3                    +5,793, STATE 3
+new_result, DFE reset in the search           +4,407, STATE 3                    +5,793, STATE 3
+new_result, core reset in mid-traffic         +3,902, STATE 3                    +5,284, STATE 3
+strobes, strobes inside a measurement         STATE 1, 1, 2, 3 and 5             the same
+============================================  =================================  =================================
+
+A DFE reset reaches the core only every other clk_core cycle, since it is
+synchronized on clk_dfe, so the end-of-search point lands 13 cycles before
+the peak (14 at release 1.4) and the gain-step point 3 cycles into the step
+(2 before). Both keep what the tests are for. All 12 runs pass on the grade's
+RTL, workload FIGURE update_cycles 59,827 (1,613 cycles inside the slot) and
+search_cycles 13,588; the rules of tb/clpc_rules.sv hold in every run; the
+model's tests pass (100). With the core period of core_pulse_before_load left
+at 3 ticks reset_core fails on COUNT_LOADS 1, as the review found.
+
+The review's S1 case (the offset clamped up, the first feedback sample sent
+with the old gain) is not caught by the locked bench's reset_dfe at the grade:
+with OFFSET_MIN at 1,400 that run passes, because it writes the bench's own
+2,100. The grade's own bench catches it in clamp, where a measurement at an
+offset clamped up from 0 with a 1,000-sample loop delay must hold no sample
+sent with the old gain. The review's S2 remark that an ordinary capture times
+out at 2,048 cycles held only with clk_fb drifting against the slot: at a
+fixed phase the captures filled on cycle 2,048 exactly, which the limit still
+lets complete.
+
+The grade's own bench
+---------------------
+
+tests/speed_grade_tb.sv (``make speed-grade-bench``) runs five cases at the
+grade, scoring each result with the bench's arithmetic on the windows that
+CAPTURE_STAMP locates:
+
+==============  ===================================================================  ====
+run             checks                                                               time
+==============  ===================================================================  ====
+back_to_back    four accepted measurements in full consecutive slots, offsets        1.1 s
+                2,100 to 2,103, clk_fb drifting 15 periods a slot; each gain loaded
+                on the second clk_dfe edge after its strobe
+abandon         causes 7 (at and one above ENERGY, and the split compare's halves),  0.8 s
+                0, 4 and 1, each counted, gain unchanged, no load
+resets          clk_core resets on the access pulse and on the registered decode of  1.0 s
+                a write, in the gain step; clk_host resets 2 to 5 cycles into a
+                write; a clk_dfe reset and a clk_fb reset in the capture; each
+                followed by a scored measurement
+offset_max_gaps OFFSET_MAX read back as 43,015; gaps of 512 and 513 samples at       1.4 s
+                OFFSET_MAX and OFFSET_MAX - 1, the first completing and the second
+                timing out; the completing ones write the shadow before the next
+                strobe and load on it
+clamp           reset value 2,100; eleven writes read back clamped; the S1 case      0.3 s
+==============  ===================================================================  ====
+
+Nine hand-made faults in fast/bench_faults are each caught in the run they
+name (``make speed-grade-bench-test``). Two one-cycle-late faults are caught
+by no bench that drives the pins: energy_checked a cycle late, and the
+register file's write a cycle late. No document ties those events to a pin
+cycle.
