@@ -9,8 +9,11 @@ those, so each was checked here against the design with the test named in
 its row. The plans for the compact outline of release 1.2 and the
 metal-only change of release 1.3 were reviewed in the same way, which gave
 D1 to D3 and M1 to M3, and so was the power recovery of release 1.4, which
-gave L1 to L5. N1 to N5 are findings of the review of release 1.3's results. The state column says where each stands at the
-commit that last changed this file.
+gave L1 to L5. N1 to N5 are findings of the review of release 1.3's results.
+The plan for the faster speed grade of release 1.5 gave S1 to S3 of its own
+section (not the first reading's S1 to S6), and the review of release 1.4's
+results gave P1 to P3. The state column says where each stands at the commit
+that last changed this file.
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +474,116 @@ Review of release 1.3's results
        at the register port (the core reset cases by probes), and three
        hand-made faults
      - ``make new-result-edges`` and ``make new-result-edges-test`` (in CI)
-     - closed, with one listed miss: COMMAND 3 in a result's cycle leaves
-       COUNT_UPDATES at 1, where the bench reads the interface's "the clear
-       wins" for the result's cycle and the RTL counts one cycle later; the
-       flag itself behaves as specified in all seven cases
+     - closed: the interface now states the outcome of COMMAND 3 in a
+       result's cycle (P3), and all seven cases pass on releases 1.3 and 1.4
+
+Faster speed grade (release 1.5)
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 25 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix in the plan
+     - test or run
+     - state
+   * - S1
+     - OFFSET_MIN stayed at 1,400 cycles, 700 samples at 2:1. With a loop
+       delay of 1,000 samples and the offset clamped up, the first feedback
+       samples were sent with the old gain, and after a DFE reset the ring
+       held too few fresh samples at the capture start.
+     - high
+     - OFFSET_MIN is 1,050 samples, 2,100 cycles at the grade, an RTL
+       parameter set by the grade, with both grades' values in the interface,
+       the bench and the model
+     - the locked bench with the grade's patch (registers and reset_core read
+       the reset value; hand-made fault caught, ``make fast-faults``); the
+       grade's own bench, clamp case: a measurement at an offset clamped up
+       from 0 with a 1,000-sample loop delay holds no sample sent with the
+       old gain (``make speed-grade-bench-test``)
+     - closed. The locked bench's reset_dfe passes with the old value, since
+       it writes the bench's own 2,100; the registers run and our clamp case
+       catch it instead
+   * - S2
+     - The capture limit and T_MAX were 4:3 figures. Scaled alone they broke
+       the bench's OFFSET_MAX, and with T_MAX left a capture with gaps at
+       OFFSET_MAX wrote the shadow after the next strobe.
+     - high
+     - capture limit 3,072 (1,536 samples), T_MAX with STAGE_CYCLES (2),
+       OFFSET_MAX 43,015, all RTL parameters stated alike in the interface,
+       bench and model
+     - the workload's and registers' CAPTURE_OFFSET checks; the grade's own
+       bench, offset_max_gaps: gaps of 512 and 513 samples at OFFSET_MAX and
+       one below, one completing and one timing out each, the completing
+       ones writing the shadow before the next strobe
+     - closed. An ordinary capture timed out at 2,048 cycles only with clk_fb
+       drifting (back_to_back); at a fixed phase it filled on cycle 2,048
+   * - S3
+     - The bench patch was to change clocks and the slot only, but
+       core_pulse_before_load, SEARCH_TAIL, EARLY_LEAST_SQUARES and
+       GAIN_STEP_RESET count cycles for a time, and the model kept 40,960,
+       1,400 and a 1,370-cycle capture.
+     - high
+     - every figure that counts cycles for a time or a sample count derived
+       again and placed again in simulation; no check removed or loosened
+     - every bench run at the grade on the RTL and both netlists (sign-off
+       bench and gatesim); each reset test's step read from a probe and
+       listed in run record "Faster speed grade"; the model's tests
+     - closed
+
+Review of release 1.4's results
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 25 20 10
+
+   * - id
+     - finding
+     - severity
+     - fix, or reason for none
+     - test or run
+     - state
+   * - P1
+     - met4 along the west edges of reference SRAMs 3 and 0 went from no
+       gcell over 100% in release 1.2 to 33 in release 1.4, untraced.
+     - gap
+     - traced by unit and kind: the growth is u_mem's ring write data
+       (ring_wdata) and the reference read mux, placed anew, not the clock
+       gates, whose gated clocks carry no met4 there and whose enables add
+       under 1,000 um. Of the 33 gcells, 20 lie in that column. At the grade
+       the column carries the write data and the read mux, not the SRAM read
+       stage, which has 1.4 ns of slack at ss, so the placement was kept
+     - ``make met4-trace`` (scripts/met4_trace.py, with its test in CI),
+       run record "Faster speed grade", section "met4 beside the reference
+       SRAMs"
+     - traced; no layout change. Release 1.5's column is hotter still and
+       routes clean, listed as a weakness
+   * - P2
+     - Release 1.4's extra mutant draws (seeds 1 and 2) left survivors in
+       release 1.3's code with no test.
+     - gap
+     - a bench of our own, tests/survivors_tb.sv, kills 9 of them (7 in the
+       draws over all modules, 2 in control); the others have worked cases
+       in run record "Faster speed grade", and three stay: energy_checked
+       inverted, COUNT_UPDATES bit 7 stuck and the divider's busy stuck
+     - ``make survivors-bench`` and its fault (in CI); the sign-off's mutant
+       check with the bench as an extra bench, seeds 1 and 2 on release 1.4
+       and on release 1.5's sources (``make fast-mutants``)
+     - closed with three listed survivors
+   * - P3
+     - The interface did not say what COUNT_UPDATES and UPDATE_CYCLES_MAX
+       read when COMMAND 3 is written in a result's cycle.
+     - gap
+     - the result wins in every register that records it, as it already
+       wins NEW_RESULT: COUNT_UPDATES reads 1 and UPDATE_CYCLES_MAX that
+       result's UPDATE_CYCLES, since both take a result a cycle after the
+       flag; a clear in the next cycle clears all three
+     - ``make new-result-edges`` (release 1.3) and ``make low-power-edges``
+       (release 1.4), with a new hand-made fault that drops the count
+     - closed for releases 1.3 and 1.4. The edge bench places its events in
+       the 4:3 frame and does not align at 2:1, so it was not run on release 1.5;
+       listed
