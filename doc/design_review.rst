@@ -556,7 +556,7 @@ Review of release 1.4's results
        gates, whose gated clocks carry no met4 there and whose enables add
        under 1,000 um. Of the 33 gcells, 20 lie in that column. At the grade
        the column carries the write data and the read mux, not the SRAM read
-       stage, which has 1.4 ns of slack at ss, so the placement was kept
+       stage, which has 1.8 ns of slack at ss, so the placement was kept
      - ``make met4-trace`` (scripts/met4_trace.py, with its test in CI),
        run record "Faster speed grade", section "met4 beside the reference
        SRAMs"

@@ -298,3 +298,47 @@ name (``make speed-grade-bench-test``). Two one-cycle-late faults are caught
 by no bench that drives the pins: energy_checked a cycle late, and the
 register file's write a cycle late. No document ties those events to a pin
 cycle.
+
+met4 beside the reference SRAMs
+-------------------------------
+
+Release 1.4's map showed 33 met4 gcells over 100% of their tracks where
+release 1.2 had none, along the west edges of reference SRAMs 3 and 0.
+``make met4-trace`` (scripts/met4_trace.py) lists every net with met4 in a
+band 60 um west of each SRAM, run 82 um past it so that the two bands meet,
+by unit and kind, in the three routed layouts:
+
+================  =======  =====  ========  ========  ====  =====
+SRAM              release  nets   met4 um   peak use  >90%  >100%
+================  =======  =====  ========  ========  ====  =====
+u_mem.u_ref_ram3  1.2      179    16,756    1.000     21    0
+u_mem.u_ref_ram3  1.4      184    21,081    1.143     22    6
+u_mem.u_ref_ram3  1.5      161    22,716    1.100     20    2
+u_mem.u_ref_ram0  1.2      124    13,039    1.000     13    0
+u_mem.u_ref_ram0  1.4      192    19,674    1.255     35    14
+u_mem.u_ref_ram0  1.5      229    24,111    1.414     119   72
+================  =======  =====  ========  ========  ====  =====
+
+Of release 1.4's 33 gcells, 20 lie in this column (13 beside the two SRAMs
+and 7 in the gap between them); the rest are among the south arm's logic.
+The growth is not the clock gates: their gated clocks carry no met4 in the
+bands and their enables, the old csb0 nets from ring_select_n, add 287 and
+335 um. It is u_mem's ring write data, placed anew. In release 1.2 ring_wdata
+sat beside ref_ram0's upper half (median y 1,497 um), and in release 1.4 in
+line with the DFE pins (y 1,137 to 1,193 um), so its 32 bits run north beside
+ref_ram0 as well as south beside ref_ram3: 1,413 to 6,129 um in ref_ram0's
+band. The reference read mux from ring_read[2] and [3] to out_ref grew from
+3,643 to 5,474 um beside ref_ram3. Signals whose driver or loads moved by more
+than 50 um account for all of the growth. Taking ring_wdata out of the bands
+without rerouting leaves ref_ram3's band with no gcell over 90% and ref_ram0's
+with one.
+
+At release 1.5 the wires in the column carry the ring's write data, its
+address and the read mux. The SRAM read stage itself (dout0 to the read
+registers at the spine) has 1.847 ns of slack at ss (``make fast-read-stage``),
+and the full-cycle stage from the read registers on is not among the 20 worst
+paths, so the placement and channels were kept. Release 1.5's column is hotter still beside ref_ram0
+(ring write data 10,859 um), and it routes with no violation. If a later
+release needs the room, the trace points at ring_wdata: a copy for each
+SRAM pair beside its data pins, or the bank kept beside ref_ram0 as in
+release 1.2.

@@ -273,3 +273,14 @@ fast-mutants: $(FAST_MUTANT_RUNS)
 	@cat $^
 
 .PHONY: fast-mutants
+
+# The SRAM read stage of release 1.5 at ss on the sign-off's parasitics: the ten worst paths
+# from clk0 to the read registers, and the worst in full
+fast-read-stage:
+	@mkdir -p $(FAST_CHECK_OUT)
+	CHECK_CORNER=ss CHECK_MODES=func CHECK_DEF=$(FAST_BUILD)/6_final.def \
+	    CHECK_SPEF=$(FAST_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef CHECK_FIGURES=$(FAST_CHECK_OUT)/sram_read_ss.txt \
+	    FLOW_LEVEL=clpc_fast BUILD_DIR=$(FAST_BUILD) $(call layout_check,scripts/sram_read_paths.tcl,$(FAST_CHECK_OUT)/sram_read_ss.log)
+	@cat $(FAST_CHECK_OUT)/sram_read_ss.txt
+
+.PHONY: fast-read-stage
