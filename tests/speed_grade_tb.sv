@@ -382,6 +382,7 @@ module speed_grade_tb;
   int radio_delay = 100;
   int radio_frac = 20;
   longint radio_loop = 4096;
+  bit radio_turn = 0;
 
   // Model case injected in place of the streams
   bit inject = 0;
@@ -568,7 +569,9 @@ module speed_grade_tb;
   endtask
 
   // Radio: each sent sample scaled by the gain word and RF step at the pins, delayed by
-  // radio_delay + radio_frac/64 samples with linear interpolation, loop gain in Q16, 12-bit ADC
+  // radio_delay + radio_frac/64 samples with linear interpolation, loop gain in Q16, 12-bit ADC,
+  // and turned by a quarter (i, q to -q, i) while radio_turn is set, so that the result rests on
+  // the imaginary part of the least-squares sum
   always @(posedge clk_fb) begin
     longint source;
     longint mixed_i;
@@ -587,6 +590,10 @@ module speed_grade_tb;
       mixed_q = (64 - radio_frac) * tx_q[source % HISTORY] + radio_frac * tx_q[(source - 1) % HISTORY];
       value_i = int'(sat((mixed_i * radio_loop + (1 << 21)) >>> 22, 12));
       value_q = int'(sat((mixed_q * radio_loop + (1 << 21)) >>> 22, 12));
+      if (radio_turn) begin
+        value_i = int'(sat((-mixed_q * radio_loop + (1 << 21)) >>> 22, 12));
+        value_q = int'(sat((mixed_i * radio_loop + (1 << 21)) >>> 22, 12));
+      end
     end
     valid = streams_on && !fb_hold && !(fb_index >= stall_from && fb_index < stall_to);
     if (inject && valid && fb_count >= inject_fb_g0 && fb_count < inject_fb_g0 + 1024) begin
@@ -1009,7 +1016,7 @@ module speed_grade_tb;
     int first;
     int offsets[4] = '{OFFSET_MIN, OFFSET_MIN + 1, OFFSET_MIN + 2, OFFSET_MIN + 3};
     int words[$];
-    begin_case("back_to_back", "four measurements in consecutive slots, each loaded at the next strobe");
+    begin_case("back_to_back", "four measurements in consecutive slots, two through a turned radio, each loaded at the next strobe");
     radio_loop = 3000;
     configure(offsets[0]);
     fill_ring();
@@ -1028,6 +1035,10 @@ module speed_grade_tb;
       expect_equal($sformatf("slot %0d: COUNT_ACCEPTED", k), d.accepted, k);
       expect_equal($sformatf("slot %0d: COUNT_LOADS", k), d.loads, k - 1);
       if (k < 4) begin
+        // Slots 2 and 4 come through a radio turned by a quarter, and slot 4 at a tenth of the
+        // loop gain, so that the low bits of the imaginary sum reach LAST_RATIO
+        radio_turn = k % 2;
+        if (k == 3) radio_loop = 300;
         reg_write(A_CAPTURE_OFFSET, offsets[k]);
         strobe_at(first + k * SLOT_EDGES, ACCEPTED);
       end else begin
@@ -1036,6 +1047,7 @@ module speed_grade_tb;
         strobe_at(first + k * SLOT_EDGES, IGNORED);
       end
     end
+    radio_turn = 0;
     wait_dfe(4);
     if (gain_word != words[$])
       fail($sformatf("pins hold 0x%0h after the last strobe, expected 0x%0h", gain_word, words[$]));
