@@ -5,6 +5,50 @@ These notes are for the chip team that places CLPC. The ports, registers and
 reset behaviour are in the interface document, and the function and budgets
 in the specification.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's function at a faster speed grade, the level
+``clpc_fast``, in a new layout of release 1.2's outline with the same pins,
+pin order, supply pins and budgets. The clock generator divides the
+245.76 MHz PLL by 2 for clk_core, 122.88 MHz with a 50% duty cycle, and by 4
+for clk_dfe as before. The two clocks are then synchronous at 2:1: every
+clk_dfe edge falls on a clk_core rising edge, and clk_dfe must still arrive 0
+to 0.3 ns after clk_core at the pins, as the constraints model it with
+``set_clock_latency -source`` on clk_dfe. clk_fb, clk_host and the scan clock
+are unchanged. The layout's views are written by ``make fast-layout`` into
+``build/clpc_fast/views``, the same files as below, and run record "Faster
+speed grade" gives the insertion delays, slack and power.
+
+The grade's constraints are fast/constraints/func.sdc, shift.sdc and
+capture.sdc. Only the func mode differs from release 1.4's: clk_core has an
+8.138 ns period with its falling edge at 4.069 ns, and the max delays that
+bound the clk_fb and clk_host synchronizer paths and the reset inputs are one
+core period, 8.138 ns. The test modes are release 1.4's. A chip that runs
+this layout from a divide-by-3 clock is not covered by this sign-off: the
+cycle constants below would then be wrong for the time they stand for.
+
+Software sees the same registers, VERSION included, and the same results in
+samples, gain words, status bits and counts for the same stimulus. Registers
+that count clk_core cycles read the grade's values: CAPTURE_OFFSET resets to
+2,100 and is clamped to 2,100 to 43,015 (1,400 to 23,561 before),
+UPDATE_CYCLES and UPDATE_CYCLES_MAX count cycles of the faster clock (about
+59,800 at most in the workload, against a slot of 61,440), and so does
+SEARCH_CYCLES (13,588 at 20 lanes). The interface's section "Offset limits"
+gives both grades' figures. A driver that writes CAPTURE_OFFSET as a time
+must convert it at 122.88 MHz.
+
+The block draws 88.2 mW in the func workload at tt against release 1.4's
+77.7 mW (sign-off power_mw, the development layout of run record "Faster
+speed grade"; the release run's figure is in the README). The gated units
+(the correlator, the Farrow interpolator, the least-squares accumulator, the
+divider and the SRAMs) do the same work per slot in cycles, so their power
+hardly moves. The rise is in what runs on the free clock at the faster rate:
+the clock trees (+4.0 mW, with 199 more buffers, most of them the leaf delays
+that hold the skew), the flops (+4.1 mW, 250 more of them in the new stages)
+and the logic (+2.2 mW). A chip-level budget for release 1.5 should take this
+figure and not scale release 1.4's by the clock.
+
 Release 1.4
 -----------
 
