@@ -222,3 +222,66 @@ by title in its last column, give the paths, causes and fixes.
      - 44,415
      - 492,210
      - Power recovery
+   * - speed grade trial: release 1.4's sources at 8.138 ns, before setup
+       repair and after the placement stage
+     - placement
+     - -0.562, -0.375
+     - -3.119 after the stage
+     - -
+     - -
+     - -
+     - 41,878 (synthesis)
+     - 2,665,380 (synthesis, SRAMs in)
+     - Faster speed grade
+   * - speed grade trial with 12% of the period kept free in synthesis
+     - GDS, sign-off timing
+     - +0.248
+     - 0
+     - +0.074 (ff, flow)
+     - -
+     - 0
+     - 46,273 (synthesis)
+     - 2,685,896 (synthesis, SRAMs in)
+     - Faster speed grade
+   * - speed grade, stages in regfile and sequencer
+     - GDS, sign-off timing
+     - +0.582
+     - 0
+     - +0.084 (ff)
+     - -
+     - 0
+     - -
+     - -
+     - Faster speed grade
+   * - speed grade, stages in gain_update, peak_search and refine as well
+     - GDS, sign-off timing
+     - +0.311
+     - 0
+     - +0.083 (ff)
+     - -
+     - 0
+     - -
+     - -
+     - Faster speed grade
+   * - speed grade, ref_tap's strobe stage (run twice, with and without a
+       tighter skew target that no stage reads: the same layout)
+     - GDS, sign-off timing
+     - +0.363
+     - 0
+     - +0.102 (ff)
+     - -
+     - 0
+     - -
+     - -
+     - Faster speed grade
+   * - speed grade, clk_core leaves balanced to 0.30 ns and the DFE tree aimed
+       0.15 ns late, whole sign-off
+     - GDS, whole sign-off
+     - +0.642
+     - 0
+     - +0.106 (ff)
+     - -
+     - 0
+     - 46,518 (synthesis)
+     - 568,070
+     - Faster speed grade

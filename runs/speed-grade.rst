@@ -342,3 +342,113 @@ paths, so the placement and channels were kept. Release 1.5's column is hotter s
 release needs the room, the trace points at ring_wdata: a copy for each
 SRAM pair beside its data pins, or the bank kept beside ref_ram0 as in
 release 1.2.
+
+Layouts
+-------
+
+=============================================  =========  =========  =========  =====================
+layout (development build)                     setup ss   hold ff    clk_core   core-DFE worst pair
+                                               (ns)       (ns)       skew ss    at ss (ns)
+=============================================  =========  =========  =========  =====================
+release 1.4's sources, 12% synthesis margin    +0.248     +0.074     -          -
+stages in regfile and sequencer                +0.582     +0.084     -          -
+stages in gain_update, peak_search, refine     +0.311     +0.083     0.609      -0.283
+the strobe's stage in ref_tap                  +0.363     +0.102     0.756      -0.439
+clk_core leaves balanced, DFE tree aimed late  +0.642     +0.106     0.496      -0.206
+=============================================  =========  =========  =========  =====================
+
+Slack is the sign-off's, on its own extraction, and skew and the core-DFE
+pair are our clock check on the same parasitics (``make fast-checks``).
+
+Two layouts missed the clock check. The third read 0.609 ns of clk_core skew,
+and the fourth, after the one-flop ref_tap change had moved the placement,
+0.756 ns with the worst crossing pair at -0.439 ns against 0.4. A run with the
+level's skew target lowered from 0.45 to 0.40 ns gave the same layout as the
+run without it: the target is a setting that no stage of the scripted tree
+reads. Reading the sink latencies by driver at ss showed the cause:
+
+===============================  =====  =====  =====  =====
+leaves of                        flops  min    mean   max
+===============================  =====  =====  =====  =====
+free clk_core leaves             1,734  2.419  2.692  2.899
+u_corr gate                      2,618  2.776  2.891  3.113
+u_ls gate                        781    2.913  2.972  3.054
+u_regfile configuration gate     201    3.051  3.083  3.115
+u_sequencer configuration copy   184    3.135  3.168  3.213
+===============================  =====  =====  =====  =====
+
+(derated arrivals, so above the clock check's figures). The tree balances the
+latest sink of each head's branch, and the bank gates, which stand in the
+place of regional buffers, end their branches 0.3 ns after the free leaves of
+the same branch. The flow now lets a level balance the leaves as well: a leaf
+whose latest register is earlier than the latest leaf by more than a step
+gets a clkbuf_2 ahead of it, round by round. At 0.30 ns, 171 leaves were
+delayed in five rounds (118, 29, 23, 1, 0), and the earliest leaf went from
+2.362 to 2.793 ns on the placement estimate. The same layouts put the core
+crossing flops 0.13 and 0.25 ns after the DFE ones on the sign-off's
+extraction, where the flow had matched them on its placement estimate, so
+the DFE tree now aims 0.15 ns later than clk_core there. The earlier levels
+set neither, and their final DEFs are unchanged.
+
+Clock trees of the last layout on the sign-off's parasitics, in ns:
+
+======  ========  =====  =====  =====  =====
+corner  clock     min    mean   max    skew
+======  ========  =====  =====  =====  =====
+ss      clk_core  2.580  2.808  3.076  0.496
+ss      clk_dfe   2.713  2.736  2.788  0.074
+ss      clk_fb    2.202  2.292  2.378  0.176
+ss      clk_host  2.884  2.891  2.895  0.011
+ff      clk_core  0.992  1.049  1.116  0.124
+======  ========  =====  =====  =====  =====
+
+The core-DFE crossing flops average 2.840 and 2.740 ns at ss, with the worst
+pair at -0.206 ns. The SRAM clock pins lie at 2.575 to 2.886 ns. Hold-fix
+cells take 999 cells and 1.08% of standard-cell area, and no hold path is
+negative in any mode at ss, tt or ff.
+
+Power
+-----
+
+``make fast-power-table`` against release 1.4's sign-off, in mW in the func
+workload at tt:
+
+======================  ===========  ===========  =======
+figure                  release 1.4  release 1.5  change
+======================  ===========  ===========  =======
+power_mw                77.707       88.187       +10.481
+clock_power_mw          9.024        13.004       +3.979
+sequential_power_mw     11.655       15.712       +4.057
+combinational_power_mw  6.124        8.363        +2.239
+macro_power_mw          50.903       51.109       +0.206
+======================  ===========  ===========  =======
+
+===================  ============  ============  ===========  ===========  ======
+class                cells 1.4     cells 1.5     release 1.4  release 1.5  change
+===================  ============  ============  ===========  ===========  ======
+SRAM macros          8             8             2.903        3.109        +0.206
+SRAM stated power                                48.000       48.000       0
+clock gates          15            15            0.044        0.062        +0.018
+clock buffers        609           808           8.962        12.923       +3.961
+flops and latches    7,339         7,589         11.655       15.712       +4.057
+combinational cells  36,359        45,373        6.143        8.382        +2.239
+===================  ============  ============  ===========  ===========  ======
+
+The plan expected 12 to 16 mW more. It lands at 10.5 mW because the gated
+units do the same work per slot in cycles: the correlator (+0.05 mW), the
+Farrow interpolator, the least-squares accumulator, the divider and the SRAMs
+(+0.21 mW) are clocked only while they work, and a slot is the same 0.5 ms.
+What runs on the free clock pays for the rate: the trees (+3.96 mW, with 199
+more buffers, 171 of them the leaf delays), the flops (+4.06 mW, 250 more of
+them in the stages) and the logic (+2.24 mW, 9,000 more cells, most of them
+the faster cells that the synthesis margin took). By unit, the peak search
+(+1.05 mW, its stages on the free clock) and the sequencer (+0.75 mW) rose
+most.
+
+Pictures
+--------
+
+runs/fast-placed.png and runs/fast-layout.png are the placed and routed
+layout, and runs/fast-congestion.png the signal wire use by layer
+(``make fast-congestion``): met4 reaches 1.41 of its tracks beside the west
+SRAM column, where 74 gcells are over 100%, and met1 to met3 stay under 0.85.
