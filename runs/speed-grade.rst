@@ -452,3 +452,66 @@ runs/fast-placed.png and runs/fast-layout.png are the placed and routed
 layout, and runs/fast-congestion.png the signal wire use by layer
 (``make fast-congestion``): met4 reaches 1.41 of its tracks beside the west
 SRAM column, where 74 gcells are over 100%, and met1 to met3 stay under 0.85.
+
+Mutants
+-------
+
+The sign-off's draw on the grade's sources, with the locked bench alone as at
+a release, catches 25 of 30 (control 20 of 20, one set aside). Survivors 5, 19,
+21 and 22 are release 1.0's survivors 5, 18, 21 and 22, in code the grade
+leaves as it was. Survivor 16 (bit 5 of each imaginary term stuck at 0 in the
+least-squares accumulator's low sum) changes LAST_RATIO only when the sum's
+imaginary part is large and the feedback weak, which the locked bench's radio
+never makes. The grade's own bench now turns the radio by a quarter in two
+back-to-back slots and runs the last at a tenth of the loop gain, and a
+hand-made copy of the mutant fails there (LAST_RATIO 0xa58c against 0xa589);
+an extra bench does not count at a release, so the row stays in
+signoff/pending.
+
+``make fast-mutants`` counts the default draw and seeds 1 and 2 with the
+locked bench and both of our benches (fast/function.toml). Before the
+neighbours case of the grade's bench, seed 1 caught 24 of 30 (2 proved
+equivalent) and 14 of 20 in control, and seed 2 29 of 30 and 20 of 20. Seed
+1's survivors in code that the grade's stages changed:
+
+* 9, peak_search's previous_mag[1] inverted: killed by the new neighbours
+  case, weak peaks (QUANT_SHIFT 0x0D08, PEAK_THRESHOLD 16) at fractions 8, 24
+  and 40/64 whose neighbours near 100 make bits 0 and 1 of L and R reach the
+  fraction; a hand-made copy fails on LAST_DELAY 0x194a against 0x1949.
+* 90, the right neighbour's take condition stuck at 0, and 106, valid_4 stuck
+  at 1 in the right neighbour's load: worked cases. Both change right_mag
+  only while need_right is 1, and refine reads right_mag in one cycle, at
+  refine_start. An interior peak has its right neighbour loaded, and
+  need_right cleared, by the next lag in both versions; a peak on lag 255 is
+  abandoned with cause 5 before refine starts. A side-by-side proof of
+  peak_search (SymbiYosys, in a scratch folder, not in the project) gave the
+  two right_mag values equal whenever need_right is 0, and need_right 0 at
+  done for an interior peak, assuming a search starts with the pipeline
+  empty, which the sequencer gives.
+
+The other survivors of the extra draws are release 1.4's (finding P2): SRAM
+address bits inverted at every access, lane 9's local_load reset, an abandon
+raising ls_start, ls_mode's reset, ls_hold draining in 31 cycles, the
+correlator taking least-squares beats, and three with no test: energy_checked
+inverted (the energy floor judged a cycle later, which no pin shows at a
+fixed cycle), COUNT_UPDATES bit 7 stuck (128 results, about 40 s of
+simulation) and the divider's busy stuck (a stray done every 64 cycles that
+lands in the first two cycles of a divide only by chance).
+
+What failed or went unchecked
+-----------------------------
+
+* The mutant score at a release, above.
+* The new-result edge bench places its events in the 4:3 frame; run at 2:1 it
+  fails to align five of its seven cases, so the COMMAND 3 outcome of P3 is
+  checked on releases 1.3 and 1.4 only.
+* No stage was put in the correlator, the Farrow interpolator, the
+  least-squares accumulator or the divider; the one correlator stage tried
+  placed worse and was dropped.
+* The met4 column beside reference SRAM 0 is hotter than in release 1.4 (72
+  gcells over 100% in our map); it routes with no violation and was left.
+* The grade's synthesis margin is a gatesyn figure; another synthesis tool
+  would need its own way to keep 12% of the period free.
+* A strobe on the clk_dfe edge where a DFE reset takes effect: fixed for the
+  grade; releases 1.0 to 1.4 keep the 4:3 behaviour (one phase in three
+  accepts it), and their locked bench does not reach that phase.

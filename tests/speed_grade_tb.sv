@@ -1581,6 +1581,100 @@ module speed_grade_tb;
     end_case();
   endtask
 
+  // Peak search neighbours. At a loop delay of 100 samples the peak is on lag 101, so LAG_BASE 42
+  // and 41 put it on lag indices 59 and 60, the last of the third pass and the first of the
+  // fourth. At 295 samples the peak lies just past the lag range and the magnitude rises into lag
+  // index 255, which takes the peak from 254; LAG_BASE 102 puts the peak just before the range.
+  // QUANT_SHIFT 0x0D08 leaves a few levels of each sample, so that P, L and R come out near 100
+  // and the fraction in LAST_DELAY rests on their low bits.
+  localparam int WEAK_QUANT = 'h0D08;
+  localparam int WEAK_THRESHOLD = 16;
+
+  function automatic int parabola_fraction(input longint p, input longint l, input longint r);
+    longint den = 2 * p - l - r;
+    if (r >= l) return int'(clpc_arith::divide(32 * (r - l), den));
+    return -int'(clpc_arith::divide(32 * (l - r), den));
+  endfunction
+
+  // Bits 0 and 1 of L (mask bits 0 and 1) and of R (mask bits 2 and 3) whose inversion would
+  // change the fraction
+  function automatic int neighbour_bits_reached(input result_t r);
+    int reached = 0;
+    for (int b = 0; b < 2; b++) begin
+      longint left = r.l ^ (longint'(1) << b);
+      longint right = r.r ^ (longint'(1) << b);
+      if (2 * r.p - left - r.r >= 1 && parabola_fraction(r.p, left, r.r) != r.f) reached |= 1 << b;
+      if (2 * r.p - r.l - right >= 1 && parabola_fraction(r.p, r.l, right) != r.f) reached |= 4 << b;
+    end
+    return reached;
+  endfunction
+
+  task automatic expect_peak_at(input string label, input int index, input int cause);
+    if (last_result.j_pk != index || last_result.cause != cause)
+      fail($sformatf("%s: peak on lag index %0d with cause %0d, the case needs %0d with cause %0d", label,
+                     last_result.j_pk, last_result.cause, index, cause));
+  endtask
+
+  task automatic case_neighbours();
+    readout_t d;
+    int reached = 0;
+    int fractions[3] = '{8, 24, 40};
+    begin_case("neighbours", "peaks either side of a pass boundary, on the last and first lags, and weak peaks");
+    radio_loop = 3000;
+    configure(OFFSET_MIN, 3);
+    fill_ring();
+
+    // Pass boundary
+    reg_write(A_LAG_BASE, 42);
+    measure_once("peak on the last lag of a pass", d);
+    expect_peak_at("peak on the last lag of a pass", 59, CAUSE_NONE);
+    reg_write(A_LAG_BASE, 41);
+    measure_once("peak on the first lag of a pass", d);
+    expect_peak_at("peak on the first lag of a pass", 60, CAUSE_NONE);
+
+    // Last lag, then a result
+    // The abandon leaves the search waiting for a right neighbour, which the next search must
+    // not see.
+    reg_write(A_LAG_BASE, 40);
+    radio_delay = 295;
+    fill_ring();
+    measure_once("rising into the last lag", d);
+    expect_peak_at("rising into the last lag", 255, CAUSE_EDGE);
+    for (int j = 0; j < 254; j++)
+      if (clpc_arith::lag_magnitude[j] >= clpc_arith::lag_magnitude[254]) begin
+        fail($sformatf("rising into the last lag: lag index 254 does not take the peak from %0d", j));
+        break;
+      end
+    radio_delay = 100;
+    fill_ring();
+    measure_once("result after the peak on the last lag", d);
+    expect_peak_at("result after the peak on the last lag", 61, CAUSE_NONE);
+
+    // First lag
+    reg_write(A_LAG_BASE, 102);
+    fill_ring();
+    measure_once("falling from the first lag", d);
+    expect_peak_at("falling from the first lag", 0, CAUSE_EDGE);
+
+    // Weak peaks
+    reg_write(A_LAG_BASE, 40);
+    reg_write(A_QUANT_SHIFT, WEAK_QUANT);
+    reg_write(A_PEAK_THRESHOLD, WEAK_THRESHOLD);
+    fill_ring();
+    foreach (fractions[k]) begin
+      string label = $sformatf("weak peak, loop delay 100 + %0d/64", fractions[k]);
+      radio_frac = fractions[k];
+      measure_once(label, d);
+      if (last_result.cause != CAUSE_NONE) fail({label, ": no result"});
+      reached |= neighbour_bits_reached(last_result);
+      $display("  %s: L %0d, P %0d, R %0d, fraction %0d, low bits reached 0x%0h", label, last_result.l,
+               last_result.p, last_result.r, last_result.f, neighbour_bits_reached(last_result));
+    end
+    if (reached != 'hF) fail($sformatf("the weak peaks reach only the low bits 0x%0h of L and R", reached));
+    radio_frac = 20;
+    end_case();
+  endtask
+
   // Watchdog
   initial begin
     wait (clocks_ready);
@@ -1597,9 +1691,9 @@ module speed_grade_tb;
     clocks_ready = 1;
     cases_planned = 1;
     case (test_name)
-      "back_to_back", "abandon", "resets", "offset_max_gaps", "clamp": ;
+      "back_to_back", "abandon", "resets", "offset_max_gaps", "clamp", "neighbours": ;
       default: verdict({"no case named '", test_name,
-                        "', +test= takes back_to_back, abandon, resets, offset_max_gaps or clamp"});
+                        "', +test= takes back_to_back, abandon, resets, offset_max_gaps, clamp or neighbours"});
     endcase
     power_up();
     case (test_name)
@@ -1608,6 +1702,7 @@ module speed_grade_tb;
       "resets": case_resets();
       "offset_max_gaps": case_offset_max_gaps();
       "clamp": case_clamp();
+      "neighbours": case_neighbours();
     endcase
     verdict();
   end

@@ -118,7 +118,7 @@ fast-faults: $(FAST_FAULT_OUT)/unchanged.rpt $(patsubst fast/faults/%.patch,$(FA
 # of each domain while an access or a step is inside the new registers, a capture with gaps at
 # OFFSET_MAX, and the clamps. Every run must pass on the grade's RTL.
 SPEED_GRADE_OUT := build/fast/speed_grade
-SPEED_GRADE_RUNS := back_to_back abandon resets offset_max_gaps clamp
+SPEED_GRADE_RUNS := back_to_back abandon resets offset_max_gaps clamp neighbours
 SPEED_GRADE_SOURCES := $(FAST_SRC)/tb/clpc_arith.sv tests/speed_grade_tb.sv
 SPEED_GRADE_FAULTS := $(wildcard fast/bench_faults/*.patch)
 
