@@ -256,8 +256,9 @@ SIGNOFF_FLAGS ?=
 # routed database, the derivative of release 1.2 and then release 1.3's metal-only change on
 # it, and release 1.4. The patched sources come first, since two chains read release 1.1's.
 # Our own timing checks of each level read the sign-off's parasitics of that level. The final
-# DEFs of releases 1.0 to 1.4 must equal the recorded ones.
-SIGNOFF_JOBS ?= 3
+# DEFs of releases 1.0 to 1.4 must equal the recorded ones. Two chains at a time fit in 47 GB:
+# with three, a routing check of the sign-off was killed for want of memory.
+SIGNOFF_JOBS ?= 2
 signoff:
 	$(MAKE) clean
 	$(MAKE) eco-src new-result-src low-power-src fast-src $(SRAM_LEF)

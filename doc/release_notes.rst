@@ -5,13 +5,16 @@ CLPC is released one level at a time, each with its own sign-off
 configuration in signoff/ and its own layout. Release 1.0 is the level
 ``clpc``, release 1.1 the ECO level ``clpc_rf_hold``, release 1.2 the
 derivative ``clpc_compact``, release 1.3 the metal-only change
-``clpc_new_result`` and release 1.4 the power recovery ``clpc_low_power``.
+``clpc_new_result``, release 1.4 the power recovery ``clpc_low_power`` and
+release 1.5 the faster speed grade ``clpc_fast``.
 Every figure below comes from ``make signoff`` run from a clean checkout of
 the commit that its section names, and from our own checks on the same
 layout.
 
 **Release 1.4 is signed off**: its whole sign-off gives SIGNOFF PASS and every
-script of our own passes on it. **Releases 1.0 to 1.3 are not signed off.**
+script of our own passes on it. **Release 1.5 is not signed off**: its whole
+sign-off ends in SIGNOFF OPEN on the mutant score alone, 25 of 30 caught by
+the locked bench, and every script of our own passes on it. **Releases 1.0 to 1.3 are not signed off.**
 The whole sign-off of each of those four levels ends in SIGNOFF OPEN: every
 check passes except the mutant score, 25 of 30 caught against 26 needed,
 whose five survivors change nothing that the specification lets the pins
@@ -689,6 +692,139 @@ Make targets of release 1.3
      - signal wire usage per gcell and layer of a routed DEF, as a picture
        and a summary (``make test-congestion`` shows it failing on broken
        DEFs)
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's function and clock gates at a faster speed
+grade: clk_core at 8.138 ns (122.88 MHz, the PLL divided by 2), 2:1 to
+clk_dfe, in a new layout of release 1.2's outline, pins and pin order, the
+level ``clpc_fast``. The grade's sources are fast/rtl.patch on release 1.4's
+patched sources: the cycle constants that stand for a time or a number of
+samples become parameters set by the grade (slot 61,440, OFFSET_MIN 2,100,
+capture limit 3,072, T_MAX 18,169 with 2 stage cycles, OFFSET_MAX 43,015),
+pipeline stages go into the register file, the sequencer, the gain update,
+the peak search and refine, and the DFE strobe waits a core cycle so that a
+strobe at a DFE reset's edge is ignored at 2:1. Synthesis keeps 12% of the
+period free, which the trial showed to be what the long paths needed. The
+bench and model patches (fast/bench.patch, fast/model.patch) set the grade's
+clocks and every figure that counts cycles for a time or a sample count. The
+constraints are fast/constraints. Run record "Faster speed grade" gives the
+trial, the stages, the figures of the bench patch, the layouts, clock trees,
+power and mutants.
+
+The level is signed off with signoff/clpc_fast.toml: the locked limits
+(release 1.4's with clk_core at 8.138 ns, the update within 61,440 cycles and
+84,000 cells) and power_mw recorded without a bound. ``make signoff`` from a
+clean checkout of 801aa98 built all six levels in four chains, three at a
+time, and gave for the new level::
+
+    SIGNOFF OPEN clpc_fast (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+In the same run release 1.4's sign-off lost its routing check's DRC tile to
+the machine's memory (the process was killed with three sign-offs side by
+side), so that level's sign-off was run again alone in the same checkout;
+``make signoff`` now runs two chains at a time. Release 1.5's final DEF is
+8daffe8682938c55c32dbef068b071cb.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - result
+     - met
+   * - clk_core at ss, setup slack
+     - >= 0 at 8.138 ns
+     - +0.642 ns in func
+     - yes
+   * - hold at ss, tt and ff in every mode
+     - >= 0
+     - +0.106 ns at ff; our table on the sign-off's parasitics has no
+       negative slack, hold-fix cells 1.08%
+     - yes
+   * - clock trees on the sign-off's parasitics (our check)
+     - 3.5 ns, 0.6 ns skew, 0.4 ns match
+     - clk_core 3.076 ns and 0.496 ns, worst core-DFE pair 0.206 ns;
+       clk_fb 2.378 ns
+     - yes
+   * - port skew (sign-off), clock slew
+     - 0.5 ns and 1.2 ns, 150 ps
+     - 0.586 ns, the largest in any mode; worst clock slew 128 ps at tt
+     - yes
+   * - static IR drop
+     - 3%
+     - 7.5 mV (0.42%)
+     - yes
+   * - router DRC, KLayout DRC with density, LVS, antenna
+     - clean
+     - clean
+     - yes
+   * - utilization over the L, spares, chains
+     - 55 to 65%, about 1%, within 5%
+     - 60.4%, 555 (0.86%), 0.09%
+     - yes
+   * - update within a slot
+     - 61,440 cycles
+     - 59,827
+     - yes
+   * - bench, coverage
+     - every run under 40 s together, 90%
+     - 12 runs, lines 99.6% and branches 99.5%
+     - yes
+   * - mutants
+     - 26 of 30, 14 of 20 in control
+     - 25 of 30, 20 of 20
+     - no
+   * - power in the func workload at tt
+     - recorded
+     - 88.187 mW (release 1.4: 77.707 mW)
+     - -
+
+Closed: the speed grade's timing, with the trial and the stages planned from
+it; the grade's constants in the RTL, the interface, the bench and the model
+(S1, S2); the bench and model patches with every reset test placed again and
+read from the simulation (S3); the DFE strobe at a reset's edge at 2:1; our
+own bench of the grade (back-to-back measurements, abandons, resets inside the
+new stages, the slowest capture at OFFSET_MAX, the clamps, the peak search's
+neighbours) with eleven hand-made faults; the trace of release 1.4's met4
+column (P1); tests or worked cases for release 1.4's extra-draw survivors
+(P2); the interface's outcome for COMMAND 3 in a result's cycle, checked on
+releases 1.3 and 1.4 (P3).
+
+Open: the mutant score at a release, where survivor 16 is caught by our own
+bench only; three survivors of release 1.4's extra draws with no test; the
+edge bench of the flag at 2:1; the hotter met4 column beside reference SRAM
+0, left as it routes clean.
+
+Make targets of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make fast-src``, ``make fast-model``
+     - the patched sources of release 1.5, and the model's checks on them
+   * - ``make fast-layout``, ``make fast-signoff``, ``make fast-checks``
+     - the layout and views in build/clpc_fast; its sign-off and our own
+       checks on the sign-off's parasitics
+   * - ``make fast-trial``
+     - release 1.4's sources placed at the grade without and with the
+       synthesis margin, and the grade's own, with endpoints by unit
+   * - ``make fast-faults``, ``make speed-grade-bench``,
+       ``make speed-grade-bench-test``
+     - the grade's hand-made faults on the locked bench; the grade's own
+       bench and its faults
+   * - ``make survivors-bench``, ``make survivors-bench-test``
+     - the bench of release 1.4's extra-draw survivors on releases 1.4 and 1.5
+   * - ``make fast-mutants``
+     - the default draw and seeds 1 and 2 on the grade's sources, counted
+       with the locked bench and our own benches
+   * - ``make fast-power-table``, ``make fast-read-stage``, ``make met4-trace``
+     - power against release 1.4; the SRAM read stage at ss; met4 beside
+       reference SRAMs 3 and 0 in releases 1.2, 1.4 and 1.5
 
 Release 1.4
 -----------

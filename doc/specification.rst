@@ -597,6 +597,83 @@ is clocked with csb0 low: web0 then comes from a scan register, and the SRAMs'
 contents are not kept through a scan test. In capture mode scan_en is low and
 the gates follow their enables, as in func.
 
+Faster speed grade (release 1.5)
+--------------------------------
+
+Release 1.5 runs release 1.4's function with clk_core at 122.88 MHz, the
+245.76 MHz PLL divided by 2, in a new layout of release 1.2's outline with
+the same pins and pin order. clk_dfe is still the PLL divided by 4.
+
+==========================================  =================  =================
+relation                                    release 1.4        release 1.5
+==========================================  =================  =================
+clk_core period, high phase                 12.207, 8.138 ns   8.138, 4.069 ns
+clk_core to clk_dfe                         4:3                2:1
+closest clk_core and clk_dfe edges          4.069 ns           8.138 ns
+clk_dfe to clk_core, less the 0.3 ns lag    3.769 ns           7.838 ns
+SRAM read, falling edge to read register    4.069 ns           4.069 ns
+synchronizer bound on clk_fb and clk_host   12.207 ns          8.138 ns
+slot                                        40,960 cycles      61,440 cycles
+capture of 1,024 feedback samples           1,366 cycles       2,048 cycles
+==========================================  =================  =================
+
+The crossings get easier and the SRAM read keeps its half period, but a
+clk_core register-to-register path has about 7.2 ns at ss (8.138 ns less the
+0.37 ns uncertainty, the scan flop's setup of about 0.5 ns and the 5% derate).
+The clk_core constants that stand for a time or a number of clk_dfe samples
+are parameters of the RTL, set from the top's CORE_DIVIDE (2 for release 1.5,
+3 before): the slot, OFFSET_MIN, the capture limit, T_MAX and OFFSET_MAX. The
+interface gives both grades' values in "Offset limits".
+
+Release 1.4's worst paths at 8.138 ns were not deep logic. Synthesis builds
+each path out to the whole period by its own estimate and spends the rest on
+area, and that estimate leaves out the scan flop's setup and the buffers that
+placement adds, so release 1.4's sources placed at -0.56 ns before repair with
+83 endpoints failing. Synthesis at release 1.5 therefore keeps 12% of the
+period free (0.8% more cell area), and pipeline stages go where a unit's own
+logic is long or where a wide compare or decode drives a large fan-out:
+
+=============  ===================================================  =================  ======
+unit           stage                                                latency (cycles)   flops
+                                                                    1.4 to 1.5
+=============  ===================================================  =================  ======
+ref_tap        the DFE strobe waits a cycle, so that it is judged   2 to 3             1
+               beside the DFE reset state (see below)
+regfile        the address decode is registered one-hot, so writes  1 to 1            25
+               and reads act in the cycle of access_done
+sequencer      offset and capture counter tests registered from     unchanged          5
+               the next count, energy compare in two halves
+peak_search    each square in its own cycle, the peak compare one   4 to 6             117
+               cycle ahead with a forward of the sample it passes
+gain_update    each CORDIC step in two cycles, inside the 32 run    88 to 88           65
+               cycles that the multiplier already takes
+refine         the curvature sum in two steps                       37 to 37           33
+=============  ===================================================  =================  ======
+
+Latencies are from the strobe's first clk_core sample to the sequencer's
+strobe (ref_tap), from access to access_done (regfile), from the last lag in
+to done (peak_search) and from start to done (gain_update, refine). The
+correlator, the Farrow interpolator, the least-squares accumulator and the
+divider are unchanged: with the margin in synthesis their worst paths place
+with 0.3 ns or more to spare, and a stage in the lanes (registered partial
+products and a split accumulator, 541 flops) placed worse, since synthesis
+rebuilt the shorter adders as slow ripple chains. The stages add 2 cycles to
+the search, which T_MAX counts as STAGE_CYCLES, and the strobe's cycle moves
+the whole measurement one cycle later.
+
+A measurement at OFFSET_MIN writes its shadow 18,913 cycles after the
+strobe at the grade (154 us), against 17,528 cycles (214 us) at release 1.4:
+16,813 cycles (137 us) from capture start to shadow write against 16,128
+(197 us). The search takes 13,588 cycles (110.6 us) against 13,586
+(165.8 us). The workload's longest update is 59,827 cycles, inside the
+61,440-cycle slot.
+
+At 2:1 the DFE reset's state reached the core one cycle after a strobe that
+the boundary register took on the clk_dfe edge where the reset asserts, since
+that core edge comes 0.1 ns before the clk_dfe edge that sets in_reset. The
+sequencer then accepted the strobe. With the strobe a cycle later the
+sequencer sees both together and ignores it, as the interface requires.
+
 Clock trees
 -----------
 

@@ -16,13 +16,18 @@ release 1.2 lays that function out again in a smaller L with spare cells
 (`clpc_compact`). Release 1.3 (`clpc_new_result`) adds the new-result flag to release 1.2 in metal only, with its spare cells.
 Release 1.4 (`clpc_low_power`) lays release 1.3's function out again in
 release 1.2's outline with clock gates on the SRAM clocks and three register
-banks, and draws 77.7 mW against 96.8 mW.
+banks, and draws 77.7 mW against 96.8 mW. Release 1.5 (`clpc_fast`) is a
+faster speed grade of release 1.4: clk_core at 122.88 MHz (the PLL divided by
+2, 2:1 to clk_dfe) in release 1.2's outline, with pipeline stages in six units
+and the cycle constants that stand for a time set by the grade.
 
 **Release 1.4 is signed off**: its whole sign-off gives SIGNOFF PASS, and
-every script of our own passes on it. Releases 1.0 to 1.3 are not signed
-off: each level's whole sign-off ends in SIGNOFF OPEN for the mutant score
-alone, 25 of 30 caught against 26 needed, and our clock check misses on 1.2
-and 1.3 by 0.005 ns.
+every script of our own passes on it. **Release 1.5 is not signed off**: it
+closes timing at 8.138 ns and every other check and script of our own, but
+its whole sign-off ends in SIGNOFF OPEN for the mutant score, 25 of 30 caught
+by the locked bench against 26 needed. Releases 1.0 to 1.3 are not signed
+off either: each level's whole sign-off ends in SIGNOFF OPEN for the mutant
+score alone, and our clock check misses on 1.2 and 1.3 by 0.005 ns.
 
 <img src="runs/compact-layout.png" width="360" alt="routed layout of release 1.2">
 
@@ -34,26 +39,27 @@ six SRAMs in the south arm, two in the west arm and the logic beside them.
 All at ss (1.60 V, 100 C) unless noted. A dash marks a figure that the
 release did not report.
 
-| target | limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 |
-|---|---|---|---|---|---|---|
-| level | | `clpc` | `clpc_rf_hold` | `clpc_compact` | `clpc_new_result` | `clpc_low_power` |
-| setup slack, func, 81.92 MHz | >= 0 | +0.599 ns | +0.596 ns | +0.599 ns | +0.599 ns | +0.548 ns |
-| worst hold slack (ff) | >= 0 | +0.057 ns | +0.097 ns (removal +0.069) | +0.081 ns | +0.081 ns | +0.090 ns |
-| hold-fix cells | under 8% of cell area | 1.12% | 1.15% | 1.28% | 1.28% | 1.16% |
-| clk_core insertion, skew (sign-off's parasitics) | 3.5 ns, 0.6 ns | 3.321, 0.396 ns | 3.321, 0.387 ns | 3.164, 0.579 ns | 3.164, 0.579 ns | 2.966, 0.540 ns |
-| clk_fb insertion (sign-off's parasitics) | 3.0 ns | 2.625 ns | 2.625 ns | 2.261 ns | 2.261 ns | 2.130 ns |
-| clk_core to clk_dfe match (sign-off's parasitics) | 0.4 ns | 0.240 ns | 0.271 ns | 0.405 ns, missed | 0.405 ns, missed | 0.217 ns |
-| die area (um^2) | 8,360,400 (1.2: 6,310,000) | 8,360,313 | as 1.0 | 6,305,490 | 6,305,490 | 6,305,490 |
-| utilization over the L, routed | 45% (1.2: 60%) | 45.9% | - | 60.4% | as 1.2 | 59.3% |
-| scan chains from their mean | within 5% | 0.06% | 1.10% | 0.05% | 0.05% | 0.10% |
-| static IR drop | 3% | 10.3 mV (0.57%) | 10.3 mV (0.57%) | 8.8 mV | 8.8 mV (0.49%) | 6.9 mV (0.38%) |
-| DRC, LVS, antenna | clean | clean | clean | clean | clean | clean |
-| update latency (cycles) | 40,960 | 39,689 | 39,689 | 39,689 | 39,689 | 39,689 |
-| ECO cells added, start cells moved | 698, none | - | 633, 0 | - | 0, 0 (14 spares used, 29 nets rerouted) | - |
-| spare cells | about 1% of cell area | - | - | 510 (0.90%) | 510, 14 in use | 525 (0.93%) |
-| bench runs, line and branch coverage | all, 90% | 10, 99.6% / 99.5% | 11, 99.6% / 99.5% | 11, 99.6% / 99.5% | 12, 99.6% / 99.5% | 12, 99.6% / 99.5% |
-| mutants caught | 85% | 25 of 30, missed | 25 of 30, missed | 25 of 30, missed | 25 of 30, missed | 26 of 30, met |
-| power, func at tt | 1.4: 80.0 mW | 95.5 mW | 95.6 mW | 96.8 mW | 96.8 mW | 77.7 mW, met |
+| target | limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 |
+|---|---|---|---|---|---|---|---|
+| level | | `clpc` | `clpc_rf_hold` | `clpc_compact` | `clpc_new_result` | `clpc_low_power` | `clpc_fast` |
+| clk_core | | 81.92 MHz | 81.92 MHz | 81.92 MHz | 81.92 MHz | 81.92 MHz | 122.88 MHz |
+| setup slack, func | >= 0 | +0.599 ns | +0.596 ns | +0.599 ns | +0.599 ns | +0.548 ns | +0.642 ns |
+| worst hold slack (ff) | >= 0 | +0.057 ns | +0.097 ns (removal +0.069) | +0.081 ns | +0.081 ns | +0.090 ns | +0.106 ns |
+| hold-fix cells | under 8% of cell area | 1.12% | 1.15% | 1.28% | 1.28% | 1.16% | 1.08% |
+| clk_core insertion, skew (sign-off's parasitics) | 3.5 ns, 0.6 ns | 3.321, 0.396 ns | 3.321, 0.387 ns | 3.164, 0.579 ns | 3.164, 0.579 ns | 2.966, 0.540 ns | 3.076, 0.496 ns |
+| clk_fb insertion (sign-off's parasitics) | 3.0 ns | 2.625 ns | 2.625 ns | 2.261 ns | 2.261 ns | 2.130 ns | 2.378 ns |
+| clk_core to clk_dfe match (sign-off's parasitics) | 0.4 ns | 0.240 ns | 0.271 ns | 0.405 ns, missed | 0.405 ns, missed | 0.217 ns | 0.206 ns |
+| die area (um^2) | 8,360,400 (1.2: 6,310,000) | 8,360,313 | as 1.0 | 6,305,490 | 6,305,490 | 6,305,490 | 6,305,490 |
+| utilization over the L, routed | 45% (1.2: 60%) | 45.9% | - | 60.4% | as 1.2 | 59.3% | 60.4% |
+| scan chains from their mean | within 5% | 0.06% | 1.10% | 0.05% | 0.05% | 0.10% | 0.09% |
+| static IR drop | 3% | 10.3 mV (0.57%) | 10.3 mV (0.57%) | 8.8 mV | 8.8 mV (0.49%) | 6.9 mV (0.38%) | 7.5 mV (0.42%) |
+| DRC, LVS, antenna | clean | clean | clean | clean | clean | clean | clean |
+| update latency (cycles) | 40,960 (1.5: 61,440) | 39,689 | 39,689 | 39,689 | 39,689 | 39,689 | 59,827 |
+| ECO cells added, start cells moved | 698, none | - | 633, 0 | - | 0, 0 (14 spares used, 29 nets rerouted) | - | - |
+| spare cells | about 1% of cell area | - | - | 510 (0.90%) | 510, 14 in use | 525 (0.93%) | 555 (0.86%) |
+| bench runs, line and branch coverage | all, 90% | 10, 99.6% / 99.5% | 11, 99.6% / 99.5% | 11, 99.6% / 99.5% | 12, 99.6% / 99.5% | 12, 99.6% / 99.5% | 12, 99.6% / 99.5% |
+| mutants caught | 85% | 25 of 30, missed | 25 of 30, missed | 25 of 30, missed | 25 of 30, missed | 26 of 30, met | 25 of 30, missed |
+| power, func at tt | 1.4: 80.0 mW | 95.5 mW | 95.6 mW | 96.8 mW | 96.8 mW | 77.7 mW, met | 88.2 mW (recorded) |
 
 ## Closed and open
 
@@ -61,12 +67,13 @@ Each column comes from `make signoff` run from a clean checkout, which
 records its figures in runs/signoff.csv:
 
 | release | sign-off run | release commit | account |
-|---|---|---|---|
+|---|---|---|---|---|---|---|---|
 | 1.0 | c0d094f (RTL frozen at 902c14d) | a472680 | run record "Release 1.0" |
 | 1.1 | 4262682 | fe67682 | run record "RF step dwell ECO" |
 | 1.2 | e19e79a, again at e43a5a3 | e19e79a (final DEF 8dc9b481df9d667f352ccc71998fee12) | run record "Compact outline" |
 | 1.3 | 353fa0e (levels 1.0 to 1.2 at e43a5a3) | 353fa0e (final DEF b2b8ddcedee84748de18b0549cac523d) | run record "New-result flag in metal only" |
 | 1.4 | 3409c23, all five levels in one run | 3409c23 (final DEF c2fc9ffc29a99d14f0759b0bb7d91e63) | run record "Power recovery" |
+| 1.5 | 801aa98, all six levels in one run | 801aa98 (final DEF 8daffe8682938c55c32dbef068b071cb) | run record "Faster speed grade" |
 
 Closed on every level: timing in all three modes at ss, tt and ff, the clock
 trees, DRC, LVS, antenna, the static IR drop, the scan chains, the bench and
@@ -75,6 +82,20 @@ everything is closed, the mutant score and the 80.0 mW power goal included. The 
 start cell, and the release runs rebuilt the earlier levels' final DEFs to
 their recorded checksums. Release 1.3 added, removed, moved and resized no
 cell, and rerouted 29 nets (limit 56).
+
+Release 1.5 closes setup at 8.138 ns with +0.642 ns at ss, and every check
+of the sign-off but the mutant score, with every script of our own passing.
+Its synthesis keeps 12% of the period free, which the trial showed to be the
+cause of its long paths, and stages in six units carry the rest (run record
+"Faster speed grade"). Open on 1.5: the mutant score at a release, 25 of 30
+with the locked bench, where four survivors are release 1.0's and the fifth,
+in the least-squares sum's imaginary part, is caught only by our own bench,
+which a release does not count; the seed-1 draw's survivors on the grade's
+sources counted with our benches (24 of 30, tests being written for the three
+in the peak search's new stages); the new-result edge bench, which does not
+align at 2:1 and was not run on 1.5; and the hotter met4 column beside
+reference SRAM 0, traced and left, since it routes clean and does not carry
+the SRAM read stage. Power is 88.2 mW, recorded without a bound.
 
 Open on releases 1.0 to 1.3: the mutant score. The five survivors change nothing
 that the specification lets the pins show, and the checkers of `make rules`
@@ -87,8 +108,11 @@ trees, which 1.3 keeps, 0.005 ns over its 0.4 ns clk_core to clk_dfe match,
 a row in `signoff/pending` for each. On 1.4 the router's power recovery
 resized nothing, so no cell was made smaller after routing, and the
 equivalence proof against release 1.3 leaves the SRAM clock pins out. A bench
-of our own for release 1.3's flag has one listed miss, on when COUNT_UPDATES
-counts. Timing at the
+of our own for release 1.3's flag checks the outcome that the interface now
+gives for COMMAND 3 in a result's cycle, and passes on 1.3 and 1.4. At 4:3
+releases 1.0 to 1.4 accept a strobe that arrives on the clk_dfe edge where a
+DFE reset takes effect in one of the three phases of the clock frame, which
+release 1.5 fixed for 2:1 (interface, "Speed grades"). Timing at the
 SRAM pins on other than the typical SRAM view, the SRAMs' antenna gate area
 and density within windows are not checked, and `signoff run --release` has
 not been run.
@@ -106,7 +130,7 @@ versions.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, the case files' check, the sign-off function group (lock, design, bench, coverage, mutants), the testbench with its bound rules, the flow through placement and scan stitching with the floorplan and scan chain checks and the scan crossing list, the equivalence proof and the early sign-off; then for releases 1.1 and 1.3 the patched sources and model, lock, design, bench, bound rules and hand-made faults, 1.1's edge cases and mutant survivors, 1.2's placement, chains and spare table, 1.3's metal-only change with the sign-off's frozen check and its edge cases, and 1.4's patched sources, model, bench, bound rules, hand-made fault and flow through placement with its checks; about 15 minutes |
+| `make ci` | the test command: model checks, the case files' check, the sign-off function group (lock, design, bench, coverage, mutants), the testbench with its bound rules, the flow through placement and scan stitching with the floorplan and scan chain checks and the scan crossing list, the equivalence proof and the early sign-off; then for releases 1.1 and 1.3 the patched sources and model, lock, design, bench, bound rules and hand-made faults, 1.1's edge cases and mutant survivors, 1.2's placement, chains and spare table, 1.3's metal-only change with the sign-off's frozen check and its edge cases, 1.4's patched sources, model, bench, bound rules, hand-made fault, edge cases and flow through placement with its checks, and 1.5's patched sources, model, bench, bound rules, hand-made faults, its own bench and the survivors' bench with their faults, the table scripts' tests and flow through placement with its checks; about 17 minutes on an idle machine |
 | `make rules` | the testbench with its rules bound into the units; about 25 s |
 | `make gds views` | release 1.0 to GDS and views in build/clpc/views |
 | `make eco-layout` | release 1.1 in build/rf_hold; about 6 minutes after release 1.0 |
@@ -117,12 +141,16 @@ versions.
 | `make new-result-edges` | the edge cases of release 1.3's flag on a bench of our own |
 | `make low-power-layout`, `make low-power-signoff` | release 1.4 in build/clpc_low_power, about 5 minutes; its sign-off and our own checks |
 | `make low-power-power-table`, `make low-power-form-mutants` | power by figure, class and unit against release 1.3; the mutant check on both forms of the SRAM gates |
+| `make fast-layout`, `make fast-signoff` | release 1.5 in build/clpc_fast, about 4 minutes; its sign-off and our own checks |
+| `make fast-trial`, `make fast-power-table`, `make fast-read-stage` | release 1.4's sources at the grade without and with the synthesis margin and the grade's own, endpoints by unit; power against release 1.4; the SRAM read stage at ss |
+| `make speed-grade-bench`, `make survivors-bench`, `make fast-mutants` | the grade's own bench; the bench of release 1.4's extra-draw survivors on 1.4 and 1.5; the grade's mutant draws (default, seeds 1 and 2) with both benches |
+| `make met4-trace` | met4 beside reference SRAMs 3 and 0, by unit and kind, in releases 1.2, 1.4 and 1.5 |
 | `make congestion` | signal wire usage per gcell and layer of a routed DEF |
-| `make signoff` | every level from a clean checkout, each with its sign-off and our own checks, in three chains side by side; about 70 minutes |
+| `make signoff` | every level from a clean checkout, each with its sign-off and our own checks, in four chains, two at a time; about 100 minutes |
 | `make image` | pictures of the placed and routed layouts |
 
 Release 1.0's sources and layout scripts are in rtl/, tb/, model/,
-constraints/ and flow/. The later levels' patches are in eco/ and low_power/
+constraints/ and flow/. The later levels' patches are in eco/, low_power/ and fast/ (with release 1.5's constraints)
 and their design descriptions in designs/. The sign-off configuration, the locked
 limits and the open items are in signoff/, the documents in doc/ and the run
 records in runs/. Every result goes to `build/`, which is never committed.
