@@ -39,8 +39,7 @@ gives both grades' figures. A driver that writes CAPTURE_OFFSET as a time
 must convert it at 122.88 MHz.
 
 The block draws 88.2 mW in the func workload at tt against release 1.4's
-77.7 mW (sign-off power_mw, the development layout of run record "Faster
-speed grade"; the release run's figure is in the README). The gated units
+77.7 mW (sign-off power_mw in the release run). The gated units
 (the correlator, the Farrow interpolator, the least-squares accumulator, the
 divider and the SRAMs) do the same work per slot in cycles, so their power
 hardly moves. The rise is in what runs on the free clock at the faster rate:

@@ -29,6 +29,21 @@ clpc_compact,setup_slack_ns,0.599303
 clpc_compact,synth_cells,37444
 clpc_compact,timed_endpoints,45167
 clpc_compact,wire_length_um,1.93144e+06
+clpc_fast,bench_search_cycles,13588
+clpc_fast,bench_update_cycles,59827
+clpc_fast,cell_area_um2,568066
+clpc_fast,core_area_um2,6.19908e+06
+clpc_fast,die_area_um2,6.30549e+06
+clpc_fast,excepted_endpoints,256
+clpc_fast,exceptions,17
+clpc_fast,hold_slack_ns,0.105852
+clpc_fast,max_delays_ns,8.138
+clpc_fast,period_ns,8.138
+clpc_fast,power_mw,88.1873
+clpc_fast,setup_slack_ns,0.64176
+clpc_fast,synth_cells,46518
+clpc_fast,timed_endpoints,46675
+clpc_fast,wire_length_um,2.06357e+06
 clpc_low_power,bench_search_cycles,13586
 clpc_low_power,bench_update_cycles,39689
 clpc_low_power,cell_area_um2,492210

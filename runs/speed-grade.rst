@@ -4,7 +4,11 @@ Faster speed grade
 Release 1.5 runs release 1.4's function and clock gates with clk_core at
 8.138 ns (122.88 MHz, the PLL divided by 2) in release 1.2's outline, as
 level clpc_fast. Unless a row names a trial, figures come from the layouts of
-the development build named in the run table at the end.
+the development build named in the tables. The last of them is also the
+release run's: ``make signoff`` from a clean checkout of 801aa98 rebuilt it
+to the same final DEF (8daffe8682938c55c32dbef068b071cb) and gave
+``SIGNOFF OPEN clpc_fast (not signed off): 28 passed; open: mutants``, with
+every script of our own passing.
 
 Trial
 -----
