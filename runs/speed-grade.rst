@@ -473,10 +473,20 @@ an extra bench does not count at a release, so the row stays in
 signoff/pending.
 
 ``make fast-mutants`` counts the default draw and seeds 1 and 2 with the
-locked bench and both of our benches (fast/function.toml). Before the
-neighbours case of the grade's bench, seed 1 caught 24 of 30 (2 proved
-equivalent) and 14 of 20 in control, and seed 2 29 of 30 and 20 of 20. Seed
-1's survivors in code that the grade's stages changed:
+locked bench and both of our benches (fast/function.toml):
+
+=======  ====================  =====================  ==============================
+draw     over all modules      control                survivors
+=======  ====================  =====================  ==============================
+default  26 of 30              20 of 20 (1 set aside)  5, 19, 21, 22 (release 1.0's)
+seed 1   25 of 30 (2 proved    14 of 20               1, 2, 21, 23, 29; 90, 94, 100,
+         equivalent)                                  102, 103, 106
+seed 2   29 of 30 (2 proved    20 of 20               22 (the correlator taking the
+         equivalent)                                  least-squares beats)
+=======  ====================  =====================  ==============================
+
+Before the neighbours case of the grade's bench, seed 1 caught 24 of 30.
+Seed 1's survivors in code that the grade's stages changed:
 
 * 9, peak_search's previous_mag[1] inverted: killed by the new neighbours
   case, weak peaks (QUANT_SHIFT 0x0D08, PEAK_THRESHOLD 16) at fractions 8, 24
