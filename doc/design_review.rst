@@ -571,8 +571,10 @@ Review of release 1.4's results
        in run record "Faster speed grade", and three stay: energy_checked
        inverted, COUNT_UPDATES bit 7 stuck and the divider's busy stuck
      - ``make survivors-bench`` and its fault (in CI); the sign-off's mutant
-       check with the bench as an extra bench, seeds 1 and 2 on release 1.4
-       and on release 1.5's sources (``make fast-mutants``)
+       check with the bench as an extra bench: on release 1.4, seed 1 21 to
+       25 of 30 and seed 2 26 to 28; on release 1.5's sources with both of
+       our benches (``make fast-mutants``), seed 1 25 of 30 and 14 of 20,
+       seed 2 29 of 30 and 20 of 20
      - closed with three listed survivors
    * - P3
      - The interface did not say what COUNT_UPDATES and UPDATE_CYCLES_MAX

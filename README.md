@@ -90,9 +90,9 @@ cause of its long paths, and stages in six units carry the rest (run record
 "Faster speed grade"). Open on 1.5: the mutant score at a release, 25 of 30
 with the locked bench, where four survivors are release 1.0's and the fifth,
 in the least-squares sum's imaginary part, is caught only by our own bench,
-which a release does not count; the seed-1 draw's survivors on the grade's
-sources counted with our benches (24 of 30, tests being written for the three
-in the peak search's new stages); the new-result edge bench, which does not
+which a release does not count; the seed-1 draw on the grade's sources, 25
+of 30 even with our benches, where each survivor is argued in the run record
+or listed with no test (energy_checked inverted); the new-result edge bench, which does not
 align at 2:1 and was not run on 1.5; and the hotter met4 column beside
 reference SRAM 0, traced and left, since it routes clean and does not carry
 the SRAM read stage. Power is 88.2 mW, recorded without a bound.
