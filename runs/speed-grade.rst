@@ -524,7 +524,7 @@ What failed or went unchecked
   placed worse and was dropped.
 * The met4 column beside reference SRAM 0 is hotter than in release 1.4 (72
   gcells over 100% in our map); it routes with no violation and was left.
-* The grade's synthesis margin is a gatesyn figure; another synthesis tool
+* The grade's synthesis margin is a figure of the synthesis tool (tools/); another tool
   would need its own way to keep 12% of the period free.
 * A strobe on the clk_dfe edge where a DFE reset takes effect: fixed for the
   grade; releases 1.0 to 1.4 keep the 4:3 behaviour (one phase in three
