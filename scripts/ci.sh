@@ -82,8 +82,9 @@ step low-power-edges make low-power-edges
 
 # Release 1.5, the faster speed grade: its patched sources and model, the sign-off's bench with
 # the grade's patch, the rules, the hand-made faults of the grade's constants, the grade's own
-# bench and the survivors' bench with their faults, the table scripts' tests, and the level's
-# flow through placement with its checks
+# bench and the survivors' bench with their faults, the new-result flag's edge cases in the 2:1
+# frame with their faults, the table scripts' tests, and the level's flow through placement with
+# its checks
 step fast-src make fast-src
 step fast-model make fast-model
 step fast-function signoff run signoff/clpc_fast.toml --only lock,design,bench --out build/ci/fast_function
@@ -93,6 +94,8 @@ step speed-grade-bench make speed-grade-bench
 step speed-grade-bench-test make -j3 speed-grade-bench-test THREADS=4
 step survivors-bench make survivors-bench
 step survivors-bench-test make survivors-bench-test
+step fast-edges make fast-edges
+step fast-edges-test make -j4 fast-edges-test THREADS=4
 step unit-paths-test python3 tests/unit_paths_test.py
 step met4-trace-test make test-met4-trace
 step fast-flow make fast-check-floorplan fast-test-check-floorplan fast-scan-crossings-check \

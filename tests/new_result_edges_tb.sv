@@ -1,4 +1,5 @@
-// Edge cases of the new-result flag on the release 1.3 RTL
+// Edge cases of the new-result flag on the RTL of releases 1.3 and 1.4 (4:3 frame, the default)
+// and of release 1.5 (+core_divide=2, 2:1 frame)
 module new_result_edges_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -29,13 +30,15 @@ module new_result_edges_tb;
   localparam logic [7:0] A_COUNT_LOADS = 8'h1D;
   localparam logic [7:0] A_ABANDON_CAUSE = 8'h1E;
 
-  // Latencies of the block, placed in simulation at 20 lanes. Every case confirms where its
-  // event landed, so a block with other latencies fails the case instead of passing it
-  // unaligned. Cycles are counted as core_cycle reads them during the cycle.
-  localparam int RESULT_DELAY = 1;       // result's cycle after strobe_cycle + UPDATE_CYCLES
-  localparam int ACCESS_DELAY = 3;       // access after the cycle whose clk_host edge takes host_req
-  localparam int CORE_RESET_DELAY = 3;   // first cycle in reset after rst_core_n falls
-  localparam int DFE_RESET_EDGES = 4;    // clk_dfe edges from rst_dfe_n falling to the reset state
+  // Latencies of the block, placed in simulation at 20 lanes for each frame (set_grade below).
+  // Every case confirms where its event landed, so a block with other latencies fails the case
+  // instead of passing it unaligned. Cycles are counted as core_cycle reads them during the
+  // cycle.
+  int result_delay;                      // result's cycle after strobe_cycle + UPDATE_CYCLES
+  int access_delay;                      // access after the cycle whose clk_host edge takes host_req
+  int core_reset_delay;                  // first cycle in reset after rst_core_n falls
+  int dfe_reset_edges;                   // clk_dfe edges from rst_dfe_n falling to the reset state
+  int perform_lag;                       // cycles from the bridge's access pulse to the access
   localparam int SHADOW_GUESS = -2;      // first try of the STATUS read at the result
   localparam int TARGET_MARKED = 'h0140; // TARGET_GAIN that gives an abandoned measurement its own RATIO
 
@@ -98,9 +101,13 @@ module new_result_edges_tb;
     $finish;
   endtask
 
-  // Clocks, as in the block's own testbench: clk_core and clk_dfe from one tick of a third of
-  // the core period, edges together every 48.828 ns with clk_dfe 0.1 ns late
+  // Clocks, as in the block's own testbench: clk_core and clk_dfe from one tick of the PLL,
+  // clk_core high for all but the last tick of its core_divide ticks and clk_dfe four ticks
+  // long, 0.1 ns late. In the 4:3 frame (core_divide 3) edges meet every 48.828 ns; in the 2:1
+  // frame (core_divide 2) every clk_dfe edge meets a clk_core edge, and clk_core is symmetric.
   real period_ns = 12.207;
+  int core_divide = 3;
+  int dfe_phases = 3;
   real tick_ns;
   real fb_period_ns = 16.276;
   bit clocks_ready = 0;
@@ -109,7 +116,7 @@ module new_result_edges_tb;
     wait (clocks_ready);
     forever begin
       clk_core = 1;
-      #(2 * tick_ns);
+      #((core_divide - 1) * tick_ns);
       clk_core = 0;
       #(tick_ns);
     end
@@ -185,7 +192,7 @@ module new_result_edges_tb;
   always @(posedge clk_core) begin
     if (dut.state == 4'd7) witness_result = core_cycle;
     if (dut.access && dut.access_write && dut.access_addr == A_COMMAND && dut.access_wdata[1] && witness_ack < 0)
-      witness_ack = core_cycle;
+      witness_ack = core_cycle + perform_lag;
     if (dut.dfe_in_reset === 1'b1 && witness_dfe_reset < 0) witness_dfe_reset = core_cycle;
     if (dut.rst_core === 1'b1 && reset_before !== 1'b1) witness_reset = core_cycle;
     reset_before = dut.rst_core;
@@ -352,10 +359,10 @@ module new_result_edges_tb;
     fb_index++;
   end
 
-  // Strobes on one phase of the 4:3 frame, so that every measurement takes the same number of
-  // clk_core cycles
+  // Strobes on one phase of the frame (of three in 4:3, the only one in 2:1), so that every
+  // measurement takes the same number of clk_core cycles
   function automatic int next_strobe_edge();
-    return dfe_edge + 6 - dfe_edge % 3;
+    return dfe_edge + 2 * dfe_phases - dfe_edge % dfe_phases;
   endfunction
 
   task automatic strobe_at(input int target);
@@ -379,7 +386,7 @@ module new_result_edges_tb;
     wait_core_until(core_cycle + 20);
     expect_equal("dfe_gain/dfe_rf_step after reset", pin_word(), RESET_WORD);
     reg_read(A_VERSION, version);
-    if (version[15:8] != 3) verdict($sformatf("VERSION revision %0d, not the RTL of release 1.3", version[15:8]));
+    if (version[15:8] != 3) verdict($sformatf("VERSION revision %0d, not the RTL of release 1.3 or later", version[15:8]));
     lanes = int'(version[7:0]);
     @(posedge clk_dfe);
     streams_on = 1;
@@ -480,7 +487,7 @@ module new_result_edges_tb;
       cycle_start = core_edge_at + (request_count - core_cycle) * core_period;
       request_edge = host_edge_at + $ceil((cycle_start + 1.0 - host_edge_at) / 25.0) * 25.0;
       if (request_edge <= cycle_start + core_period - 1.0) break;
-      strobe_edge += 3;
+      strobe_edge += dfe_phases;
     end
   endtask
 
@@ -583,10 +590,10 @@ module new_result_edges_tb;
 
     // The strobe, and a clk_dfe edge whose reset reaches the core in the result's cycle
     strobe_edge = next_strobe_edge();
-    result_count = cycle_at(dfe_edge_at + (strobe_edge - dfe_edge) * dfe_period) + update_guess + RESULT_DELAY;
+    result_count = cycle_at(dfe_edge_at + (strobe_edge - dfe_edge) * dfe_period) + update_guess + result_delay;
     reset_edge = -1;
     for (int candidate = strobe_edge; candidate < strobe_edge + 16000; candidate++) begin
-      if (cycle_at(dfe_edge_at + (candidate + DFE_RESET_EDGES - dfe_edge) * dfe_period) + 1 == result_count) begin
+      if (cycle_at(dfe_edge_at + (candidate + dfe_reset_edges - dfe_edge) * dfe_period) + 1 == result_count) begin
         reset_edge = candidate;
         break;
       end
@@ -644,7 +651,7 @@ module new_result_edges_tb;
     else
       $display("  %s: the write was taken at %0d, where a STATUS read showed STATE 7", label, landed);
     expect_witness(label, "COMMAND write", witness_ack, "result", witness_result,
-                   strobe_cycle + longint'(command_after.update_cycles) + RESULT_DELAY);
+                   strobe_cycle + longint'(command_after.update_cycles) + result_delay);
 
     if (command_after.status[9] !== 1'b1) fail({label, ": NEW_RESULT is 0, expected 1 (the result wins)"});
     expect_equal({label, ": LAST_GAIN"}, command_after.last_gain, expected_gain(command_after));
@@ -687,12 +694,12 @@ module new_result_edges_tb;
     expect_equal({label, ": CAPTURE_OFFSET"}, data, OFFSET_MIN);
   endtask
 
-  // Reset pulse on rst_core_n: it falls 1 ns after the edge of cycle `first - CORE_RESET_DELAY`
+  // Reset pulse on rst_core_n: it falls 1 ns after the edge of cycle `first - core_reset_delay`
   // and stays low for `edges` clk_core edges
   task automatic core_reset(input longint first, input int edges);
-    wait_core_until(first - CORE_RESET_DELAY);
+    wait_core_until(first - core_reset_delay);
     #1 rst_core_n = 0;
-    wait_core_until(first - CORE_RESET_DELAY + edges);
+    wait_core_until(first - core_reset_delay + edges);
     #1 rst_core_n = 1;
   endtask
 
@@ -712,7 +719,7 @@ module new_result_edges_tb;
     strobe_edge = next_strobe_edge();
     clear_witness();
     strobe_at(strobe_edge);
-    result_count = strobe_cycle + update_guess + RESULT_DELAY;
+    result_count = strobe_cycle + update_guess + result_delay;
     fork
       core_reset(result_count, edges);
       begin
@@ -753,11 +760,11 @@ module new_result_edges_tb;
     clear_witness();
     fork
       reg_write(A_COMMAND, 2);
-      core_reset(request_count + ACCESS_DELAY, 6);
+      core_reset(request_count + access_delay, 6);
     join
     if (request_cycle != request_count)
       fail($sformatf("%s: request taken in clk_core cycle %0d, planned %0d", label, request_cycle, request_count));
-    expect_witness(label, "core reset", witness_reset, "acknowledge", witness_ack, request_count + ACCESS_DELAY);
+    expect_witness(label, "core reset", witness_reset, "acknowledge", witness_ack, request_count + access_delay);
     expect_flag({label, ": first read after the reset"}, 0);
     expect_reset_values(label);
 
@@ -810,6 +817,36 @@ module new_result_edges_tb;
     end_case();
   endtask
 
+  // Frame and latencies. core_divide 3 is the 4:3 frame of releases 1.3 and 1.4, and 2 the
+  // 2:1 frame of release 1.5, whose RTL has its own latencies.
+  function automatic bit set_grade();
+    if (core_divide == 3) begin
+      dfe_phases = 3;
+      result_delay = 1;
+      access_delay = 3;
+      core_reset_delay = 3;
+      dfe_reset_edges = 4;
+      perform_lag = 0;
+    end else if (core_divide == 2) begin
+      // The registered address decode performs an access in the cycle after the bridge's
+      // pulse, and the strobe's extra cycle in ref_tap puts the result a cycle later.
+      dfe_phases = 1;
+      result_delay = 2;
+      access_delay = 4;
+      core_reset_delay = 3;
+      dfe_reset_edges = 4;
+      perform_lag = 1;
+    end else begin
+      $display("EDGES FAIL core_divide %0d, not 2 or 3", core_divide);
+      return 0;
+    end
+    if (period_ns < 0.99 * core_divide * 4.069 || period_ns > 1.01 * core_divide * 4.069) begin
+      $display("EDGES FAIL period_ns %0.3f is not %0d PLL periods", period_ns, core_divide);
+      return 0;
+    end
+    return 1;
+  endfunction
+
   // Watchdog
   localparam longint LIMIT_NS = 10_000_000;
 
@@ -821,16 +858,21 @@ module new_result_edges_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 12.207;
+    void'($value$plusargs("core_divide=%d", core_divide));
     // The fault test stops after the last case that it expects to fail
     void'($value$plusargs("until=%s", until_case));
-    tick_ns = period_ns / 3.0;
-    clocks_ready = 1;
-    $display("new_result edges, clk_core %0.3f ns", period_ns);
-    power_up();
-    configure();
-    run_cases();
-    if (cases_run != CASES) verdict($sformatf("%0d cases run, expected %0d", cases_run, CASES));
-    verdict();
+    if (!set_grade()) begin
+      $finish;
+    end else begin
+      tick_ns = period_ns / core_divide;
+      clocks_ready = 1;
+      $display("new_result edges, clk_core %0.3f ns (PLL / %0d)", period_ns, core_divide);
+      power_up();
+      configure();
+      run_cases();
+      if (cases_run != CASES) verdict($sformatf("%0d cases run, expected %0d", cases_run, CASES));
+      verdict();
+    end
   end
 
 endmodule

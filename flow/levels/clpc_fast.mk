@@ -232,6 +232,57 @@ survivors-bench-test: $(patsubst tests/survivors_faults/%.patch,$(SURVIVORS_OUT)
 
 .PHONY: survivors-bench survivors-bench-test
 
+# The new-result flag's edge cases on release 1.5's RTL in the 2:1 frame
+# (tests/new_result_edges_tb.sv with +core_divide=2), and the flag's hand-made faults of
+# release 1.3 applied to release 1.5's register file: each must fail the cases that it names,
+# and the unchanged RTL must pass them.
+FAST_EDGES_OUT := build/fast/edges
+FAST_EDGES_GRADE := +core_divide=2 +period_ns=8.138
+FAST_EDGES_SOURCES := $(FAST_SRC)/tb/clpc_arith.sv tests/new_result_edges_tb.sv
+FAST_EDGE_FAULTS := $(wildcard eco/new_result/edge_faults/*.patch)
+FAST_EDGE_REPORTS := $(patsubst eco/new_result/edge_faults/%.patch,$(FAST_EDGES_OUT)/faults/%.rpt,$(FAST_EDGE_FAULTS))
+
+fast-edges: $(FAST_SRC)/applied fast/edge_misses.txt
+	@$(call edges_check,fast-edges,$(FAST_RTL),$(FAST_SRC)/tb/clpc_arith.sv,$(FAST_EDGES_OUT),fast/edge_misses.txt,$(FAST_EDGES_GRADE))
+
+$(FAST_EDGES_OUT)/faults/unchanged.rpt: $(FAST_EDGE_FAULTS) $(FAST_SRC)/applied FORCE
+	@rm -rf $(@D)/unchanged $@
+	@mkdir -p $(@D)/unchanged
+	@dir=$(@D)/unchanged; \
+	    cases=$$(for fault in $(FAST_EDGE_FAULTS); do head -n 1 $$fault | cut -d: -f1 | tr ',' ' '; echo; done | \
+	        tr ' ' '\n' | sort -u); \
+	    $(call bench_sim,new_result_edges_tb,$$dir/edges.log,$(CELL_MODELS) $(FAST_RTL) $(FAST_EDGES_SOURCES),$(FAST_EDGES_GRADE)); \
+	    sed -i '/ Writing \| Reading /d' $$dir/edges.log; \
+	    failed=; for case in $$cases; do grep -q "^CASE $$case: PASS" $$dir/edges.log || failed="$$failed $$case"; done; \
+	    if [ -z "$$cases" ]; then echo "unchanged release 1.5 RTL: FAILS, no cases named" > $@; \
+	    elif [ -n "$$failed" ]; then echo "unchanged release 1.5 RTL: FAILS in:$$failed, see $$dir" > $@; \
+	    else echo "unchanged release 1.5 RTL: passes" $$cases > $@; fi
+
+$(FAST_EDGES_OUT)/faults/%.rpt: eco/new_result/edge_faults/%.patch $(FAST_SRC)/applied FORCE
+	@rm -rf $(@D)/$* $@
+	@mkdir -p $(@D)/$*
+	@cp -r $(FAST_SRC)/rtl $(@D)/$*/
+	@dir=$(@D)/$*; \
+	    if ! patch -s -p1 -d $$dir < $<; then echo "$*: NOT caught, the fault does not apply" > $@; exit 0; fi; \
+	    cases=$$(head -n 1 $< | cut -d: -f1 | tr ',' ' '); caught=yes; \
+	    [ -n "$$cases" ] || { echo "$*: NOT caught, no cases named" > $@; exit 0; }; \
+	    $(call bench_sim,new_result_edges_tb,$$dir/edges.log,$(CELL_MODELS) \
+	        $(subst $(FAST_SRC)/rtl/,$$dir/rtl/,$(FAST_RTL)) $(FAST_EDGES_SOURCES),$(FAST_EDGES_GRADE) +until=$${cases##* }); \
+	    sed -i '/ Writing \| Reading /d' $$dir/edges.log; \
+	    grep -q '^EDGES FAIL' $$dir/edges.log || caught=no; \
+	    for case in $$cases; do grep -q "^CASE $$case: FAIL" $$dir/edges.log || caught=no; done; \
+	    verdict=$$(grep -m 1 '^EDGES ' $$dir/edges.log || echo 'no verdict'); \
+	    if [ $$caught = yes ]; then echo "$*: caught, $$verdict" > $@; \
+	    else echo "$*: NOT caught, expected to fail in: $$cases, $$verdict" > $@; fi; \
+	    first=$${cases%% *}; sed -n "/^case $$first:/,/^CASE $$first:/p" $$dir/edges.log | grep -m 1 '^  FAIL' >> $@ || true
+
+fast-edges-test: $(FAST_EDGES_OUT)/faults/unchanged.rpt $(FAST_EDGE_REPORTS)
+	@[ -n "$(FAST_EDGE_REPORTS)" ] || { echo "no faults in eco/new_result/edge_faults"; exit 1; }
+	@cat $^
+	@! grep -l 'NOT caught\|FAILS' $^ > /dev/null || { echo "fast-edges-test: FAIL"; exit 1; }
+
+.PHONY: fast-edges fast-edges-test
+
 fast-clean:
 	rm -rf $(FAST_BUILD) build/fast build/fast_trial build/fast_trial_margin
 clean: fast-clean
