@@ -19,6 +19,7 @@ module survivors_tb;
   localparam logic [7:0] A_LAST_PEAK = 8'h13;
   localparam logic [7:0] A_LAST_ENERGY = 8'h14;
   localparam logic [7:0] A_LAST_RATIO = 8'h15;
+  localparam logic [7:0] A_UPDATE_CYCLES = 8'h16;
   localparam logic [7:0] A_COUNT_ACCEPTED = 8'h19;
   localparam logic [7:0] A_COUNT_IGNORED = 8'h1A;
   localparam logic [7:0] A_COUNT_ABANDONED = 8'h1B;
@@ -159,7 +160,11 @@ module survivors_tb;
   end
 
   longint core_cycle = 0;
-  always @(posedge clk_core) core_cycle++;
+  realtime core_edge_at = 0;
+  always @(posedge clk_core) begin
+    core_cycle++;
+    core_edge_at = $realtime;
+  end
 
   task automatic wait_core(input longint cycles);
     repeat (cycles) @(posedge clk_core);
@@ -238,9 +243,15 @@ module survivors_tb;
     end
   endtask
 
-  // Strobe on the second clk_dfe edge from now; strobe_cycle is the clk_core count there
+  // Strobe on the second clk_dfe edge from now, or in the 4:3 frame on the first from there
+  // whose phase of three is strobe_phase, if that is set; strobe_cycle is the clk_core count
+  // there
+  int strobe_phase = -1;
+
   task automatic strobe();
     slot_edge = dfe_edge + 2;
+    if (core_divide == 3 && strobe_phase >= 0)
+      while (slot_edge % 3 != strobe_phase) slot_edge++;
     while (dfe_edge < slot_edge) @(posedge clk_dfe);
   endtask
 
@@ -867,20 +878,202 @@ module survivors_tb;
     read_window("window B after capture 5", 512, 424, -1);
   endtask
 
+  // The energy floor against a DFE reset. The floor is judged in the first cycle of the gain
+  // step (STATE 6), so a measurement whose ENERGY is below it ends there with cause 7, and a
+  // DFE reset that the core first sees in that cycle or before gives cause 3, the lower bit.
+  // A reset first seen in the second gain cycle finds the measurement already ended, and
+  // cause 7 stands. Latencies of the block, placed in simulation at 20 lanes for each
+  // release's RTL: the result's cycle is result_at cycles after strobe_cycle + UPDATE_CYCLES,
+  // the gain step's first cycle gain_cycles before it, and a DFE reset pin that falls 1.5 ns
+  // after a clk_dfe edge is first seen by the sequencer reset_seen cycles after the clk_core
+  // edge that follows the next clk_dfe edge.
+  int result_at;
+  int reset_seen;
+  localparam int GAIN_CYCLES = 89;
+
+  // The cycle in which the sequencer first sees a DFE reset whose pin falls 1.5 ns after the
+  // clk_dfe edge `ahead` edges from the one that has just passed (core_cycle and core_edge_at
+  // are the clk_core edge's before it)
+  function automatic longint reset_reach(input int ahead);
+    realtime next_dfe = $realtime - 0.2 + (ahead + 1) * 4 * tick_ns;
+    longint next_cycle = core_cycle + longint'($floor((next_dfe - core_edge_at) / period_ns));
+    return next_cycle + 1 + reset_seen;
+  endfunction
+
+  // One measurement with ENERGY below the floor and a DFE reset first seen in cycle k of the
+  // gain step (0 its first), k the first of the candidates that a clk_dfe edge can reach: in
+  // the 2:1 frame every reachable cycle has one parity, and in the 4:3 frame one cycle in four
+  // is out of reach.
+  task automatic energy_trial(input int candidates [3], input longint update_cycles, input int expected_cause);
+    logic [31:0] abandoned [2];
+    logic [31:0] updates [2];
+    logic [31:0] cause;
+    longint target;
+    int ahead = -1;
+    int k = 0;
+    string label;
+    reg_read(A_COUNT_ABANDONED, abandoned[0]);
+    reg_read(A_COUNT_UPDATES, updates[0]);
+    strobe();
+    #0.2;
+    foreach (candidates[n]) begin
+      k = candidates[n];
+      target = strobe_cycle + update_cycles + result_at - GAIN_CYCLES + k;
+      for (int a = 0; reset_reach(a) <= target; a++) begin
+        if (reset_reach(a) == target) begin
+          ahead = a;
+          break;
+        end
+      end
+      if (ahead >= 0) break;
+    end
+    label = k < 0 ? $sformatf("DFE reset seen %0d cycle(s) before the gain step", -k)
+                  : $sformatf("DFE reset seen in gain cycle %0d", k + 1);
+    label = {label, ", ENERGY below the floor"};
+    if (ahead < 0) fail($sformatf("%s: no clk_dfe edge reaches any of the cycles planned", label));
+    if (ahead > 0) wait_dfe(ahead);
+    #1.3 rst_dfe_n = 0;
+    wait_dfe(8);
+    #1.5 rst_dfe_n = 1;
+    wait_idle(label);
+    reg_read(A_ABANDON_CAUSE, cause);
+    expect_equal({label, ": ABANDON_CAUSE"}, cause, 1 << expected_cause);
+    reg_read(A_COUNT_ABANDONED, abandoned[1]);
+    expect_equal({label, ": COUNT_ABANDONED"}, abandoned[1], abandoned[0] + 1);
+    reg_read(A_COUNT_UPDATES, updates[1]);
+    expect_equal({label, ": COUNT_UPDATES"}, updates[1], updates[0]);
+    $display("  %s: cause %0d", label, expected_cause);
+    // The ring refills after the reset
+    wait_dfe(1100);
+  endtask
+
+  task automatic test_energy_order();
+    expected_t e;
+    logic [31:0] value;
+    logic [31:0] readback;
+    logic [31:0] update_cycles;
+    energy_floor = 0;
+    peak_threshold = 1;
+    reg_write(A_CAPTURE_OFFSET, 0);
+    reg_write(A_CONTROL, 1);
+    design_psk();
+    // A scored measurement gives UPDATE_CYCLES and ENERGY for the same streams
+    measure_design("8-PSK design, floor 0");
+    reg_read(A_UPDATE_CYCLES, update_cycles);
+    reg_read(A_GAIN_READBACK, readback);
+    e = predict(int'(readback[15:0]), int'(readback[21:16]));
+    reg_read(A_LAST_ENERGY, value);
+    expect_equal("LAST_ENERGY of the scored measurement", value, e.energy);
+    $display("  UPDATE_CYCLES %0d, ENERGY %0d", update_cycles, e.energy);
+    reg_write(A_ENERGY_FLOOR, 32'(e.energy + 1));
+    // Every trial strobes on the scored measurement's phase, so that it takes as many cycles
+    strobe_phase = slot_edge % 3;
+    // Before the check or with it, the DFE reset is the cause; from the second gain cycle on,
+    // the energy floor
+    energy_trial('{-1, 0, -2}, longint'(update_cycles), CAUSE_DFE_RESET);
+    energy_trial('{1, 1, 1}, longint'(update_cycles), CAUSE_ENERGY);
+    energy_trial('{3, 2, 4}, longint'(update_cycles), CAUSE_ENERGY);
+    // With the floor at ENERGY the measurement completes, as before
+    reg_write(A_ENERGY_FLOOR, 32'(e.energy));
+    energy_floor = e.energy;
+    wait_dfe(1100);
+    measure_design("8-PSK design, floor at ENERGY");
+  endtask
+
+  // Refine divisions started at every phase of 64 cycles after the last gain division. The
+  // divider counts its 33 steps from each start, so a done from any other phase of that count
+  // would end a division early. The impulse design gives a fraction of -11, which LAST_DELAY
+  // must end in after every measurement; each strobe comes one clk_dfe edge later than the
+  // one before, relative to the end of the last measurement, so over 70 measurements the
+  // refine start moves through every phase; CAPTURE_OFFSET steps through four values as well,
+  // since in the 4:3 frame the capture ends on the feedback samples' grid.
+  task automatic test_divider_phase();
+    expected_t e;
+    logic [31:0] readback;
+    logic [31:0] updates [2];
+    logic [31:0] delay;
+    logic [31:0] cause;
+    int gap;
+    int last_slot;
+    energy_floor = 0;
+    peak_threshold = 1;
+    reg_write(A_CAPTURE_OFFSET, 0);
+    reg_write(A_CONTROL, 1);
+    design_impulse();
+    measure_design("impulse design");
+    reg_read(A_GAIN_READBACK, readback);
+    e = predict(int'(readback[15:0]), int'(readback[21:16]));
+    reg_read(A_UPDATE_CYCLES, readback);
+    gap = (int'(readback) + 600) * core_divide / 4;
+    last_slot = slot_edge;
+    for (int n = 0; n < 70; n++) begin
+      reg_read(A_COUNT_UPDATES, updates[0]);
+      reg_write(A_CAPTURE_OFFSET, offset_min + n % 4);
+      slot_edge = last_slot + gap + n;
+      if (slot_edge <= dfe_edge + 1) fail($sformatf("measurement %0d: the planned strobe has passed", n));
+      while (dfe_edge < slot_edge) @(posedge clk_dfe);
+      last_slot = slot_edge;
+      wait_core_until(strobe_cycle + offset_min + fill_cycles);
+      wait_idle($sformatf("measurement %0d", n));
+      reg_read(A_COUNT_UPDATES, updates[1]);
+      if (updates[1] != updates[0] + 1) begin
+        reg_read(A_ABANDON_CAUSE, cause);
+        fail($sformatf("measurement %0d: no result, ABANDON_CAUSE 0x%0h", n, cause));
+      end
+      reg_read(A_LAST_DELAY, delay);
+      if ((longint'(delay) - e.fraction) % 64 != 0)
+        fail($sformatf("measurement %0d: LAST_DELAY %0d does not end in the fraction %0d", n, delay, e.fraction));
+      checks++;
+    end
+    $display("  70 refine divisions at successive phases, each with the fraction %0d", e.fraction);
+  endtask
+
+  // COUNT_UPDATES through 128 results, so that its bit 7 is set
+  task automatic test_count_updates();
+    logic [31:0] updates;
+    logic [31:0] first;
+    energy_floor = 0;
+    peak_threshold = 1;
+    reg_write(A_CAPTURE_OFFSET, 0);
+    reg_write(A_CONTROL, 1);
+    reg_write(A_QUANT_SHIFT, (10 << 8) | 6);
+    reg_write(A_PEAK_THRESHOLD, 1);
+    reg_write(A_ENERGY_FLOOR, 0);
+    design_psk();
+    ref_source = PERIODIC;
+    fb_source = PERIODIC;
+    wait_dfe(1100);
+    reg_read(A_COUNT_UPDATES, first);
+    expect_equal("COUNT_UPDATES after reset", first, 0);
+    for (int n = 1; n <= 130; n++) begin
+      strobe();
+      wait_core_until(strobe_cycle + offset_min + fill_cycles);
+      wait_idle($sformatf("measurement %0d", n));
+      reg_read(A_COUNT_UPDATES, updates);
+      expect_equal($sformatf("COUNT_UPDATES after measurement %0d", n), updates, n);
+    end
+    $display("  COUNT_UPDATES counted 130 results");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "measure": test_measure();
       "stamps": test_stamps();
       "window": test_window();
+      "energy_order": test_energy_order();
+      "count_updates": test_count_updates();
+      "divider_phase": test_divider_phase();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
   endtask
 
   // Watchdog
+  longint watchdog_cycles = 120_000;
+
   initial begin
     wait (clocks_ready);
-    wait_core(120_000);
-    fail("watchdog: 120,000 clk_core cycles");
+    wait_core(watchdog_cycles);
+    fail($sformatf("watchdog: %0d clk_core cycles", watchdog_cycles));
   end
 
   initial begin
@@ -896,6 +1089,10 @@ module survivors_tb;
     slot_cycles = 122880 / core_divide;
     capture_limit = samples_to_cycles(1536);
     fill_cycles = samples_to_cycles(1024);
+    result_at = core_divide == 2 ? 2 : 1;
+    reset_seen = core_divide == 2 ? 6 : 4;
+    if (test_name == "count_updates") watchdog_cycles = 132 * longint'(slot_cycles) / 2;
+    if (test_name == "divider_phase") watchdog_cycles = 72 * longint'(slot_cycles) / 2;
     clocks_ready = 1;
     $display("survivors %s, clk_core %0.3f ns (PLL / %0d)", test_name, period_ns, core_divide);
     power_up();

@@ -189,9 +189,10 @@ fast-trial: $(LOW_POWER_SRC)/applied $(FAST_SRC)/applied scripts/unit_paths.tcl 
 .PHONY: fast-trial
 
 # Tests of the mutant survivors of release 1.4's extra draws (tests/survivors_tb.sv), on release
-# 1.4's RTL at its grade and on release 1.5's at the new one, and its hand-made fault
+# 1.4's RTL at its grade and on release 1.5's at the new one, and its hand-made faults, each
+# applied to both releases' RTL
 SURVIVORS_OUT := build/fast/survivors
-SURVIVORS_RUNS := measure stamps window
+SURVIVORS_RUNS := measure stamps window energy_order count_updates divider_phase
 SURVIVORS_FAULTS := $(wildcard tests/survivors_faults/*.patch)
 
 # $(call survivors_run,rtl files,log folder,run,grade plusargs)
@@ -210,19 +211,26 @@ survivors-bench: $(FAST_SRC)/applied $(LOW_POWER_SRC)/applied
 	    done; \
 	done; [ -z "$$failed" ] || { echo "survivors-bench: FAIL in:$$failed"; exit 1; }
 
-$(SURVIVORS_OUT)/faults/%.rpt: tests/survivors_faults/%.patch $(FAST_SRC)/applied FORCE
+$(SURVIVORS_OUT)/faults/%.rpt: tests/survivors_faults/%.patch $(FAST_SRC)/applied $(LOW_POWER_SRC)/applied FORCE
 	@rm -rf $(SURVIVORS_OUT)/faults/$* $@
-	@mkdir -p $(SURVIVORS_OUT)/faults/$*
-	@cp -r $(FAST_SRC)/rtl $(SURVIVORS_OUT)/faults/$*/
+	@mkdir -p $(SURVIVORS_OUT)/faults/$*/release_1.4 $(SURVIVORS_OUT)/faults/$*/release_1.5
+	@cp -r $(LOW_POWER_SRC)/rtl $(SURVIVORS_OUT)/faults/$*/release_1.4/
+	@cp -r $(FAST_SRC)/rtl $(SURVIVORS_OUT)/faults/$*/release_1.5/
 	@dir=$(SURVIVORS_OUT)/faults/$*; \
-	    if ! patch -s -p1 -d $$dir < $<; then echo "$*: NOT caught, the fault does not apply" > $@; exit 0; fi; \
+	    for release in 1.4 1.5; do \
+	        if ! patch -s -p1 -d $$dir/release_$$release < $<; then \
+	            echo "$*: NOT caught, the fault does not apply to release $$release" > $@; exit 0; fi; \
+	    done; \
 	    runs=$$(head -n 1 $< | cut -d: -f1 | tr ',' ' '); \
 	    [ -n "$$runs" ] || { echo "$*: NOT caught, no runs named" > $@; exit 0; }; \
 	    passed=; for run in $$runs; do \
-	        $(call survivors_run,$(subst $(FAST_SRC)/rtl/,$$dir/rtl/,$(FAST_RTL)),$$dir,$$run,+core_divide=2 +period_ns=8.138); \
-	        grep -q '^BENCH FAIL' $$dir/$$run.log || passed="$$passed $$run"; \
+	        $(call survivors_run,$(subst $(LOW_POWER_SRC)/rtl/,$$dir/release_1.4/rtl/,$(LOW_POWER_RTL)),$$dir/release_1.4,$$run,+core_divide=3 +period_ns=12.207); \
+	        $(call survivors_run,$(subst $(FAST_SRC)/rtl/,$$dir/release_1.5/rtl/,$(FAST_RTL)),$$dir/release_1.5,$$run,+core_divide=2 +period_ns=8.138); \
+	        for release in 1.4 1.5; do \
+	            grep -q '^BENCH FAIL' $$dir/release_$$release/$$run.log || passed="$$passed $$run@$$release"; \
+	        done; \
 	    done; \
-	    if [ -z "$$passed" ]; then echo "$*: caught in" $$runs > $@; \
+	    if [ -z "$$passed" ]; then echo "$*: caught in" $$runs "on releases 1.4 and 1.5" > $@; \
 	    else echo "$*: NOT caught, no BENCH FAIL in:$$passed" > $@; fi
 
 survivors-bench-test: $(patsubst tests/survivors_faults/%.patch,$(SURVIVORS_OUT)/faults/%.rpt,$(SURVIVORS_FAULTS))
@@ -234,13 +242,13 @@ survivors-bench-test: $(patsubst tests/survivors_faults/%.patch,$(SURVIVORS_OUT)
 
 # The new-result flag's edge cases on release 1.5's RTL in the 2:1 frame
 # (tests/new_result_edges_tb.sv with +core_divide=2), and the flag's hand-made faults of
-# release 1.3 applied to release 1.5's register file: each must fail the cases that it names,
-# and the unchanged RTL must pass them.
+# release 1.3 applied to release 1.5's register file, with the grade's own (fast/edge_faults):
+# each must fail the cases that it names, and the unchanged RTL must pass them.
 FAST_EDGES_OUT := build/fast/edges
 FAST_EDGES_GRADE := +core_divide=2 +period_ns=8.138
 FAST_EDGES_SOURCES := $(FAST_SRC)/tb/clpc_arith.sv tests/new_result_edges_tb.sv
-FAST_EDGE_FAULTS := $(wildcard eco/new_result/edge_faults/*.patch)
-FAST_EDGE_REPORTS := $(patsubst eco/new_result/edge_faults/%.patch,$(FAST_EDGES_OUT)/faults/%.rpt,$(FAST_EDGE_FAULTS))
+FAST_EDGE_FAULTS := $(wildcard eco/new_result/edge_faults/*.patch fast/edge_faults/*.patch)
+FAST_EDGE_REPORTS := $(foreach fault,$(FAST_EDGE_FAULTS),$(FAST_EDGES_OUT)/faults/$(basename $(notdir $(fault))).rpt)
 
 fast-edges: $(FAST_SRC)/applied fast/edge_misses.txt
 	@$(call edges_check,fast-edges,$(FAST_RTL),$(FAST_SRC)/tb/clpc_arith.sv,$(FAST_EDGES_OUT),fast/edge_misses.txt,$(FAST_EDGES_GRADE))
@@ -258,23 +266,30 @@ $(FAST_EDGES_OUT)/faults/unchanged.rpt: $(FAST_EDGE_FAULTS) $(FAST_SRC)/applied 
 	    elif [ -n "$$failed" ]; then echo "unchanged release 1.5 RTL: FAILS in:$$failed, see $$dir" > $@; \
 	    else echo "unchanged release 1.5 RTL: passes" $$cases > $@; fi
 
+define fast_edge_fault
+@rm -rf $(@D)/$* $@
+@mkdir -p $(@D)/$*
+@cp -r $(FAST_SRC)/rtl $(@D)/$*/
+@dir=$(@D)/$*; \
+    if ! patch -s -p1 -d $$dir < $<; then echo "$*: NOT caught, the fault does not apply" > $@; exit 0; fi; \
+    cases=$$(head -n 1 $< | cut -d: -f1 | tr ',' ' '); caught=yes; \
+    [ -n "$$cases" ] || { echo "$*: NOT caught, no cases named" > $@; exit 0; }; \
+    $(call bench_sim,new_result_edges_tb,$$dir/edges.log,$(CELL_MODELS) \
+        $(subst $(FAST_SRC)/rtl/,$$dir/rtl/,$(FAST_RTL)) $(FAST_EDGES_SOURCES),$(FAST_EDGES_GRADE) +until=$${cases##* }); \
+    sed -i '/ Writing \| Reading /d' $$dir/edges.log; \
+    grep -q '^EDGES FAIL' $$dir/edges.log || caught=no; \
+    for case in $$cases; do grep -q "^CASE $$case: FAIL" $$dir/edges.log || caught=no; done; \
+    verdict=$$(grep -m 1 '^EDGES ' $$dir/edges.log || echo 'no verdict'); \
+    if [ $$caught = yes ]; then echo "$*: caught, $$verdict" > $@; \
+    else echo "$*: NOT caught, expected to fail in: $$cases, $$verdict" > $@; fi; \
+    first=$${cases%% *}; sed -n "/^case $$first:/,/^CASE $$first:/p" $$dir/edges.log | grep -m 1 '^  FAIL' >> $@ || true
+endef
+
 $(FAST_EDGES_OUT)/faults/%.rpt: eco/new_result/edge_faults/%.patch $(FAST_SRC)/applied FORCE
-	@rm -rf $(@D)/$* $@
-	@mkdir -p $(@D)/$*
-	@cp -r $(FAST_SRC)/rtl $(@D)/$*/
-	@dir=$(@D)/$*; \
-	    if ! patch -s -p1 -d $$dir < $<; then echo "$*: NOT caught, the fault does not apply" > $@; exit 0; fi; \
-	    cases=$$(head -n 1 $< | cut -d: -f1 | tr ',' ' '); caught=yes; \
-	    [ -n "$$cases" ] || { echo "$*: NOT caught, no cases named" > $@; exit 0; }; \
-	    $(call bench_sim,new_result_edges_tb,$$dir/edges.log,$(CELL_MODELS) \
-	        $(subst $(FAST_SRC)/rtl/,$$dir/rtl/,$(FAST_RTL)) $(FAST_EDGES_SOURCES),$(FAST_EDGES_GRADE) +until=$${cases##* }); \
-	    sed -i '/ Writing \| Reading /d' $$dir/edges.log; \
-	    grep -q '^EDGES FAIL' $$dir/edges.log || caught=no; \
-	    for case in $$cases; do grep -q "^CASE $$case: FAIL" $$dir/edges.log || caught=no; done; \
-	    verdict=$$(grep -m 1 '^EDGES ' $$dir/edges.log || echo 'no verdict'); \
-	    if [ $$caught = yes ]; then echo "$*: caught, $$verdict" > $@; \
-	    else echo "$*: NOT caught, expected to fail in: $$cases, $$verdict" > $@; fi; \
-	    first=$${cases%% *}; sed -n "/^case $$first:/,/^CASE $$first:/p" $$dir/edges.log | grep -m 1 '^  FAIL' >> $@ || true
+	$(fast_edge_fault)
+
+$(FAST_EDGES_OUT)/faults/%.rpt: fast/edge_faults/%.patch $(FAST_SRC)/applied FORCE
+	$(fast_edge_fault)
 
 fast-edges-test: $(FAST_EDGES_OUT)/faults/unchanged.rpt $(FAST_EDGE_REPORTS)
 	@[ -n "$(FAST_EDGE_REPORTS)" ] || { echo "no faults in eco/new_result/edge_faults"; exit 1; }
