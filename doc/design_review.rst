@@ -566,16 +566,19 @@ Review of release 1.4's results
      - Release 1.4's extra mutant draws (seeds 1 and 2) left survivors in
        release 1.3's code with no test.
      - gap
-     - a bench of our own, tests/survivors_tb.sv, kills 9 of them (7 in the
-       draws over all modules, 2 in control); the others have worked cases
-       in run record "Faster speed grade", and three stay: energy_checked
-       inverted, COUNT_UPDATES bit 7 stuck and the divider's busy stuck
-     - ``make survivors-bench`` and its fault (in CI); the sign-off's mutant
-       check with the bench as an extra bench: on release 1.4, seed 1 21 to
-       25 of 30 and seed 2 26 to 28; on release 1.5's sources with both of
-       our benches (``make fast-mutants``), seed 1 25 of 30 and 14 of 20,
-       seed 2 29 of 30 and 20 of 20
-     - closed with three listed survivors
+     - a bench of our own, tests/survivors_tb.sv, kills 12 of them: 9 with
+       its first three runs, and energy_checked inverted, COUNT_UPDATES bit 7 stuck
+       and the divider's busy stuck with the runs energy_order, count_updates
+       and divider_phase, for which the interface now states that the energy
+       floor is judged in the gain step's first cycle. The others have worked
+       cases in run record "Faster speed grade"
+     - ``make survivors-bench`` and ``make survivors-bench-test``, each fault
+       on releases 1.4 and 1.5 (in CI); the sign-off's mutant check with the
+       bench as an extra bench: on release 1.4, seed 1 21 to 25 of 30 and
+       seed 2 26 to 28; on release 1.5's sources with both of our benches
+       (``make fast-mutants``), seed 1 26 of 30 and 16 of 20, seed 2 29 of
+       30 and 20 of 20
+     - closed
    * - P3
      - The interface did not say what COUNT_UPDATES and UPDATE_CYCLES_MAX
        read when COMMAND 3 is written in a result's cycle.
@@ -585,7 +588,10 @@ Review of release 1.4's results
        result's UPDATE_CYCLES, since both take a result a cycle after the
        flag; a clear in the next cycle clears all three
      - ``make new-result-edges`` (release 1.3) and ``make low-power-edges``
-       (release 1.4), with a new hand-made fault that drops the count
-     - closed for releases 1.3 and 1.4. The edge bench places its events in
-       the 4:3 frame and does not align at 2:1, so it was not run on release 1.5;
-       listed
+       (release 1.4), with a new hand-made fault that drops the count;
+       ``make fast-edges`` and ``make fast-edges-test`` (release 1.5), with the
+       edge bench's latencies placed again in the 2:1 frame, the flag's four
+       faults applied to release 1.5's register file and a fifth that performs
+       the clear a cycle late (run record "Faster speed grade", section
+       "New-result edges in the 2:1 frame"; all in CI)
+     - closed for releases 1.3, 1.4 and 1.5

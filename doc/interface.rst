@@ -464,7 +464,11 @@ ABANDON_CAUSE bits:
      - zero correlation magnitude in the gain step
 
 A measurement stops at the first cause found, and exactly one bit is set;
-where two causes appear in one cycle the lower bit is the one recorded. A gap
+where two causes appear in one cycle the lower bit is the one recorded.
+The energy floor is judged in the first cycle of the gain step (STATE 6),
+in every release: a DFE reset that clk_core first sees in that cycle or
+before it is cause 3, and one first seen from the second gain cycle on finds
+a measurement whose ENERGY is below the floor already ended with cause 7. A gap
 flag on any sample of the feedback window, the first included, is cause 2.
 A stale ring (cause 0) abandons the measurement before anything of the
 capture start is recorded: GAIN_READBACK, CAPTURE_STAMP, SEQ and the host

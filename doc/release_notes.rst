@@ -788,14 +788,17 @@ read from the simulation (S3); the DFE strobe at a reset's edge at 2:1; our
 own bench of the grade (back-to-back measurements, abandons, resets inside the
 new stages, the slowest capture at OFFSET_MAX, the clamps, the peak search's
 neighbours) with eleven hand-made faults; the trace of release 1.4's met4
-column (P1); tests or worked cases for release 1.4's extra-draw survivors
-(P2); the interface's outcome for COMMAND 3 in a result's cycle, checked on
-releases 1.3 and 1.4 (P3).
+column (P1); tests or worked cases for release 1.4's extra-draw survivors,
+with the last three (energy_checked inverted, COUNT_UPDATES bit 7, the
+divider's busy) killed by the survivors' bench's runs energy_order,
+count_updates and divider_phase, and the interface's rule that the energy floor is judged in the
+gain step's first cycle (P2); the interface's outcome for COMMAND 3 in a
+result's cycle, checked on releases 1.3 and 1.4, and on release 1.5 by the
+edge bench in the 2:1 frame (P3).
 
 Open: the mutant score at a release, where survivor 16 is caught by our own
-bench only; three survivors of release 1.4's extra draws with no test; the
-edge bench of the flag at 2:1; the hotter met4 column beside reference SRAM
-0, left as it routes clean.
+bench only; the hotter met4 column beside reference SRAM 0, left as it
+routes clean.
 
 Make targets of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -818,7 +821,11 @@ Make targets of release 1.5
      - the grade's hand-made faults on the locked bench; the grade's own
        bench and its faults
    * - ``make survivors-bench``, ``make survivors-bench-test``
-     - the bench of release 1.4's extra-draw survivors on releases 1.4 and 1.5
+     - the bench of release 1.4's extra-draw survivors on releases 1.4 and
+       1.5, and its hand-made faults on both
+   * - ``make fast-edges``, ``make fast-edges-test``
+     - the new-result flag's edge cases on release 1.5's RTL in the 2:1
+       frame, and the flag's hand-made faults there
    * - ``make fast-mutants``
      - the default draw and seeds 1 and 2 on the grade's sources, counted
        with the locked bench and our own benches

@@ -298,10 +298,50 @@ clamp           reset value 2,100; eleven writes read back clamped; the S1 case 
 ==============  ===================================================================  ====
 
 Nine hand-made faults in fast/bench_faults are each caught in the run they
-name (``make speed-grade-bench-test``). Two one-cycle-late faults are caught
-by no bench that drives the pins: energy_checked a cycle late, and the
-register file's write a cycle late. No document ties those events to a pin
-cycle.
+name (``make speed-grade-bench-test``). Two one-cycle-late faults were caught
+by no bench that drives the pins when the grade was first signed off:
+energy_checked a cycle late, and the register file's write a cycle late, since
+no document tied those events to a pin cycle. The interface now says that the
+energy floor is judged in the first cycle of the gain step, and the
+survivors' bench's energy_order run catches the floor judged a cycle late
+(tests/survivors_faults/energy_late.patch, on releases 1.4 and 1.5). The edge
+bench in the 2:1 frame, below, catches the counters' clear of COMMAND 3
+performed a cycle after its write (fast/edge_faults/clear_late.patch). A
+write a cycle late in the other registers is still caught by no bench.
+
+New-result edges in the 2:1 frame
+---------------------------------
+
+The edge bench of the new-result flag (tests/new_result_edges_tb.sv), written
+for the 4:3 frame of releases 1.3 and 1.4, takes ``+core_divide=2`` for the
+grade: clk_core of two PLL periods, symmetric, and clk_dfe of four, 0.1 ns
+late, so that every clk_dfe edge meets a clk_core edge and strobes have one
+phase instead of three. Its latencies were placed again in simulation on
+release 1.5's RTL (``make fast-edges``):
+
+=============================================  ==========  ===========
+figure                                         4:3 (1.4)   2:1 (1.5)
+=============================================  ==========  ===========
+result's cycle after strobe + UPDATE_CYCLES    1           2
+access after the clk_host edge's cycle         3           4
+access after the bridge's pulse                0           1
+first cycle in reset after rst_core_n falls    3           3
+clk_dfe edges from rst_dfe_n to the reset      4           4
+=============================================  ==========  ===========
+
+The access is performed a cycle after the bridge's pulse because of the
+registered address decode, and the result comes a cycle later because of the
+strobe's extra cycle in ref_tap. With these, all seven cases pass on release
+1.5's RTL, each with its witness in the planned clk_core cycle (an abandon in
+the result's cycle with NEW_RESULT 0 and 1, COMMAND 3 in the result's cycle,
+a six-edge and a one-edge core reset in the result's cycle, and a core reset
+in the cycle of ACK_RESULT). COMMAND 3 in the result's cycle reads
+COUNT_UPDATES 1 and UPDATE_CYCLES_MAX 18,913, that result's UPDATE_CYCLES, as
+the interface states. The four hand-made faults of the flag from release 1.3
+apply to release 1.5's register file and are each caught there, and so is
+the grade's own fault of the clear performed a cycle late
+(``make fast-edges-test``). The 4:3 runs on releases 1.3 and 1.4 are
+unchanged and pass.
 
 met4 beside the reference SRAMs
 -------------------------------
@@ -479,13 +519,18 @@ locked bench and both of our benches (fast/function.toml):
 draw     over all modules      control                survivors
 =======  ====================  =====================  ==============================
 default  26 of 30              20 of 20 (1 set aside)  5, 19, 21, 22 (release 1.0's)
-seed 1   25 of 30 (2 proved    14 of 20               1, 2, 21, 23, 29; 90, 94, 100,
-         equivalent)                                  102, 103, 106
+seed 1   26 of 30 (2 proved    16 of 20               1, 2, 21, 23; 90, 94, 103, 106
+         equivalent)
 seed 2   29 of 30 (2 proved    20 of 20               22 (the correlator taking the
          equivalent)                                  least-squares beats)
 =======  ====================  =====================  ==============================
 
-Before the neighbours case of the grade's bench, seed 1 caught 24 of 30.
+These are the counts after the survivors' bench gained its runs energy_order,
+count_updates and divider_phase (below), which kill seed 1's survivors 29,
+100 and 102: seed 1 caught 25 of 30 and 14 of 20 before them, and 24 of 30
+before the neighbours case of the grade's bench. The default draw and seed 2
+are unchanged. The three draws ran side by side at four threads each, in
+732, 1,077 and 604 s.
 Seed 1's survivors in code that the grade's stages changed:
 
 * 9, peak_search's previous_mag[1] inverted: killed by the new neighbours
@@ -503,22 +548,51 @@ Seed 1's survivors in code that the grade's stages changed:
   done for an interior peak, assuming a search starts with the pipeline
   empty, which the sequencer gives.
 
-The other survivors of the extra draws are release 1.4's (finding P2): SRAM
-address bits inverted at every access, lane 9's local_load reset, an abandon
-raising ls_start, ls_mode's reset, ls_hold draining in 31 cycles, the
-correlator taking least-squares beats, and three with no test: energy_checked
-inverted (the energy floor judged a cycle later, which no pin shows at a
-fixed cycle), COUNT_UPDATES bit 7 stuck (128 results, about 40 s of
-simulation) and the divider's busy stuck (a stray done every 64 cycles that
-lands in the first two cycles of a divide only by chance).
+The other survivors of the extra draws are release 1.4's (finding P2), each
+with its worked case: SRAM address bits inverted at every access, lane 9's
+local_load reset, an abandon raising ls_start, ls_mode's reset, ls_hold
+draining in 31 cycles, and the correlator taking least-squares beats.
+
+The three that had no test now have runs of the survivors' bench
+(tests/survivors_tb.sv, ``make survivors-bench`` on releases 1.4 and 1.5),
+and a hand-made copy of each mutant fails its run on both releases
+(``make survivors-bench-test``):
+
+* 29, energy_checked inverted, judges the energy floor from the second gain
+  cycle on. energy_order measures the 8-PSK design with the floor at 0 for
+  its UPDATE_CYCLES (18,913 at 2:1) and ENERGY, sets the floor one above
+  ENERGY, and places a DFE reset so that the sequencer first sees it in a
+  planned cycle: one cycle before the gain step, in its second cycle and in
+  its fourth at 2:1, where only one parity is in reach, and in its first,
+  second and third at 4:3, where one cycle in four is out of reach. The
+  interface now states the outcome: cause 3 up to the first gain cycle, cause
+  7 from the second on. The copy reads ABANDON_CAUSE 0x8 against 0x80 with
+  the reset in the second gain cycle, and so does a copy that judges the
+  floor a cycle late. The latencies were placed in simulation: the result's
+  cycle comes 2 cycles after strobe + UPDATE_CYCLES at 2:1 (1 at 4:3), the
+  gain step's first cycle 89 cycles before the result's, and the sequencer
+  sees the reset 6 cycles (4 at 4:3) after the clk_core edge that follows the
+  clk_dfe edge after the pin falls.
+* 100, COUNT_UPDATES bit 7 stuck at 0: count_updates makes 130 results and
+  reads the count after each, in 7.5 s at 2:1; the copy reads 0x0 after the
+  128th.
+* 102, the divider's busy stuck at 1 once set. The divider's clock gate takes
+  busy into its enable, so the clock stays on and the step count runs on
+  between divisions, raising done every 64 cycles. The gain division starts
+  1,117 cycles after the refine division in every measurement (the step reads
+  28 there, on a probe of the copy at both grades), but the refine division
+  starts wherever the gap since the last measurement leaves the count, and a
+  done in its first two cycles ends it early with a wrong fraction.
+  divider_phase measures the impulse design (fraction -11) 70 times, each
+  strobe one clk_dfe edge later than the last relative to the measurement
+  before and CAPTURE_OFFSET stepping through four values, since at 4:3 the
+  capture ends on the feedback samples' grid; the copy fails on LAST_DELAY
+  6400 at the third measurement at 2:1, and 6529 at the 34th at 4:3.
 
 What failed or went unchecked
 -----------------------------
 
 * The mutant score at a release, above.
-* The new-result edge bench places its events in the 4:3 frame; run at 2:1 it
-  fails to align five of its seven cases, so the COMMAND 3 outcome of P3 is
-  checked on releases 1.3 and 1.4 only.
 * No stage was put in the correlator, the Farrow interpolator, the
   least-squares accumulator or the divider; the one correlator stage tried
   placed worse and was dropped.

@@ -90,12 +90,11 @@ cause of its long paths, and stages in six units carry the rest (run record
 "Faster speed grade"). Open on 1.5: the mutant score at a release, 25 of 30
 with the locked bench, where four survivors are release 1.0's and the fifth,
 in the least-squares sum's imaginary part, is caught only by our own bench,
-which a release does not count; the seed-1 draw on the grade's sources, 25
-of 30 even with our benches, where each survivor is argued in the run record
-or listed with no test (energy_checked inverted); the new-result edge bench, which does not
-align at 2:1 and was not run on 1.5; and the hotter met4 column beside
-reference SRAM 0, traced and left, since it routes clean and does not carry
-the SRAM read stage. Power is 88.2 mW, recorded without a bound.
+which a release does not count; and the hotter met4 column beside reference
+SRAM 0, traced and left, since it routes clean and does not carry the SRAM
+read stage. With our own benches every draw on the grade's sources meets
+both bars (seed 1: 26 of 30 and 16 of 20), and the new-result edge bench
+passes on 1.5 in the 2:1 frame. Power is 88.2 mW, recorded without a bound.
 
 Open on releases 1.0 to 1.3: the mutant score. The five survivors change nothing
 that the specification lets the pins show, and the checkers of `make rules`
@@ -144,6 +143,7 @@ versions.
 | `make fast-layout`, `make fast-signoff` | release 1.5 in build/clpc_fast, about 4 minutes; its sign-off and our own checks |
 | `make fast-trial`, `make fast-power-table`, `make fast-read-stage` | release 1.4's sources at the grade without and with the synthesis margin and the grade's own, endpoints by unit; power against release 1.4; the SRAM read stage at ss |
 | `make speed-grade-bench`, `make survivors-bench`, `make fast-mutants` | the grade's own bench; the bench of release 1.4's extra-draw survivors on 1.4 and 1.5; the grade's mutant draws (default, seeds 1 and 2) with both benches |
+| `make fast-edges`, `make fast-edges-test` | the new-result flag's edge cases on release 1.5's RTL in the 2:1 frame, and their hand-made faults |
 | `make met4-trace` | met4 beside reference SRAMs 3 and 0, by unit and kind, in releases 1.2, 1.4 and 1.5 |
 | `make congestion` | signal wire usage per gcell and layer of a routed DEF |
 | `make signoff` | every level from a clean checkout, each with its sign-off and our own checks, in four chains, two at a time; about 100 minutes |
