@@ -716,15 +716,16 @@ power and mutants.
 The level is signed off with signoff/clpc_fast.toml: the locked limits
 (release 1.4's with clk_core at 8.138 ns, the update within 61,440 cycles and
 84,000 cells) and power_mw recorded without a bound. ``make signoff`` from a
-clean checkout of 801aa98 built all six levels in four chains, three at a
-time, and gave for the new level::
+clean checkout of 8eeeac9 built all six levels in four chains, two at a
+time, in 80 min 37 s, and gave for the new level::
 
     SIGNOFF OPEN clpc_fast (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
 
-In the same run release 1.4's sign-off lost its routing check's DRC tile to
-the machine's memory (the process was killed with three sign-offs side by
-side), so that level's sign-off was run again alone in the same checkout;
-``make signoff`` now runs two chains at a time. Release 1.5's final DEF is
+with release 1.4's SIGNOFF PASS and releases 1.0 to 1.3 open on the mutant
+score as before, in the same run. An earlier run of 801aa98, three chains at
+a time, gave the same for the new level, but release 1.4's sign-off there
+lost its routing check's DRC tile to the machine's memory; ``make signoff``
+now runs two chains at a time. Release 1.5's final DEF is
 8daffe8682938c55c32dbef068b071cb.
 
 .. list-table::

@@ -5,10 +5,25 @@ Release 1.5 runs release 1.4's function and clock gates with clk_core at
 8.138 ns (122.88 MHz, the PLL divided by 2) in release 1.2's outline, as
 level clpc_fast. Unless a row names a trial, figures come from the layouts of
 the development build named in the tables. The last of them is also the
-release run's: ``make signoff`` from a clean checkout of 801aa98 rebuilt it
-to the same final DEF (8daffe8682938c55c32dbef068b071cb) and gave
+release run's: ``make signoff`` from a clean checkout of 8eeeac9 (with the
+lock copied in) rebuilt it to the same final DEF
+(8daffe8682938c55c32dbef068b071cb) and gave
 ``SIGNOFF OPEN clpc_fast (not signed off): 28 passed; open: mutants``, with
-every script of our own passing.
+every script of our own passing. That run built all six levels in one
+process, two chains at a time, in 80 min 37 s; its verdicts::
+
+    SIGNOFF OPEN clpc_compact (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN clpc_new_result (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN clpc_fast (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN clpc (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN clpc_rf_hold (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS clpc_low_power: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and all six final DEFs equal runs/final-defs.md5. Our own checks passed on
+every level but the clock check of releases 1.2 and 1.3 (core to DFE match
+0.405 ns at ss, as listed before). An earlier release run, of 801aa98 with
+three chains at a time, gave the same verdict and DEF for the grade, but lost
+release 1.4's routing check to the machine's memory.
 
 Trial
 -----

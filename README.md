@@ -73,7 +73,7 @@ records its figures in runs/signoff.csv:
 | 1.2 | e19e79a, again at e43a5a3 | e19e79a (final DEF 8dc9b481df9d667f352ccc71998fee12) | run record "Compact outline" |
 | 1.3 | 353fa0e (levels 1.0 to 1.2 at e43a5a3) | 353fa0e (final DEF b2b8ddcedee84748de18b0549cac523d) | run record "New-result flag in metal only" |
 | 1.4 | 3409c23, all five levels in one run | 3409c23 (final DEF c2fc9ffc29a99d14f0759b0bb7d91e63) | run record "Power recovery" |
-| 1.5 | 801aa98, all six levels in one run | 801aa98 (final DEF 8daffe8682938c55c32dbef068b071cb) | run record "Faster speed grade" |
+| 1.5 | 8eeeac9, all six levels in one run | 8eeeac9 (final DEF 8daffe8682938c55c32dbef068b071cb) | run record "Faster speed grade" |
 
 Closed on every level: timing in all three modes at ss, tt and ff, the clock
 trees, DRC, LVS, antenna, the static IR drop, the scan chains, the bench and
@@ -146,7 +146,7 @@ versions.
 | `make fast-edges`, `make fast-edges-test` | the new-result flag's edge cases on release 1.5's RTL in the 2:1 frame, and their hand-made faults |
 | `make met4-trace` | met4 beside reference SRAMs 3 and 0, by unit and kind, in releases 1.2, 1.4 and 1.5 |
 | `make congestion` | signal wire usage per gcell and layer of a routed DEF |
-| `make signoff` | every level from a clean checkout, each with its sign-off and our own checks, in four chains, two at a time; about 100 minutes |
+| `make signoff` | every level from a clean checkout, each with its sign-off and our own checks, in four chains, two at a time; about 80 minutes |
 | `make image` | pictures of the placed and routed layouts |
 
 Release 1.0's sources and layout scripts are in rtl/, tb/, model/,
