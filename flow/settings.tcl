@@ -27,7 +27,6 @@ set thread_count 8
 
 # Routing layers
 set signal_layers met1-met4
-set supply_layers {met1 met4 met5}
 
 # Outline
 # Sizes are whole sites (0.46 um) and rows (2.72 um), and the core origin lies on whole sites
@@ -95,8 +94,6 @@ set lockup_master sky130_fd_sc_hd__dlxtn_1
 set scan_port_buffer sky130_fd_sc_hd__buf_4
 
 # Clock tree
-# Skew is held below the 0.6 ns limit of each domain, with room for routing.
-set clock_skew_target 0.45
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size 40

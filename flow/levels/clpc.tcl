@@ -55,7 +55,6 @@ proc place_srams {} {
         set pitch [expr {$sram_w + $sram_column_gap}]
         set pitch [expr {round($pitch / $site_width) * $site_width}]
 
-        set sram_place {}
         for {set i 0} {$i < 8} {incr i} {
             set column [expr {$i / 2}]
             set x [expr {$east_x - (3 - $column) * $pitch}]
