@@ -94,6 +94,8 @@ step speed-grade-bench make speed-grade-bench
 step speed-grade-bench-test make -j3 speed-grade-bench-test THREADS=4
 step survivors-bench make survivors-bench
 step survivors-bench-test make survivors-bench-test
+# the faults that the testbench's turned radio and energy order catch, on releases 1.0, 1.4 and 1.5
+step bench-faults make -j3 bench-faults THREADS=4
 step fast-edges make fast-edges
 step fast-edges-test make -j4 fast-edges-test THREADS=4
 step unit-paths-test python3 tests/unit_paths_test.py

@@ -16,6 +16,12 @@ module clpc_tb;
   // core cycles from the strobe to the DFE reset of the divider run
   localparam int GAIN_STEP_RESET = 17436;
   localparam int EARLY_LEAST_SQUARES = 89;
+  // Core cycles before the end of UPDATE_CYCLES at which the DFE reset of an energy-order trial
+  // is awaited, from a strobe in frame, so that the core first sees it in the first and in the
+  // second cycle of the gain step. Placed in simulation at 20 lanes, and they move with the step
+  // timing.
+  localparam int ENERGY_ORDER_FIRST = 95;
+  localparam int ENERGY_ORDER_SECOND = 94;
 
   // Register addresses
   localparam logic [7:0] A_ID = 8'h00;
@@ -203,6 +209,9 @@ module clpc_tb;
   int radio_delay = 100;
   int radio_frac = 20;
   longint radio_loop = 4096;
+  // A radio turned by a quarter sends (-q, i) for (i, q), which puts the least-squares sum on
+  // its imaginary axis
+  bit radio_turn = 0;
   bit inject = 0;
   int inject_case = 0;
   int inject_ref_g0 = 0;
@@ -422,8 +431,13 @@ module clpc_tb;
     if (source >= 1 && source < dfe_index) begin
       mixed_i = (64 - radio_frac) * tx_i[source] + radio_frac * tx_i[source - 1];
       mixed_q = (64 - radio_frac) * tx_q[source] + radio_frac * tx_q[source - 1];
-      value_i = int'(sat((mixed_i * radio_loop + (1 << 21)) >>> 22, 12));
-      value_q = int'(sat((mixed_q * radio_loop + (1 << 21)) >>> 22, 12));
+      if (radio_turn) begin
+        value_i = int'(sat((-mixed_q * radio_loop + (1 << 21)) >>> 22, 12));
+        value_q = int'(sat((mixed_i * radio_loop + (1 << 21)) >>> 22, 12));
+      end else begin
+        value_i = int'(sat((mixed_i * radio_loop + (1 << 21)) >>> 22, 12));
+        value_q = int'(sat((mixed_q * radio_loop + (1 << 21)) >>> 22, 12));
+      end
     end else if (streams_on && source >= dfe_index) begin
       fail("radio delay reaches into the future");
     end
@@ -1764,8 +1778,51 @@ module clpc_tb;
     end
     $display("  COUNT_IGNORED across the clear: %p", counts);
     if (rises != 1 || counts[0] != 0) fail("strobe sweep did not cross the clear");
+    exp_ignored = counts[15];
 
+    energy_order();
     shift_window();
+  endtask
+
+  // The energy floor against a DFE reset. The floor is judged in the first cycle of the gain
+  // step: a DFE reset that the core first sees in that cycle is cause 3, and one first seen in
+  // the second gain cycle finds the measurement already ended with cause 7. An in-frame
+  // measurement with the floor at 0 gives UPDATE_CYCLES, and the trials, in frame too, place
+  // the reset that many cycles after the strobe less the two offsets, with the floor all ones.
+  task automatic energy_order_trial(input longint update_cycles, input int lead, input int capture_cause,
+                                    input string label);
+    readout_t d;
+    int release_edge;
+    int capture_base;
+    int reset_base;
+    strobe_in_frame();
+    wait_core_until(strobe_cycle + update_cycles - lead);
+    capture_base = ref_base;
+    dfe_reset(8, 0, release_edge);
+    resume_reference(5);
+    finish_measurement(d);
+    // REF_STAMP counts in the epoch of the capture, which began at the reset before this one
+    reset_base = ref_base;
+    ref_base = capture_base;
+    score(d, capture_cause, -1, label);
+    ref_base = reset_base;
+  endtask
+
+  task automatic energy_order();
+    readout_t d;
+    reg_write(A_CONTROL, 1);
+    reg_write(A_ENERGY_FLOOR, 0);
+    strobe_in_frame();
+    finish_measurement(d);
+    score(d, CAUSE_NONE, -1, "energy order, floor 0");
+    reg_write(A_ENERGY_FLOOR, 'hFFFF_FFFF);
+    energy_order_trial(d.update_cycles, ENERGY_ORDER_FIRST, CAUSE_DFE_RESET,
+                       "DFE reset first seen in the gain step's first cycle");
+    energy_order_trial(d.update_cycles, ENERGY_ORDER_SECOND, CAUSE_NONE,
+                       "DFE reset first seen in the gain step's second cycle");
+    if (last_result.cause != CAUSE_ENERGY)
+      fail($sformatf("the model gives cause %0d with the floor all ones, not 7", last_result.cause));
+    reg_write(A_ENERGY_FLOOR, 'h100);
   endtask
 
   // A few cycles in shift mode with the block idle, where every clock gate must pass clk_core.
@@ -1934,6 +1991,24 @@ module clpc_tb;
     radio_delay = 90;
     wait_dfe(1200);
     measure_once("after the abandon", CAUSE_NONE, d);
+
+    // A radio turned by a quarter, first at the run's loop gain and then at a weak one, scored
+    // like every other slot. Turned, the least-squares sum lies on its imaginary axis, and at
+    // the weak loop gain each feedback term is small, so the low bits of the imaginary sum
+    // reach LAST_RATIO. The weak slot's gain word is held by GAIN_STEP_LIMIT, below RF_HIGH.
+    radio_turn = 1;
+    measure_once("turned radio", CAUSE_NONE, d);
+    radio_loop = 300;
+    measure_once("turned radio, weak loop", CAUSE_NONE, d);
+    // A strobe with ENABLE clear is ignored, and still loads the last result at the pins
+    reg_write(A_CONTROL, 0);
+    strobe(0);
+    wait_dfe(6);
+    if (gain_word != exp_last_gain)
+      fail($sformatf("pins hold 0x%0h after the ignored strobe, expected 0x%0h", gain_word, exp_last_gain));
+    read_counters(d);
+    check_counters(d, "after the ignored strobe");
+    radio_turn = 0;
   endtask
 
   task automatic run_cases();

@@ -238,6 +238,53 @@ survivors-bench-test: $(patsubst tests/survivors_faults/%.patch,$(SURVIVORS_OUT)
 	@cat $^
 	@! grep -l 'NOT caught' $^ > /dev/null || { echo "survivors-bench-test: FAIL"; exit 1; }
 
+# Hand-made faults that the testbench's turned radio and energy order exist for
+# (tests/bench_faults), each applied to copies of the RTL of releases 1.0, 1.4 and 1.5 and run on
+# that release's bench (release 1.5's with the grade's patch). Every run named before the colon
+# on a fault's first line must end in BENCH FAIL on all three, and each unchanged copy must pass
+# the runs that the faults name.
+BENCH_FAULT_OUT := build/bench_faults
+BENCH_FAULTS := $(wildcard tests/bench_faults/*.patch)
+# release, its design file and the folder of its RTL
+BENCH_FAULT_RELEASES := 1.0:design.json:rtl 1.4:$(LOW_POWER_DESIGN):$(LOW_POWER_SRC)/rtl \
+    1.5:$(FAST_DESIGN):$(FAST_SRC)/rtl
+
+# $(call bench_fault_run,design file,rtl folder,copy of the rtl,log folder,run)
+bench_fault_run = rtl=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) | \
+        sed "s\#$(2)/\#$(3)/\#g"); \
+    bench=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1)); \
+    period=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(1)); \
+    [ -n "$$rtl" ] && [ -n "$$bench" ] && [ -n "$$period" ] || { echo "$(1) names no sources" > $(4)/$(5).log; false; } && \
+    $(call bench_sim,clpc_tb,$(4)/$(5).log,$(CELL_MODELS) $$rtl $$bench,+test=$(5) +period_ns=$$period); \
+    sed -i '/ Writing \| Reading /d' $(4)/$(5).log
+
+$(BENCH_FAULT_OUT)/%.rpt: tests/bench_faults/%.patch $(FAST_SRC)/applied $(LOW_POWER_SRC)/applied FORCE
+	@rm -rf $(BENCH_FAULT_OUT)/$* $@
+	@runs=$$(head -n 1 $< | cut -d: -f1 | tr ',' ' '); \
+	    [ -n "$$runs" ] || { echo "$*: NOT caught, no runs named" > $@; exit 0; }; \
+	    passed=; \
+	    for entry in $(BENCH_FAULT_RELEASES); do \
+	        release=$${entry%%:*}; rest=$${entry#*:}; design=$${rest%%:*}; src=$${rest#*:}; \
+	        dir=$(BENCH_FAULT_OUT)/$*/release_$$release; mkdir -p $$dir/unchanged; cp -r $$src $$dir/; \
+	        if ! patch -s -p1 -d $$dir < $<; then echo "$*: NOT caught, the fault does not apply to release $$release" > $@; exit 0; fi; \
+	        for run in $$runs; do \
+	            $(call bench_fault_run,$$design,$$src,$$dir/rtl,$$dir,$$run); \
+	            grep -q '^BENCH FAIL' $$dir/$$run.log || passed="$$passed $$run@$$release"; \
+	            $(call bench_fault_run,$$design,$$src,$$src,$$dir/unchanged,$$run); \
+	            if grep -q '^BENCH FAIL' $$dir/unchanged/$$run.log || ! grep -q '^BENCH PASS' $$dir/unchanged/$$run.log; then \
+	                echo "$*: unchanged RTL of release $$release FAILS $$run, see $$dir/unchanged" > $@; exit 0; fi; \
+	        done; \
+	    done; \
+	    if [ -z "$$passed" ]; then echo "$*: caught in" $$runs "on releases 1.0, 1.4 and 1.5" > $@; \
+	    else echo "$*: NOT caught, no BENCH FAIL in:$$passed" > $@; fi
+
+bench-faults: $(patsubst tests/bench_faults/%.patch,$(BENCH_FAULT_OUT)/%.rpt,$(BENCH_FAULTS))
+	@[ -n "$(BENCH_FAULTS)" ] || { echo "no faults in tests/bench_faults"; exit 1; }
+	@cat $^
+	@! grep -l 'NOT caught\|FAILS' $^ > /dev/null || { echo "bench-faults: FAIL"; exit 1; }
+
+.PHONY: bench-faults
+
 .PHONY: survivors-bench survivors-bench-test
 
 # The new-result flag's edge cases on release 1.5's RTL in the 2:1 frame
