@@ -1055,6 +1055,142 @@ module survivors_tb;
     $display("  COUNT_UPDATES counted 130 results");
   endtask
 
+  // A strobe on the clk_dfe edge where a DFE reset takes effect (interface, "Speed grades").
+  // The DFE reset synchronizer asserts on the third clk_dfe edge after the pin falls, and the
+  // boundary register still takes dfe_slot on that edge. Each trial leaves a result pending,
+  // lets the pin fall so that the strobe's edge has phase 0, 1 or 2 of three, holds the pin
+  // low across eight edges, and reads what the block made of the strobe: ignored and not
+  // counted, or accepted, and how that measurement ends. The pending result is cancelled with
+  // cause 3 in every trial, and the gain pins read 0x1000 from the reset on and never show the
+  // cancelled word. At 2:1 every strobe must be ignored; at 4:3 the earlier releases accept it
+  // in one phase of the three. That phase is tried twice: with the reference running on after
+  // the reset, where the measurement goes ahead from 0x1000 and its result is scored, and with
+  // the reference held for 64 samples, where the ring is stale at the capture start (cause 0).
+  localparam int RESET_ASSERT_EDGES = 3;
+  int pins_watch = 0;
+  logic [21:0] pins_forbidden;
+
+  always @(posedge clk_dfe) begin
+    #1;
+    if (pins_watch && {dfe_rf_step, dfe_gain} == pins_forbidden)
+      fail($sformatf("the gain pins show the cancelled word 0x%0h", pins_forbidden));
+  end
+
+  task automatic strobe_reset_trial(input int phase, input int hold_samples, output bit accepted);
+    expected_t e;
+    logic [31:0] acc [2];
+    logic [31:0] ign [2];
+    logic [31:0] ab [2];
+    logic [31:0] up [2];
+    logic [31:0] cause;
+    logic [31:0] status [2];
+    logic [31:0] value;
+    string label = $sformatf("phase %0d, reference held %0d samples", phase, hold_samples);
+    measure_design({label, ", result left pending"});
+    reg_read(A_STATUS, status[0]);
+    if (!status[0][5]) fail({label, ": SHADOW_PENDING clear after a result"});
+    reg_read(A_LAST_GAIN, value);
+    pins_forbidden = value[21:0];
+    read_counts(acc[0], ign[0], ab[0], up[0]);
+    // The pin falls 1.5 ns after edge dfe_edge + 1, and the strobe is sampled on the edge where
+    // the synchronizer asserts. The count is read half a nanosecond after an edge, when that
+    // edge has been counted.
+    @(posedge clk_dfe);
+    #0.5;
+    while ((dfe_edge + 1 + RESET_ASSERT_EDGES) % 3 != phase) begin
+      @(posedge clk_dfe);
+      #0.5;
+    end
+    slot_edge = dfe_edge + 1 + RESET_ASSERT_EDGES;
+    pins_watch = 1;
+    if (hold_samples > 0) ref_source = QUIET;
+    dfe_reset(8);
+    if (hold_samples > 0) begin
+      wait_dfe(hold_samples);
+      ref_source = PERIODIC;
+    end
+    wait_dfe(8);
+    expect_equal({label, ": dfe_gain and dfe_rf_step after the DFE reset"}, {dfe_rf_step, dfe_gain}, 'h0_1000);
+    wait_core(20);
+    read_counts(acc[1], ign[1], ab[1], up[1]);
+    expect_equal({label, ": COUNT_IGNORED"}, ign[1], ign[0]);
+    accepted = acc[1] == acc[0] + 1;
+    if (accepted) begin
+      wait_idle({label, ": the accepted strobe's measurement"});
+      read_counts(acc[1], ign[1], ab[1], up[1]);
+      reg_read(A_ABANDON_CAUSE, cause);
+      reg_read(A_STATUS, status[1]);
+      $display("  %s: accepted; ABANDON_CAUSE 0x%0h, abandoned +%0d, updates +%0d, SEQ %0d to %0d", label, cause,
+               ab[1] - ab[0], up[1] - up[0], status[0][31:24], status[1][31:24]);
+      if (hold_samples == 0) begin
+        // The ring is fresh at the capture start, so the measurement goes ahead from the reset word
+        expect_equal({label, ": COUNT_UPDATES"}, up[1], up[0] + 1);
+        expect_equal({label, ": COUNT_ABANDONED, the cancel"}, ab[1], ab[0] + 1);
+        expect_equal({label, ": ABANDON_CAUSE, the cancel"}, cause, 1 << CAUSE_DFE_RESET);
+        expect_equal({label, ": SEQ, one capture"}, status[1][31:24], (status[0][31:24] + 1) % 256);
+        expect_equal({label, ": SHADOW_PENDING, the new result"}, status[1][5], 1);
+        reg_read(A_GAIN_READBACK, value);
+        expect_equal({label, ": GAIN_READBACK"}, value, 'h0_1000);
+        e = predict('h1000, 0);
+        reg_read(A_LAST_PEAK, value);
+        expect_equal({label, ": LAST_PEAK"}, value, e.peak);
+        reg_read(A_LAST_ENERGY, value);
+        expect_equal({label, ": LAST_ENERGY"}, value, e.energy);
+        reg_read(A_LAST_RATIO, value);
+        expect_equal({label, ": LAST_RATIO"}, value, e.ratio);
+        reg_read(A_LAST_GAIN, value);
+        expect_equal({label, ": LAST_GAIN"}, value, (e.step << 16) | e.gain);
+      end else begin
+        // The ring is stale at the capture start: cause 0, and no capture is recorded
+        expect_equal({label, ": COUNT_UPDATES"}, up[1], up[0]);
+        expect_equal({label, ": COUNT_ABANDONED, the cancel and the stale ring"}, ab[1], ab[0] + 2);
+        expect_equal({label, ": ABANDON_CAUSE"}, cause, 1 << CAUSE_STALE);
+        expect_equal({label, ": SEQ, no capture"}, status[1][31:24], status[0][31:24]);
+        expect_equal({label, ": SHADOW_PENDING"}, status[1][5], 0);
+      end
+    end else begin
+      expect_equal({label, ": COUNT_ACCEPTED"}, acc[1], acc[0]);
+      reg_read(A_ABANDON_CAUSE, cause);
+      reg_read(A_STATUS, status[1]);
+      $display("  %s: ignored; ABANDON_CAUSE 0x%0h, abandoned +%0d", label, cause, ab[1] - ab[0]);
+      expect_equal({label, ": ABANDON_CAUSE, the cancel"}, cause, 1 << CAUSE_DFE_RESET);
+      expect_equal({label, ": COUNT_ABANDONED, the cancel"}, ab[1], ab[0] + 1);
+      expect_equal({label, ": COUNT_UPDATES"}, up[1], up[0]);
+      expect_equal({label, ": STATE"}, status[1][3:0], 0);
+      expect_equal({label, ": SEQ"}, status[1][31:24], status[0][31:24]);
+      expect_equal({label, ": SHADOW_PENDING"}, status[1][5], 0);
+    end
+    expect_equal({label, ": DFE_IN_RESET after the reset"}, status[1][6], 0);
+    expect_equal({label, ": gain pins at the end"}, {dfe_rf_step, dfe_gain}, 'h0_1000);
+    pins_watch = 0;
+  endtask
+
+  task automatic test_strobe_at_reset();
+    bit accepted;
+    int count = 0;
+    int accepted_phase = -1;
+    energy_floor = 0;
+    peak_threshold = 1;
+    reg_write(A_CAPTURE_OFFSET, 0);
+    reg_write(A_CONTROL, 1);
+    design_psk();
+    for (int phase = 0; phase < 3; phase++) begin
+      strobe_reset_trial(phase, 0, accepted);
+      if (accepted) begin
+        count++;
+        accepted_phase = phase;
+      end
+    end
+    $display("  strobes at a DFE reset accepted: %0d (phase %0d)", count, accepted_phase);
+    if (core_divide == 2 && count != 0) fail($sformatf("%0d strobes at a DFE reset accepted at 2:1", count));
+    if (core_divide == 3 && count != 1)
+      fail($sformatf("%0d strobes of three at a DFE reset accepted at 4:3, one expected", count));
+    if (accepted_phase >= 0) begin
+      strobe_reset_trial(accepted_phase, 64, accepted);
+      if (!accepted) fail($sformatf("phase %0d: the strobe at a DFE reset was ignored in the second trial", accepted_phase));
+    end
+  endtask
+
   task automatic run_test();
     case (test_name)
       "measure": test_measure();
@@ -1063,6 +1199,7 @@ module survivors_tb;
       "energy_order": test_energy_order();
       "count_updates": test_count_updates();
       "divider_phase": test_divider_phase();
+      "strobe_at_reset": test_strobe_at_reset();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
   endtask
@@ -1093,6 +1230,7 @@ module survivors_tb;
     reset_seen = core_divide == 2 ? 6 : 4;
     if (test_name == "count_updates") watchdog_cycles = 132 * longint'(slot_cycles) / 2;
     if (test_name == "divider_phase") watchdog_cycles = 72 * longint'(slot_cycles) / 2;
+    if (test_name == "strobe_at_reset") watchdog_cycles = 3 * longint'(slot_cycles);
     clocks_ready = 1;
     $display("survivors %s, clk_core %0.3f ns (PLL / %0d)", test_name, period_ns, core_divide);
     power_up();

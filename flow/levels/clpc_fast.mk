@@ -192,7 +192,7 @@ fast-trial: $(LOW_POWER_SRC)/applied $(FAST_SRC)/applied scripts/unit_paths.tcl 
 # 1.4's RTL at its grade and on release 1.5's at the new one, and its hand-made faults, each
 # applied to both releases' RTL
 SURVIVORS_OUT := build/fast/survivors
-SURVIVORS_RUNS := measure stamps window energy_order count_updates divider_phase
+SURVIVORS_RUNS := measure stamps window energy_order count_updates divider_phase strobe_at_reset
 SURVIVORS_FAULTS := $(wildcard tests/survivors_faults/*.patch)
 
 # $(call survivors_run,rtl files,log folder,run,grade plusargs)
