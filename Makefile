@@ -281,6 +281,28 @@ signoff-release-1.2:
 def-check:
 	md5sum -c runs/final-defs.md5
 
+# Copies of the fixed files while their renewal is pending. Each must have the checksum that
+# signoff/locked-copies.md5 gives: the fixed copy's, but for the files that the pending rows
+# *_lock_files name, which have the new one. The sign-off's lock check can't be left open in
+# signoff/pending, so until the fixed copies are renewed this stands in for it in CI.
+LOCKED_COPIES := signoff/locked-copies.md5
+lock-copies:
+	@[ "$$(grep -c . $(LOCKED_COPIES))" -eq 16 ] || { echo "$(LOCKED_COPIES) must list the 16 fixed files"; exit 1; }
+	md5sum --strict --quiet -c $(LOCKED_COPIES)
+	@echo "the 16 copies of the fixed files have the listed checksums"
+
+# The same check must fail when a fixed file's copy changes
+test-lock-copies:
+	@rm -rf build/lock_copies_test && mkdir -p build/lock_copies_test
+	@tar -cf - $$(awk '{print $$2}' $(LOCKED_COPIES)) | tar -xf - -C build/lock_copies_test
+	@echo '// changed' >> build/lock_copies_test/tb/clpc_arith.sv
+	@if (cd build/lock_copies_test && md5sum --strict --quiet -c $(abspath $(LOCKED_COPIES))) > build/lock_copies_test/check.log 2>&1; then \
+	    echo "FAIL: a changed copy of tb/clpc_arith.sv passed"; exit 1; fi
+	@grep -q 'tb/clpc_arith.sv: FAILED' build/lock_copies_test/check.log
+	@echo "a changed copy of tb/clpc_arith.sv fails the check"
+
+.PHONY: lock-copies test-lock-copies
+
 $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 	IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(LOGS)/image_$*.log 2>&1 || { tail $(LOGS)/image_$*.log; exit 1; }
 image: $(BUILD)/3_place.png $(BUILD)/6_final.png
