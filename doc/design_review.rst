@@ -12,8 +12,10 @@ D1 to D3 and M1 to M3, and so was the power recovery of release 1.4, which
 gave L1 to L5. N1 to N5 are findings of the review of release 1.3's results.
 The plan for the faster speed grade of release 1.5 gave S1 to S3 of its own
 section (not the first reading's S1 to S6), and the review of release 1.4's
-results gave P1 to P3. The state column says where each stands at the commit
-that last changed this file.
+results gave P1 to P3. The plan for the testbench's turned radio was reviewed
+in the same way and gave B1 to B5, beside R1 and R2 of the review of release
+1.5's results. The state column says where each stands at the commit that last
+changed this file.
 
 .. list-table::
    :header-rows: 1
@@ -595,3 +597,91 @@ Review of release 1.4's results
        the clear a cycle late (run record "Faster speed grade", section
        "New-result edges in the 2:1 frame"; all in CI)
      - closed for releases 1.3, 1.4 and 1.5
+
+Testbench: the turned radio, and the review of release 1.5's results
+----------------------------------------------------------------------
+
+The plan: a radio turned by a quarter and a weak loop gain in the testbench,
+run on every level, so that release 1.5's survivor 16 is caught by the bench
+that a release counts; R1 and R2 came from the review of release 1.5's
+results. One premise of R1 was false: the interface already stated an
+outcome, so R1 became a test of that statement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 25 20 10
+
+   * - id
+     - finding
+     - severity
+     - fix, or reason for none
+     - test or run
+     - state
+   * - R1
+     - Releases 1.0 to 1.4 take a strobe that arrives on the clk_dfe edge
+       where the DFE reset asserts in one phase of the 4:3 frame, and no bench
+       placed the strobe there.
+     - gap
+     - a run of the survivors' bench places it in each phase with a result
+       pending. Release 1.4 accepts it in one phase, and its measurement
+       goes ahead from 0x1000 when the reference runs on, where the interface
+       said cause 0 in every case: an erratum (release notes, E1), with the
+       interface corrected; release 1.5 ignores it in all three phases
+     - ``make survivors-bench`` (strobe_at_reset on releases 1.4 and 1.5) and
+       ``make survivors-bench-test`` with a fault that takes strobes beside
+       the reset state (in CI); run record "Testbench: the turned radio"
+     - closed
+   * - R2
+     - A clock-tree skew target in the flow settings reached the trees only as
+       a figure that the tree builder compares for a warning.
+     - minor
+     - removed, with its hook and the other settings that no stage reads (the
+       supply layers, and an unused list in release 1.0's SRAM placement);
+       wiring a target in would move all six trees
+     - all six layouts rebuilt from a clean clone and their final DEFs held to
+       runs/final-defs.md5 (``make def-check``)
+     - closed
+   * - B1
+     - count_updates and divider_phase need about 28 ms and 15 ms of
+       simulated time, against each run's 2 ms watchdog (2.4 ms for workload)
+       and a reference history of about 4.3 ms.
+     - blocks the bench
+     - folding is gated on each run's simulated time as well as on the 40 s;
+       count_updates and divider_phase stay in the survivors' bench, and
+       energy_order goes into strobes, which had room (0.52 ms before, 1.18 ms
+       after at 4:3)
+     - every run on the RTL and both netlists at each level; the run record's
+       table of runs
+     - closed
+   * - B2
+     - Levels 1.1 to 1.5 read their bench from patched copies under build/,
+       made with a patch that accepts fuzz silently.
+     - misleads the record
+     - the copies are rebuilt before every run, and each patch was checked
+       against the new file with ``patch -p1 -F0 --dry-run``
+     - the dry runs in the run record; the function runs of every level from
+       the rebuilt copies
+     - closed
+   * - B3
+     - Once the new bench catches survivor 16, the row clpc_fast:mutants:all
+       has nothing under it.
+     - blocks sign-off
+     - the row is removed when release 1.5's mutant run with the new bench
+       passes; the README says that the release run of the old bench gave 25
+       of 30; the rows of releases 1.0 to 1.3 stay
+     - release 1.5's mutant run with the new bench: 26 of 30 and 20 of 20
+       (run record "Testbench: the turned radio")
+     - closed; the row is removed
+   * - B4
+     - Wiring the unread skew target into the tree stage would change all six
+       trees and their final DEFs.
+     - breaks the job's rule
+     - unread settings are only removed
+     - the six final DEFs against runs/final-defs.md5
+     - closed
+   * - B5
+     - The 43 s bench time of release 1.2 was taken on a loaded machine.
+     - misleads the record
+     - each level's bench is timed alone on an idle machine, before and after
+     - the run record's bench time table
+     - closed

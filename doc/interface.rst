@@ -644,8 +644,15 @@ count of events is the same in both grades.
 
 At 2:1 a strobe that the DFE side samples on the clk_dfe edge where a clk_dfe
 reset takes effect is ignored and not counted. At 4:3 the earlier releases
-accept such a strobe in one of the three phases of the clock frame, and the
-measurement that it starts is abandoned with cause 0.
+ignore it in two of the three phases of the clock frame and accept it in the
+third, on the clk_dfe edge that comes two thirds of a clk_core period after a
+clk_core edge. The measurement that it starts runs like the first one after a
+DFE reset: it reads back 0x1000, goes ahead when the reference runs without
+gaps after the reset, and is abandoned with cause 0 otherwise. In every phase
+and both grades a pending result is cancelled with cause 3 and the gain pins
+read 0x1000 from the reset on. Release 1.5's first edition of this section
+gave that measurement as abandoned with cause 0 in every case; see the release
+notes, "Errata".
 
 DFE interface
 -------------

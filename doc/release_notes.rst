@@ -25,6 +25,46 @@ which since release 1.4 reads each level's sign-off parasitics, misses the
 0.4 ns core-DFE match by 0.005 ns on releases 1.2 and 1.3; every other
 script of our own passes on every level.
 
+These verdicts come from the release run of 8eeeac9, with the testbench of
+that commit. The testbench of main is stronger: it adds a radio turned by a
+quarter and an energy order against a DFE reset (run record "Testbench: the
+turned radio"), with which release 1.5's sources catch the mutant that its
+release run left (26 of 30 and 20 of 20) and the other levels' default draws
+are unchanged. Its fixed copy is still to be renewed, so until then the
+sign-off's lock check fails on every level; no release run has been made with
+it.
+
+Errata
+------
+
+E1, releases 1.0 to 1.4: a strobe at a DFE reset's edge is taken in one
+phase of three. A strobe that the DFE side samples on the clk_dfe edge where
+the DFE reset synchronizer asserts reaches the sequencer a cycle ahead of the
+reset state when that edge comes two thirds of a clk_core period after a
+clk_core edge, one of the three phases of the 4:3 frame. The sequencer then
+accepts it: COUNT_ACCEPTED counts it, and its measurement starts. In the other
+two phases the strobe is ignored and not counted, as the interface says of
+every strobe inside a DFE reset. The accepted measurement runs like the first
+one after a DFE reset: it reads back 0x1000, which the gain pins hold from the
+reset on, goes ahead when the reference runs without gaps after the reset, and
+is abandoned with cause 0 when it doesn't. Release 1.5's interface gave it as
+abandoned with cause 0 in every case, which was wrong for a reference that
+runs on.
+
+Effect on the transmit power: none that is wrong. The measurement is taken
+with the gain word in force, its result is exact (the survivors' bench scores
+it, run strobe_at_reset), and it loads at the next strobe as any result does,
+so the loop after a DFE reset takes its first correction a slot earlier than
+if the strobe were ignored. No cancelled or stale word reaches dfe_gain: a
+pending result is cancelled with cause 3 in every phase. Software that counts
+strobes sees COUNT_ACCEPTED, COUNT_UPDATES and SEQ one higher than it would
+with the strobe ignored.
+
+Fix: release 1.5's strobe waits a clk_core cycle in the crossing (ref_tap), so
+the sequencer sees it beside the reset state and ignores it in every phase;
+strobe_at_reset shows all three phases ignored at 2:1. The interface's section
+"Speed grades" now states both behaviours. Releases 1.0 to 1.4 keep theirs.
+
 Release 1.0
 -----------
 

@@ -285,3 +285,14 @@ by title in its last column, give the paths, causes and fixes.
      - 46,518 (synthesis)
      - 568,070
      - Faster speed grade
+   * - all six levels rebuilt from a clean clone after the removal of the
+       settings that no stage reads; final DEFs equal to the record
+     - final DEF
+     - as recorded
+     - as recorded
+     - as recorded
+     - -
+     - -
+     - as recorded
+     - as recorded
+     - Testbench: the turned radio

@@ -617,4 +617,6 @@ What failed or went unchecked
   would need its own way to keep 12% of the period free.
 * A strobe on the clk_dfe edge where a DFE reset takes effect: fixed for the
   grade; releases 1.0 to 1.4 keep the 4:3 behaviour (one phase in three
-  accepts it), and their locked bench does not reach that phase.
+  accepts it), and their locked bench does not reach that phase. Since then
+  tested on releases 1.4 and 1.5 (run record "Testbench: the turned radio",
+  R1; release notes erratum E1).
