@@ -233,6 +233,14 @@ Each unchanged copy passes the same runs. A fault file that changes only a
 comment was seen to fail the target (``NOT caught``), so it fails on a fault
 that the runs can't see.
 
+The other new checks were seen to fail once on scratch copies, not kept: with
+the gain outputs' load forced off in release 1.0's RTL, divider fails on
+"pins hold 0x1000 after the ignored strobe, expected 0x1200" and on
+COUNT_LOADS after the ignored strobe (beside the gain monitor's own misses);
+strobe_at_reset's pin monitor fails when handed 0x1000 as the cancelled word;
+and the hand-made fault strobe_in_reset (kept, in tests/survivors_faults)
+fails the phase count on both releases.
+
 R1: a strobe at a DFE reset's edge
 ----------------------------------
 
