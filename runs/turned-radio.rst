@@ -26,7 +26,7 @@ tb/clpc_tb.sv (commit ee9ef6e):
   axis. The turn sits in the radio's clk_fb process, outside every hunk of
   the release patches.
 * The divider run gains two slots after "after the abandon": "turned radio"
-  at the run's loop gain (5156, Q12 of the transmit word), and "turned
+  at the run's loop gain (5156 in Q16), and "turned
   radio, weak loop" at 300. Both are scored by the scoreboard like every
   other slot: LAST_DELAY, LAST_PEAK, LAST_ENERGY, LAST_RATIO, LAST_GAIN (gain
   word and RF step), GAIN_READBACK against the pins, the window's gains, the
@@ -38,7 +38,7 @@ tb/clpc_tb.sv (commit ee9ef6e):
   energy_order folded in, see "Budgets"): with the floor at all ones, a DFE
   reset that the core first sees in the first cycle of the gain step must
   give cause 3, and one first seen in its second cycle must find the
-  measurement ended with cause 7, scored with the model's figures.
+  measurement ended with cause 7, scored by the scoreboard's arithmetic.
 
 fast/bench.patch re-derives the new figures at 2:1 (below). The grade's
 patch was rebuilt on the new file, since its first hunk's context is the
@@ -54,7 +54,7 @@ Figures and their derivation
 figure                     4:3     2:1     derivation
 =========================  ======  ======  ===============================================
 weak loop gain             300     300     a loop gain, not a time: the transmit word
-                                           times 300 / 2^22 reaches fb_i and fb_q, about a
+                                           times 300 / 2^16 reaches fb_i and fb_q, about a
                                            seventeenth of the run's 5156; the grade's own
                                            bench had found the survivor at 300
 turned slot's gain word    0xd2b   0xd28   the model's, from 0xe00; the weak slot's is
@@ -74,7 +74,7 @@ ENERGY_ORDER_SECOND        94      97      the same, second gain cycle at both g
 
 The two energy-order points were placed on a probe of a scratch copy of the
 bench (not in the project) that printed the sequencer's state and the cycle
-in which it first saw the DFE reset, for leads of 84 to 104 cycles at 20
+in which it first saw the DFE reset, for leads of 84 to 102 cycles at 20
 lanes, strobes in frame. UPDATE_CYCLES of the floor-0 measurement is 17,528
 at 4:3 and 18,913 at 2:1.
 
