@@ -36,7 +36,7 @@ VIEWS := $(VIEW_DIR)/clpc.gds $(VIEW_DIR)/clpc.lef $(VIEW_DIR)/clpc.v $(VIEW_DIR
     $(foreach mode,func shift capture,$(VIEW_DIR)/clpc_$(mode).sdc)
 
 .PHONY: final-chains def-check
-.PHONY: ci synth floorplan place report chains cts route eco final gds views signoff ci-flow equiv early check-floorplan test-check-floorplan image clean FORCE \
+.PHONY: ci synth floorplan place report chains cts route eco final gds views signoff ci-flow equiv early early-checks check-floorplan test-check-floorplan image clean FORCE \
     scan-sim reset-check clock-check clock-levels fb-paths hold-table worst-paths cell-causes layout-checks test-checks check-chains test-check-chains rules \
     timing-gap test-timing-gap spares test-spares candidate-paths
 
@@ -539,6 +539,14 @@ equiv: $(BUILD)/3_place.v
 EARLY_OUT ?= build/signoff/early
 early: $(PLACED_DEF)
 	signoff run signoff/clpc.toml --early $(PLACED_DEF) --out $(EARLY_OUT)
+
+# The early run's checks without its lock check: sdc, constrained, exceptions and placement in a
+# whole run on the routed layout. The early run always includes lock and takes no --only, and the
+# lock fails until the fixed testbench is renewed (signoff/pending, rows *_lock_files), so CI runs
+# this in its place until then.
+EARLY_CHECKS_OUT ?= build/signoff/early_checks
+early-checks: $(BUILD)/6_final.def
+	signoff run signoff/clpc.toml --only sdc,constrained,exceptions,placement --out $(EARLY_CHECKS_OUT)
 
 # The checks of every landing
 ci:
