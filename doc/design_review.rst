@@ -14,7 +14,8 @@ The plan for the faster speed grade of release 1.5 gave S1 to S3 of its own
 section (not the first reading's S1 to S6), and the review of release 1.4's
 results gave P1 to P3. The plan for the testbench's turned radio was reviewed
 in the same way and gave B1 to B5, beside R1 and R2 of the review of release
-1.5's results. The state column says where each stands at the commit that last
+1.5's results; B6 was found when CI's early sign-off failed on that plan's
+lock. The state column says where each stands at the commit that last
 changed this file.
 
 .. list-table::
@@ -685,3 +686,14 @@ outcome, so R1 became a test of that statement.
      - each level's bench is timed alone on an idle machine, before and after
      - the run record's bench time table
      - closed
+   * - B6
+     - CI's early sign-off always runs the lock check, takes no ``--only``,
+       and refuses a pending row for it, so with the fixed testbench not yet
+       renewed it fails at every landing.
+     - blocks landing
+     - until the renewal CI runs the early sign-off's other checks (sdc,
+       constrained, exceptions, placement) as a whole run on release 1.0's
+       routed layout, ``make early-checks``; ``make early`` stays for after it
+     - ``make early-checks`` in CI, 4 of 4 groups passed (run record
+       "Testbench: the turned radio", section "Lock")
+     - open until the renewal; the stand-in is in CI

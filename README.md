@@ -127,8 +127,10 @@ erratum E1, now tested on releases 1.4 and 1.5 by the survivors' bench, and
 fixed in release 1.5 (interface, "Speed grades"). The fixed copy of the
 testbench differs from tb/clpc_tb.sv until it is renewed from commit ee9ef6e;
 the sign-off can't hold its lock check open, so CI runs its sign-off groups
-without lock and `make lock-copies` holds the 16 copies to their listed
-checksums meanwhile (signoff/pending, rows `*_lock_files`). Timing at the
+without lock, runs the early sign-off's checks as a whole run on the routed
+layout (`make early-checks`, since the early run always includes lock), and
+`make lock-copies` holds the 16 copies to their listed checksums meanwhile
+(signoff/pending, rows `*_lock_files`). Timing at the
 SRAM pins on other than the typical SRAM view, the SRAMs' antenna gate area
 and density within windows are not checked, and `signoff run --release` has
 not been run.
@@ -146,7 +148,7 @@ versions.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, the case files' check, the copies of the fixed files, the sign-off function group (design, bench, coverage, mutants; lock is left out until the fixed testbench is renewed), the testbench with its bound rules, the flow through placement and scan stitching with the floorplan and scan chain checks and the scan crossing list, the equivalence proof and the early sign-off; then for releases 1.1 and 1.3 the patched sources and model, lock, design, bench, bound rules and hand-made faults, 1.1's edge cases and mutant survivors, 1.2's placement, chains and spare table, 1.3's metal-only change with the sign-off's frozen check and its edge cases, 1.4's patched sources, model, bench, bound rules, hand-made fault, edge cases and flow through placement with its checks, and 1.5's patched sources, model, bench, bound rules, hand-made faults, its own bench and the survivors' bench with their faults, the testbench's faults on 1.0, 1.4 and 1.5, the table scripts' tests and flow through placement with its checks; about 17 minutes on an idle machine |
+| `make ci` | the test command: model checks, the case files' check, the copies of the fixed files, the sign-off function group (design, bench, coverage, mutants; lock is left out until the fixed testbench is renewed), the testbench with its bound rules, the flow through placement and scan stitching with the floorplan and scan chain checks and the scan crossing list, the equivalence proof, and the layout routed on from that placement for the early sign-off's checks (sdc, constrained, exceptions and placement, as a whole run on the routed layout until the renewal); then for releases 1.1 and 1.3 the patched sources and model, design, bench, bound rules and hand-made faults, 1.1's edge cases and mutant survivors, 1.2's placement, chains and spare table, 1.3's metal-only change with the sign-off's frozen check and its edge cases, 1.4's patched sources, model, bench, bound rules, hand-made fault, edge cases and flow through placement with its checks, and 1.5's patched sources, model, bench, bound rules, hand-made faults, its own bench and the survivors' bench with their faults, the testbench's faults on 1.0, 1.4 and 1.5, the table scripts' tests and flow through placement with its checks; about 23 minutes on an idle machine |
 | `make rules` | the testbench with its rules bound into the units; about 25 s |
 | `make gds views` | release 1.0 to GDS and views in build/clpc/views |
 | `make eco-layout` | release 1.1 in build/rf_hold; about 6 minutes after release 1.0 |
@@ -161,6 +163,7 @@ versions.
 | `make fast-trial`, `make fast-power-table`, `make fast-read-stage` | release 1.4's sources at the grade without and with the synthesis margin and the grade's own, endpoints by unit; power against release 1.4; the SRAM read stage at ss |
 | `make speed-grade-bench`, `make survivors-bench`, `make fast-mutants` | the grade's own bench; the bench of release 1.4's extra-draw survivors on 1.4 and 1.5; the grade's mutant draws (default, seeds 1 and 2) with both benches |
 | `make bench-faults` | the faults that the testbench's turned radio and energy order catch, on releases 1.0, 1.4 and 1.5 |
+| `make early-checks` | the early sign-off's checks without its lock check: sdc, constrained, exceptions and placement in a whole run on release 1.0's routed layout |
 | `make lock-copies`, `make test-lock-copies` | the copies of the fixed files against signoff/locked-copies.md5 while their renewal is pending, and that check failing on a changed copy |
 | `make fast-edges`, `make fast-edges-test` | the new-result flag's edge cases on release 1.5's RTL in the 2:1 frame, and their hand-made faults |
 | `make met4-trace` | met4 beside reference SRAMs 3 and 0, by unit and kind, in releases 1.2, 1.4 and 1.5 |
