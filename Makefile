@@ -36,7 +36,7 @@ VIEWS := $(VIEW_DIR)/clpc.gds $(VIEW_DIR)/clpc.lef $(VIEW_DIR)/clpc.v $(VIEW_DIR
     $(foreach mode,func shift capture,$(VIEW_DIR)/clpc_$(mode).sdc)
 
 .PHONY: final-chains def-check
-.PHONY: ci synth floorplan place report chains cts route eco final gds views signoff ci-flow equiv early early-checks check-floorplan test-check-floorplan image clean FORCE \
+.PHONY: ci synth floorplan place report chains cts route eco final gds views signoff ci-flow equiv early check-floorplan test-check-floorplan image clean FORCE \
     scan-sim reset-check clock-check clock-levels fb-paths hold-table worst-paths cell-causes layout-checks test-checks check-chains test-check-chains rules \
     timing-gap test-timing-gap spares test-spares candidate-paths
 
@@ -281,28 +281,6 @@ signoff-release-1.2:
 def-check:
 	md5sum -c runs/final-defs.md5
 
-# Copies of the fixed files while their renewal is pending. Each must have the checksum that
-# signoff/locked-copies.md5 gives: the fixed copy's, but for the files that the pending rows
-# *_lock_files name, which have the new one. The sign-off's lock check can't be left open in
-# signoff/pending, so until the fixed copies are renewed this stands in for it in CI.
-LOCKED_COPIES := signoff/locked-copies.md5
-lock-copies:
-	@[ "$$(grep -c . $(LOCKED_COPIES))" -eq 16 ] || { echo "$(LOCKED_COPIES) must list the 16 fixed files"; exit 1; }
-	md5sum --strict --quiet -c $(LOCKED_COPIES)
-	@echo "the 16 copies of the fixed files have the listed checksums"
-
-# The same check must fail when a fixed file's copy changes
-test-lock-copies:
-	@rm -rf build/lock_copies_test && mkdir -p build/lock_copies_test
-	@tar -cf - $$(awk '{print $$2}' $(LOCKED_COPIES)) | tar -xf - -C build/lock_copies_test
-	@echo '// changed' >> build/lock_copies_test/tb/clpc_arith.sv
-	@if (cd build/lock_copies_test && md5sum --strict --quiet -c $(abspath $(LOCKED_COPIES))) > build/lock_copies_test/check.log 2>&1; then \
-	    echo "FAIL: a changed copy of tb/clpc_arith.sv passed"; exit 1; fi
-	@grep -q 'tb/clpc_arith.sv: FAILED' build/lock_copies_test/check.log
-	@echo "a changed copy of tb/clpc_arith.sv fails the check"
-
-.PHONY: lock-copies test-lock-copies
-
 $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 	IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(LOGS)/image_$*.log 2>&1 || { tail $(LOGS)/image_$*.log; exit 1; }
 image: $(BUILD)/3_place.png $(BUILD)/6_final.png
@@ -539,14 +517,6 @@ equiv: $(BUILD)/3_place.v
 EARLY_OUT ?= build/signoff/early
 early: $(PLACED_DEF)
 	signoff run signoff/clpc.toml --early $(PLACED_DEF) --out $(EARLY_OUT)
-
-# The early run's checks without its lock check: sdc, constrained, exceptions and placement in a
-# whole run on the routed layout. The early run always includes lock and takes no --only, and the
-# lock fails until the fixed testbench is renewed (signoff/pending, rows *_lock_files), so CI runs
-# this in its place until then.
-EARLY_CHECKS_OUT ?= build/signoff/early_checks
-early-checks: $(BUILD)/6_final.def
-	signoff run signoff/clpc.toml --only sdc,constrained,exceptions,placement --out $(EARLY_CHECKS_OUT)
 
 # The checks of every landing
 ci:

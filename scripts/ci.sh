@@ -22,24 +22,18 @@ step() {
     fi
 }
 
-# The copies of the fixed files: the sign-off's lock check stays out of the runs below while the
-# renewal of the fixed testbench is pending (signoff/pending, rows *_lock_files)
-step lock-copies make lock-copies
-step lock-copies-test make test-lock-copies
 step model python3 -m pytest -q model
 step cases python3 tests/cases/gen_cases.py --check
-step function signoff run signoff/clpc.toml --only design,bench,coverage,mutants --out build/ci/function
+step function signoff run signoff/clpc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step rules make rules RULES_OUT=build/ci/rules
 step flow make ci-flow
 step equiv make equiv
-# the early sign-off's checks (sdc, constrained, exceptions, placement) as a whole run on the routed
-# layout: the early run can't leave out its lock check, which fails until the renewal
-step early-checks make early-checks EARLY_CHECKS_OUT=build/ci/early_checks
+step early make early EARLY_OUT=build/ci/early
 
 # Release 1.1: the patched sources of the ECO level
 step eco-src make eco-src
 step eco-model make eco-model
-step eco-function signoff run signoff/clpc_rf_hold.toml --only design,bench --out build/ci/eco_function
+step eco-function signoff run signoff/clpc_rf_hold.toml --only lock,design,bench --out build/ci/eco_function
 step eco-rules make rules DESIGN_JSON=designs/clpc_rf_hold.json RULES_OUT=build/ci/eco_rules
 step eco-edges make eco-edges
 # two faults at a time, each simulation built with four threads
@@ -58,7 +52,7 @@ step compact-spares make compact-spares compact-test-spares SPARE_DEF=build/clpc
 # sign-off's frozen table, which must be the one that the patch gives
 step new-result-src make new-result-src
 step new-result-model make new-result-model
-step new-result-function signoff run signoff/clpc_new_result.toml --only design,bench --out build/ci/new_result_function
+step new-result-function signoff run signoff/clpc_new_result.toml --only lock,design,bench --out build/ci/new_result_function
 step new-result-rules make rules DESIGN_JSON=designs/clpc_new_result.json RULES_OUT=build/ci/new_result_rules
 step new-result-faults make -j3 new-result-faults THREADS=4
 step new-result-layout make new-result-gds new-result-frozen
@@ -76,7 +70,7 @@ step new-result-edges-test make -j2 new-result-edges-test THREADS=4
 # flow through placement with its floorplan, chain and crossing checks
 step low-power-src make low-power-src
 step low-power-model make low-power-model
-step low-power-function signoff run signoff/clpc_low_power.toml --only design,bench --out build/ci/low_power_function
+step low-power-function signoff run signoff/clpc_low_power.toml --only lock,design,bench --out build/ci/low_power_function
 step low-power-rules make rules DESIGN_JSON=designs/clpc_low_power.json RULES_OUT=build/ci/low_power_rules
 step low-power-faults make -j2 low-power-faults THREADS=4
 step power-table-test python3 tests/power_table_test.py build/ci/power_table
@@ -93,7 +87,7 @@ step low-power-edges make low-power-edges
 # its checks
 step fast-src make fast-src
 step fast-model make fast-model
-step fast-function signoff run signoff/clpc_fast.toml --only design,bench --out build/ci/fast_function
+step fast-function signoff run signoff/clpc_fast.toml --only lock,design,bench --out build/ci/fast_function
 step fast-rules make rules DESIGN_JSON=designs/clpc_fast.json RULES_OUT=build/ci/fast_rules
 step fast-faults make -j3 fast-faults THREADS=4
 step speed-grade-bench make speed-grade-bench
