@@ -691,9 +691,11 @@ outcome, so R1 became a test of that statement.
        and refuses a pending row for it, so with the fixed testbench not yet
        renewed it fails at every landing.
      - blocks landing
-     - until the renewal CI runs the early sign-off's other checks (sdc,
+     - until the renewal CI ran the early sign-off's other checks (sdc,
        constrained, exceptions, placement) as a whole run on release 1.0's
-       routed layout, ``make early-checks``; ``make early`` stays for after it
-     - ``make early-checks`` in CI, 4 of 4 groups passed (run record
-       "Testbench: the turned radio", section "Lock")
-     - open until the renewal; the stand-in is in CI
+       routed layout, ``make early-checks``; after it CI runs ``make early``
+       again, and the stand-in is removed
+     - ``make early`` in CI on release 1.0's placed DEF: 5 of 5 groups
+       passed, lock included (run record "Testbench: the turned radio",
+       section "Lock")
+     - closed

@@ -11,10 +11,8 @@ Every figure below comes from ``make signoff`` run from a clean checkout of
 the commit that its section names, and from our own checks on the same
 layout.
 
-**Release 1.4 is signed off**: its whole sign-off gives SIGNOFF PASS and every
-script of our own passes on it. **Release 1.5 is not signed off**: its whole
-sign-off ends in SIGNOFF OPEN on the mutant score alone, 25 of 30 caught by
-the locked bench, and every script of our own passes on it. **Releases 1.0 to 1.3 are not signed off.**
+**Releases 1.4 and 1.5 are signed off**: the whole sign-off of each gives
+SIGNOFF PASS and every script of our own passes on both. **Releases 1.0 to 1.3 are not signed off.**
 The whole sign-off of each of those four levels ends in SIGNOFF OPEN: every
 check passes except the mutant score, 25 of 30 caught against 26 needed,
 whose five survivors change nothing that the specification lets the pins
@@ -25,14 +23,12 @@ which since release 1.4 reads each level's sign-off parasitics, misses the
 0.4 ns core-DFE match by 0.005 ns on releases 1.2 and 1.3; every other
 script of our own passes on every level.
 
-These verdicts come from the release run of 8eeeac9, with the testbench of
-that commit. The testbench of main is stronger: it adds a radio turned by a
-quarter and an energy order against a DFE reset (run record "Testbench: the
-turned radio"), with which release 1.5's sources catch the mutant that its
-release run left (26 of 30 and 20 of 20) and the other levels' default draws
-are unchanged. Its fixed copy is still to be renewed, so until then the
-sign-off's lock check fails on every level; no release run has been made with
-it.
+These verdicts come from the release run of 3c682ec, ``make signoff`` from a
+clean checkout of all six levels with the renewed testbench, which adds a
+radio turned by a quarter and an energy order against a DFE reset (run record
+"Testbench: the turned radio", section "Release run"). Every final DEF equals
+its recorded checksum, and every figure but release 1.5's mutant score is the
+one of the release run of 8eeeac9.
 
 Errata
 ------
@@ -761,6 +757,16 @@ time, in 80 min 37 s, and gave for the new level::
 
     SIGNOFF OPEN clpc_fast (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
 
+That run's testbench caught 25 of 30 mutants of the level. The renewed
+testbench, with the turned radio and the energy order, catches the survivor
+in the least-squares sum's imaginary part, and the release run of 3c682ec,
+``make signoff`` of all six levels from a clean checkout, gave::
+
+    SIGNOFF PASS clpc_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with 26 of 30 caught (survivors 5, 19, 21 and 22) and 20 of 20 in control.
+Release 1.5 is signed off by that run, on the same final DEF.
+
 with release 1.4's SIGNOFF PASS and releases 1.0 to 1.3 open on the mutant
 score as before, in the same run. An earlier run of 801aa98, three chains at
 a time, gave the same for the new level, but release 1.4's sign-off there
@@ -815,8 +821,9 @@ now runs two chains at a time. Release 1.5's final DEF is
      - yes
    * - mutants
      - 26 of 30, 14 of 20 in control
-     - 25 of 30, 20 of 20
-     - no
+     - 26 of 30, 20 of 20 with the renewed testbench (run of 3c682ec; 25
+       of 30 with the testbench of 8eeeac9)
+     - yes
    * - power in the func workload at tt
      - recorded
      - 88.187 mW (release 1.4: 77.707 mW)
@@ -837,9 +844,12 @@ gain step's first cycle (P2); the interface's outcome for COMMAND 3 in a
 result's cycle, checked on releases 1.3 and 1.4, and on release 1.5 by the
 edge bench in the 2:1 frame (P3).
 
-Open: the mutant score at a release, where survivor 16 is caught by our own
-bench only; the hotter met4 column beside reference SRAM 0, left as it
-routes clean.
+Closed since: the mutant score, 26 of 30 with the renewed testbench, which
+catches survivor 16 in the least-squares sum's imaginary part (release run of
+3c682ec).
+
+Open: the hotter met4 column beside reference SRAM 0, left as it routes
+clean.
 
 Make targets of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -296,3 +296,14 @@ by title in its last column, give the paths, causes and fixes.
      - as recorded
      - as recorded
      - Testbench: the turned radio
+   * - release run of 3c682ec with the renewed testbench, all six levels;
+       releases 1.4 and 1.5 SIGNOFF PASS, 1.0 to 1.3 open on the mutant score
+     - sign-off
+     - as recorded
+     - 0
+     - as recorded
+     - -
+     - 0
+     - as recorded
+     - as recorded
+     - Testbench: the turned radio

@@ -11,10 +11,9 @@ gives the testbench change that answers it, its runs on all six levels, the
 two findings R1 and R2 of the review of release 1.5's results, and what went
 unchecked. No RTL, constraint or layout of any level changed.
 
-The sign-off verdicts of the README and the release notes still come from the
-release run of 8eeeac9. The testbench of main is the stronger one; its fixed
-copy is still to be renewed, and until then the sign-off's lock check fails
-on every level (section "Lock").
+The fixed copy of the testbench was renewed from ee9ef6e, and the release run
+of 3c682ec judged all six levels with it (section "Release run"): release 1.5
+now catches 26 of 30 and gives SIGNOFF PASS.
 
 The change
 ----------
@@ -316,19 +315,74 @@ early`` stays, for use after the renewal. The fixed copy of tb/clpc_tb.sv is to 
 from commit ee9ef6e (md5 704861634bb942799cd318e6a38b9dbb); no other fixed
 file changed.
 
+The fixed copies were then renewed: tb/clpc_tb.sv as above, and three files
+fixed from then on, fast/bench.patch, fast/model.patch and release 1.6's
+limits, 19 files in all. Brought in by copy (3c682ec), they change no file of
+the project but add release 1.6's limits, and ``signoff run --only lock``
+passes on each of the six levels (3 of 3 items). The six ``*_lock_files``
+rows, ``make lock-copies``, ``make test-lock-copies``,
+signoff/locked-copies.md5 and ``make early-checks`` were removed, ``lock``
+went back into CI's sign-off runs, and CI runs the early sign-off on release
+1.0's placed DEF again. That run passed lock, constrained, exceptions, sdc
+and placement (5 groups) in 99 s on the tree of 3c682ec. CI's time with the
+stand-in was 1,350 s for 53 steps (b27e0e3); without it, in a clean clone of 3c682ec, 1,063 s for 51 steps, all passing.
+
+Release run
+-----------
+
+``make signoff`` from a clean clone of 3c682ec, with an empty build/ and
+HOME, built and signed off all six levels in four chains, two at a time,
+eight threads each, in 1 h 38 min 39 s (peak 10.5 GB). The run shared the
+machine with placement and routing trials of release 1.6 for most of its
+time, so the time is longer than the 80 min of 8eeeac9 and is no measure of
+the flow. Every final DEF equals runs/final-defs.md5 (six OK). The sign-off's
+summary lines::
+
+    SIGNOFF OPEN clpc_compact (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN clpc_new_result (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN clpc (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN clpc_rf_hold (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS clpc_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS clpc_low_power: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Each level has one more passed check than at 8eeeac9: record, not applicable
+then, now passes on every level (17 of 17 items), so no figure moved beyond
+the sign-off's tolerance and nothing was recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants caught (default draw)
+     - survivors
+     - control
+   * - clpc, clpc_rf_hold, clpc_compact, clpc_new_result
+     - 25 of 30
+     - 5, 18, 20, 21, 22
+     - 19 of 20 (survivor 97)
+   * - clpc_low_power
+     - 26 of 30
+     - 5, 19, 21, 22
+     - 19 of 20
+   * - clpc_fast
+     - 26 of 30 (25 at 8eeeac9)
+     - 5, 19, 21, 22
+     - 20 of 20
+
+Every other figure of the sign-off (slacks, power, cells, wire length, update
+cycles) and of our clock check is the one of 8eeeac9. Every script of our own
+passed on every level but the clock check of releases 1.2 and 1.3, which
+misses the 0.4 ns core-DFE match by 0.005 ns as listed in signoff/pending
+(u_ref_tap.toggle 2.606 ns to u_ref_tap.toggle_seen 3.011 ns at ss).
+
 What failed or went unchecked
 -----------------------------
 
-* No whole sign-off of any level with the new testbench: the lock check fails
-  on every level until the fixed copy is renewed, and the command can't hold
-  it open. The verdicts of the README remain those of the release run of
-  8eeeac9. Checks other than design, bench, coverage, mutants and gatesim
-  were not run for this change; the layouts were rebuilt and their DEFs
-  compared, and nothing else of theirs changed.
-* CI leaves the sign-off's lock check out of its runs until the renewal;
-  ``make lock-copies`` stands in, which compares checksums the project keeps,
-  not the fixed files themselves. The early sign-off is out of CI for the same
-  reason, with ``make early-checks`` in its place.
+* Until the renewal no whole sign-off could be run with the new testbench,
+  and CI stood in for the lock with checksums of its own; both ended with the
+  renewal and the release run above.
+* The release run's time is no measure of the flow, since the machine was
+  shared with release 1.6's trials.
 * Releases 1.0 to 1.3 still miss the mutant score with the same five
   survivors (rows in signoff/pending); the turned radio and the energy order
   reach none of them.

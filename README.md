@@ -21,23 +21,18 @@ faster speed grade of release 1.4: clk_core at 122.88 MHz (the PLL divided by
 2, 2:1 to clk_dfe) in release 1.2's outline, with pipeline stages in six units
 and the cycle constants that stand for a time set by the grade.
 
-**Release 1.4 is signed off**: its whole sign-off gives SIGNOFF PASS, and
-every script of our own passes on it. **Release 1.5 is not signed off**: it
-closes timing at 8.138 ns and every other check and script of our own, but
-its whole sign-off ends in SIGNOFF OPEN for the mutant score, 25 of 30 caught
-by the locked bench against 26 needed. Releases 1.0 to 1.3 are not signed
-off either: each level's whole sign-off ends in SIGNOFF OPEN for the mutant
-score alone, and our clock check misses on 1.2 and 1.3 by 0.005 ns.
+**Releases 1.4 and 1.5 are signed off**: the whole sign-off of each gives
+SIGNOFF PASS, and every script of our own passes on both. Releases 1.0 to 1.3
+are not signed off: each level's whole sign-off ends in SIGNOFF OPEN for the
+mutant score alone, and our clock check misses on 1.2 and 1.3 by 0.005 ns.
 
-These verdicts, and the table below, come from the release run of 8eeeac9,
-where release 1.5 caught 25 of 30 with the testbench of that commit. The
-testbench of main is the stronger one: it adds a radio turned by a quarter at
-a weak loop gain and the energy floor against a DFE reset, and with it
-release 1.5's sources catch 26 of 30 and 20 of 20, the other levels' default
-draws are unchanged, and every level's bench, coverage and gate-level runs
-pass (run record "Testbench: the turned radio"). Its fixed copy is still to be
-renewed, and until then the sign-off's lock check fails on every level, so no
-level has a whole sign-off with it yet.
+These verdicts, and the table below, come from the release run of 3c682ec,
+the first with the renewed testbench, which adds a radio turned by a quarter
+at a weak loop gain and the energy floor against a DFE reset (run record
+"Testbench: the turned radio"). With it release 1.5 catches 26 of 30 mutants
+and 20 of 20 in control, where the testbench of 8eeeac9 caught 25; every
+other figure of the table is what the run of 8eeeac9 gave, and all six final
+DEFs are the recorded ones.
 
 <img src="runs/compact-layout.png" width="360" alt="routed layout of release 1.2">
 
@@ -68,7 +63,7 @@ release did not report.
 | ECO cells added, start cells moved | 698, none | - | 633, 0 | - | 0, 0 (14 spares used, 29 nets rerouted) | - | - |
 | spare cells | about 1% of cell area | - | - | 510 (0.90%) | 510, 14 in use | 525 (0.93%) | 555 (0.86%) |
 | bench runs, line and branch coverage | all, 90% | 10, 99.6% / 99.5% | 11, 99.6% / 99.5% | 11, 99.6% / 99.5% | 12, 99.6% / 99.5% | 12, 99.6% / 99.5% | 12, 99.6% / 99.5% |
-| mutants caught | 85% | 25 of 30, missed | 25 of 30, missed | 25 of 30, missed | 25 of 30, missed | 26 of 30, met | 25 of 30, missed |
+| mutants caught | 85% | 25 of 30, missed | 25 of 30, missed | 25 of 30, missed | 25 of 30, missed | 26 of 30, met | 26 of 30, met |
 | power, func at tt | 1.4: 80.0 mW | 95.5 mW | 95.6 mW | 96.8 mW | 96.8 mW | 77.7 mW, met | 88.2 mW (recorded) |
 
 ## Closed and open
@@ -83,27 +78,26 @@ records its figures in runs/signoff.csv:
 | 1.2 | e19e79a, again at e43a5a3 | e19e79a (final DEF 8dc9b481df9d667f352ccc71998fee12) | run record "Compact outline" |
 | 1.3 | 353fa0e (levels 1.0 to 1.2 at e43a5a3) | 353fa0e (final DEF b2b8ddcedee84748de18b0549cac523d) | run record "New-result flag in metal only" |
 | 1.4 | 3409c23, all five levels in one run | 3409c23 (final DEF c2fc9ffc29a99d14f0759b0bb7d91e63) | run record "Power recovery" |
-| 1.5 | 8eeeac9, all six levels in one run | 8eeeac9 (final DEF 8daffe8682938c55c32dbef068b071cb) | run record "Faster speed grade" |
+| 1.5 | 8eeeac9, all six levels in one run; again at 3c682ec with the renewed testbench | 8eeeac9 (final DEF 8daffe8682938c55c32dbef068b071cb) | run records "Faster speed grade" and "Testbench: the turned radio" |
 
 Closed on every level: timing in all three modes at ss, tt and ff, the clock
 trees, DRC, LVS, antenna, the static IR drop, the scan chains, the bench and
-coverage, and our own checks but the clock check on 1.2 and 1.3. On 1.4
-everything is closed, the mutant score and the 80.0 mW power goal included. The ECO of release 1.1 moved no
+coverage, and our own checks but the clock check on 1.2 and 1.3. On 1.4 and
+1.5 everything is closed, the mutant score included, and on 1.4 the 80.0 mW
+power goal. The ECO of release 1.1 moved no
 start cell, and the release runs rebuilt the earlier levels' final DEFs to
 their recorded checksums. Release 1.3 added, removed, moved and resized no
 cell, and rerouted 29 nets (limit 56).
 
-Release 1.5 closes setup at 8.138 ns with +0.642 ns at ss, and every check
-of the sign-off but the mutant score, with every script of our own passing.
-Its synthesis keeps 12% of the period free, which the trial showed to be the
-cause of its long paths, and stages in six units carry the rest (run record
-"Faster speed grade"). Open on 1.5: the mutant score at a release, 25 of 30
-in the release run of 8eeeac9, where four survivors are release 1.0's and the
-fifth, in the least-squares sum's imaginary part, was caught only by our own
-bench; the testbench of main catches it (26 of 30), and a release run waits
-for its fixed copy to be renewed. Also open: the hotter met4 column beside
-reference SRAM 0, traced and left, since it routes clean and does not carry
-the SRAM read stage. With our own benches every draw on the grade's sources meets
+Release 1.5 closes setup at 8.138 ns with +0.642 ns at ss and every check
+of the sign-off, with every script of our own passing. Its synthesis keeps
+12% of the period free, which the trial showed to be the cause of its long
+paths, and stages in six units carry the rest (run record "Faster speed
+grade"). Its mutant score is 26 of 30 with the renewed testbench, which
+catches the survivor in the least-squares sum's imaginary part that the
+release run of 8eeeac9 left; survivors 5, 19, 21 and 22 remain. Open
+on 1.5: the hotter met4 column beside reference SRAM 0, traced and left, since
+it routes clean and does not carry the SRAM read stage. With our own benches every draw on the grade's sources meets
 both bars (seed 1: 26 of 30 and 16 of 20), and the new-result edge bench
 passes on 1.5 in the 2:1 frame. Power is 88.2 mW, recorded without a bound.
 
@@ -124,13 +118,7 @@ releases 1.0 to 1.4 accept a strobe that arrives on the clk_dfe edge where a
 DFE reset takes effect in one of the three phases of the clock frame, and its
 measurement goes ahead from 0x1000 unless the reference pauses: release notes
 erratum E1, now tested on releases 1.4 and 1.5 by the survivors' bench, and
-fixed in release 1.5 (interface, "Speed grades"). The fixed copy of the
-testbench differs from tb/clpc_tb.sv until it is renewed from commit ee9ef6e;
-the sign-off can't hold its lock check open, so CI runs its sign-off groups
-without lock, runs the early sign-off's checks as a whole run on the routed
-layout (`make early-checks`, since the early run always includes lock), and
-`make lock-copies` holds the 16 copies to their listed checksums meanwhile
-(signoff/pending, rows `*_lock_files`). Timing at the
+fixed in release 1.5 (interface, "Speed grades"). Timing at the
 SRAM pins on other than the typical SRAM view, the SRAMs' antenna gate area
 and density within windows are not checked, and `signoff run --release` has
 not been run.
@@ -148,7 +136,7 @@ versions.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, the case files' check, the copies of the fixed files, the sign-off function group (design, bench, coverage, mutants; lock is left out until the fixed testbench is renewed), the testbench with its bound rules, the flow through placement and scan stitching with the floorplan and scan chain checks and the scan crossing list, the equivalence proof, and the layout routed on from that placement for the early sign-off's checks (sdc, constrained, exceptions and placement, as a whole run on the routed layout until the renewal); then for releases 1.1 and 1.3 the patched sources and model, design, bench, bound rules and hand-made faults, 1.1's edge cases and mutant survivors, 1.2's placement, chains and spare table, 1.3's metal-only change with the sign-off's frozen check and its edge cases, 1.4's patched sources, model, bench, bound rules, hand-made fault, edge cases and flow through placement with its checks, and 1.5's patched sources, model, bench, bound rules, hand-made faults, its own bench and the survivors' bench with their faults, the testbench's faults on 1.0, 1.4 and 1.5, the table scripts' tests and flow through placement with its checks; about 23 minutes on an idle machine |
+| `make ci` | the test command: model checks, the case files' check, the sign-off function group (lock, design, bench, coverage, mutants), the testbench with its bound rules, the flow through placement and scan stitching with the floorplan and scan chain checks and the scan crossing list, the equivalence proof, and the early sign-off on the placed DEF; then for releases 1.1 and 1.3 the patched sources and model, design, bench, bound rules and hand-made faults, 1.1's edge cases and mutant survivors, 1.2's placement, chains and spare table, 1.3's metal-only change with the sign-off's frozen check and its edge cases, 1.4's patched sources, model, bench, bound rules, hand-made fault, edge cases and flow through placement with its checks, and 1.5's patched sources, model, bench, bound rules, hand-made faults, its own bench and the survivors' bench with their faults, the testbench's faults on 1.0, 1.4 and 1.5, the table scripts' tests and flow through placement with its checks; about 18 minutes on an idle machine |
 | `make rules` | the testbench with its rules bound into the units; about 25 s |
 | `make gds views` | release 1.0 to GDS and views in build/clpc/views |
 | `make eco-layout` | release 1.1 in build/rf_hold; about 6 minutes after release 1.0 |
@@ -163,8 +151,6 @@ versions.
 | `make fast-trial`, `make fast-power-table`, `make fast-read-stage` | release 1.4's sources at the grade without and with the synthesis margin and the grade's own, endpoints by unit; power against release 1.4; the SRAM read stage at ss |
 | `make speed-grade-bench`, `make survivors-bench`, `make fast-mutants` | the grade's own bench; the bench of release 1.4's extra-draw survivors on 1.4 and 1.5; the grade's mutant draws (default, seeds 1 and 2) with both benches |
 | `make bench-faults` | the faults that the testbench's turned radio and energy order catch, on releases 1.0, 1.4 and 1.5 |
-| `make early-checks` | the early sign-off's checks without its lock check: sdc, constrained, exceptions and placement in a whole run on release 1.0's routed layout |
-| `make lock-copies`, `make test-lock-copies` | the copies of the fixed files against signoff/locked-copies.md5 while their renewal is pending, and that check failing on a changed copy |
 | `make fast-edges`, `make fast-edges-test` | the new-result flag's edge cases on release 1.5's RTL in the 2:1 frame, and their hand-made faults |
 | `make met4-trace` | met4 beside reference SRAMs 3 and 0, by unit and kind, in releases 1.2, 1.4 and 1.5 |
 | `make congestion` | signal wire usage per gcell and layer of a routed DEF |
