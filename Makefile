@@ -12,10 +12,13 @@ RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.ar
 
 include tools/tools.mk
 
-KIT_SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-KIT_SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-SRAM_LIB := $(BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-SRAM_LEF := $(BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+# The SRAM macro of the level
+SRAM_NAME ?= sky130_sram_2kbyte_1rw1r_32x512_8
+KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+KIT_SRAM_LIB := $(KIT_SRAM)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+KIT_SRAM_LEF := $(KIT_SRAM)/lef/$(SRAM_NAME).lef
+SRAM_LIB := $(BUILD)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+SRAM_LEF := $(BUILD)/lib/$(SRAM_NAME).lef
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 FUNC_SDC := constraints/func.sdc
 FLOW_COMMON := flow/settings.tcl flow/levels/$(LEVEL).tcl flow/views.tcl $(SRAM_LEF) $(SRAM_LIB)
@@ -27,7 +30,7 @@ CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 TECH_LEF := $(CELL_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF := $(CELL_DIR)/lef/sky130_fd_sc_hd.lef
 CELL_GDS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds
-SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+SRAM_GDS := $(KIT_SRAM)/gds/$(SRAM_NAME).gds
 LAYER_MAP := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 
 VIEW_DIR := $(BUILD)/views
@@ -349,7 +352,7 @@ signoff_spefs = CHECK_SPEF_ss=$(1)/parasitics/ss_100C_1v60.spef CHECK_SPEF_tt=$(
 CHECK_OUT ?= build/checks
 CHECK_CORNERS := ss tt ff
 CELL_MODELS := $(CELL_DIR)/verilog/primitives.v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v \
-    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+    $(KIT_SRAM)/verilog/$(SRAM_NAME).v
 
 scan-sim:
 	@mkdir -p $(CHECK_OUT)
@@ -541,3 +544,6 @@ include flow/levels/clpc_low_power.mk
 
 # Release 1.5: the faster speed grade
 include flow/levels/clpc_fast.mk
+
+# Release 1.6: the 1 KB SRAM
+include flow/levels/clpc_sram1k.mk

@@ -23,8 +23,8 @@ proc slack_of {args} {
     set path [lindex $paths 0]
     return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
-set outputs [get_pins -hierarchical u_mem.*.u_macro/dout0*]
-set inputs [get_pins -hierarchical {u_mem.*.u_macro/addr0* u_mem.*.u_macro/din0* u_mem.*.u_macro/wmask0* u_mem.*.u_macro/csb0 u_mem.*.u_macro/web0}]
+set outputs [get_pins -hierarchical u_mem.*.u_macro*/dout0*]
+set inputs [get_pins -hierarchical {u_mem.*.u_macro*/addr0* u_mem.*.u_macro*/din0* u_mem.*.u_macro*/wmask0* u_mem.*.u_macro*/csb0 u_mem.*.u_macro*/web0}]
 if {![llength $outputs] || ![llength $inputs]} { error "no SRAM pins found" }
 foreach {label path} [list all [slack_of] from_sram [slack_of -through $outputs] to_sram [slack_of -to $inputs]] {
     puts $figures [format "setup\t%s\t%.3f\t%s\t%s" $label {*}$path]

@@ -352,8 +352,9 @@ def main():
     # SRAMs: inside the core L, apart, no rows beneath
     core = (x0, y0, x1, y1)
     core_notch = (notch_x, notch_y, x1, y1)
-    if len(srams) != 8:
-        failures.append(f"{len(srams)} SRAMs, expected 8")
+    expected_srams = int(settings.get("sram_count", 8))
+    if len(srams) != expected_srams:
+        failures.append(f"{len(srams)} SRAMs of {settings['sram_master']}, expected {expected_srams}")
     for index, (name, orient, box) in enumerate(srams):
         if orient not in ("N", "S", "FN", "FS"):
             failures.append(f"{name} is turned ({DEF_ORIENT.get(orient, orient)}), its pins would leave their layers' directions")
