@@ -265,6 +265,32 @@ foreach load [concat $hub_loads $heads] {
     set start_x [expr {[$core xMin] + [$clock_buffer_master getWidth] / 2}]
     set start_y [expr {[$pin_box yCenter] + (($count + 1) / 2) * ($count % 2 ? 1 : -1) * $row}]
     lassign [pin_item $load] end_x end_y
+    if {[llength [info procs trunk_path]]} {
+        # A level may plan a trunk with several corners.
+        set points [concat [list [list $start_x $start_y]] [trunk_path $spines $start_x $start_y $end_x $end_y] [list [list $end_x $end_y]]]
+        set legs {}
+        set length 0
+        foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+            set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+            lappend legs [list $length $leg $from $to]
+            incr length $leg
+        }
+        set stages [expr {max(1, int(ceil(double($length) / $reach)))}]
+        for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+            set along [expr {double($length) * $stage / $stages}]
+            foreach leg $legs {
+                lassign $leg offset leg_length from to
+                if {$along <= $offset + $leg_length} break
+            }
+            set share [expr {$leg_length > 0 ? ($along - $offset) / $leg_length : 0.0}]
+            set x [expr {round([lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0]))}]
+            set y [expr {round([lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1]))}]
+            set load [lindex [drive_clusters [list [pin_item $load]] 1 1e6 clk_core_trunk [list $x $y]] 0 2]
+        }
+        $load connect $core_net
+        incr count
+        continue
+    }
     set corner [trunk_corner $spines $start_x $start_y $end_x $end_y]
     set first [expr {abs([lindex $corner 0] - $start_x) + abs([lindex $corner 1] - $start_y)}]
     set length [expr {$first + abs($end_x - [lindex $corner 0]) + abs($end_y - [lindex $corner 1])}]

@@ -179,6 +179,9 @@ foreach pin $on_side {
     incr k
 }
 
+# Clock pins, where the level places them
+if {[llength [info procs place_clock_pins]]} { place_clock_pins }
+
 # DFE pins and their clocks on the west edge of the logic arm, the register port, scan,
 # resets and clk_host on the south edge of the west column
 set west_pins [concat clk_core clk_dfe [lmap p [get_ports dfe_*] {get_name $p}]]
