@@ -276,6 +276,31 @@ foreach load [concat $hub_loads $heads] {
             incr length $leg
         }
         set stages [expr {max(1, int(ceil(double($length) / $reach)))}]
+        # A level may let a head, or a gate with the head beside it, come back along the trunk by
+        # up to trunk_head_reach, where that saves the trunk a stage; the head drives the rest.
+        set gate [$load getInst]
+        if {[info exists trunk_head_reach] && $stages > 1
+            && $length - ($stages - 1) * $reach <= $trunk_head_reach * [$block getDefUnits]} {
+            incr stages -1
+            set length [expr {$stages * $reach}]
+            foreach leg $legs {
+                lassign $leg offset leg_length from to
+                if {$length <= $offset + $leg_length} break
+            }
+            set share [expr {$leg_length > 0 ? double($length - $offset) / $leg_length : 0.0}]
+            set x [expr {round([lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0]))}]
+            set y [expr {round([lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1]))}]
+            if {[string match *dlclkp* [[$gate getMaster] getName]]} {
+                $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $y
+                foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+                    if {![$pin isOutputSignal]} { [$pin getInst] setLocation $x $y }
+                }
+            } else {
+                $gate setLocation $x $y
+            }
+            puts [format "%s comes back to (%.0f, %.0f)" [$gate getName] \
+                [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}]]
+        }
         for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
             set along [expr {double($length) * $stage / $stages}]
             foreach leg $legs {

@@ -63,9 +63,11 @@ set spine_levels {}
 # The clk_core pin is 1.1 mm from the logic and 4.3 mm from the far end of the capture spine, and
 # at 900 um a trunk stage took 0.44 ns at ss, most of it in the buffer, so the stages run longer.
 proc level_overrides {} {
-    global clock_trunk_reach
+    global clock_trunk_reach clock_leaf_step
     set clock_trunk_reach 1300
+    set clock_leaf_step 0.30
 }
+set trunk_head_reach 700
 
 # SRAM placement
 # Even rows are mirrored, so that their data faces look up into the spine above them. Each top
