@@ -519,7 +519,7 @@ equiv: $(BUILD)/3_place.v
 
 EARLY_OUT ?= build/signoff/early
 early: $(PLACED_DEF)
-	signoff run signoff/clpc.toml --early $(PLACED_DEF) --out $(EARLY_OUT)
+	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) --out $(EARLY_OUT)
 
 # The checks of every landing
 ci:

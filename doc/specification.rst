@@ -674,6 +674,134 @@ that core edge comes 0.1 ns before the clk_dfe edge that sets in_reset. The
 sequencer then accepted the strobe. With the strobe a cycle later the
 sequencer sees both together and ignores it, as the interface requires.
 
+1 KB SRAM (release 1.6)
+-----------------------
+
+Release 1.6 is release 1.4's function, VERSION included, built with the
+kit's second SRAM, sky130_sram_1kbyte_1rw1r_32x256_8 (479.78 x 397.5 um,
+256 words). Each 512 x 32 memory is the wrapper sram_512x32 around two of
+them, 16 macros in all, and the wrapper's ports and port timing are release
+1.4's, so no other unit changes. The level is ``clpc_sram1k``.
+
+Memory organization
+~~~~~~~~~~~~~~~~~~~
+
+Address bit 8 picks the macro: u_macro0 holds words 0 to 255, u_macro1 words
+256 to 511. Both macros take address bits 7 to 0, write enable, mask and
+data. As in release 1.4, csb0 is held low and each macro's clock gate is its
+only select. Gate 0 opens in a cycle where the memory is selected and bit 8
+is low, gate 1 where it is high, and scan_en opens both. A gate that opens in
+a wrong cycle therefore reads or writes the other macro at the same low
+address, which the testbench sees.
+
+The macro drives its read word after the falling edge of clk0, and the read
+register in mem_ctrl takes it at the next rising edge. A register in the
+wrapper takes bit 8 at every clk_core edge, with no enable, so in that cycle
+it names the macro that was clocked and steers the read mux. After any other
+access, or a write, rdata is not defined, and no unit reads it then.
+
+=====================================  ==============  ==============
+per memory                             release 1.4     release 1.6
+=====================================  ==============  ==============
+macros                                 1 (2 KB)        2 (1 KB)
+clock gates                            1               2
+address and mask drivers (clkinv_16)   13              24
+bit-8 register, read mux               none            1 flop, 32 bits
+=====================================  ==============  ==============
+
+The read stage has the 4.069 ns low phase of clk_core, less the macro's
+clock-to-output and the mux. The mux adds about 0.4 ns, and releases 1.2 to
+1.5 left 1.6 to 1.9 ns in that stage.
+
+The wrapper is tested by a bench of its own against a 512 x 32 memory
+(tests/sram_512x32_tb.sv): every address, every mask, accesses that cross bit
+8 back to back, a read after a write to the other macro, idle cycles with
+random inputs, a core reset and a scan shift with an access in flight. It
+never counts for the sign-off's mutant score, which the testbench of the top
+gives.
+
+Outline
+~~~~~~~
+
+The 16 macros take 3.05 mm^2 against 2.28 mm^2 before. With the cells and
+taps, about 0.53 mm^2, the L at 45% needs about 8.1 mm^2: a 1.3:1 core box of
+8,152 sites by 1,059 rows (3,749.92 x 2,880.48 um) with the north-east
+quarter, 4,076 sites by 530 rows (1,874.96 x 1,441.60 um), cut out. That L
+is 8,098,598 um^2, and the die, with release 1.0's margins of 22 sites and 4
+rows, is 3,770.16 x 2,902.24 um, 10,941,909 um^2 against the 10,950,000 um^2
+allowed.
+
+No arm holds a window of eight, since four macros side by side take 1,919 um
+against the 1,875 um under the notch. The capture windows (u_cap_ram0 to
+u_cap_ram3) form a block of four columns and two rows from the south-east
+corner, and the reference window (u_ref_ram0 to u_ref_ram3) a block of two
+columns and four rows in the west, across the west arm and the corner
+region. Each memory's two macros form one column of a row pair, u_macro0
+below, mirrored, and u_macro1 above, so that both data faces look into the
+spine between them.
+
+=============================  ==========================================
+block                          place (um, die coordinates)
+=============================  ==========================================
+capture, 4 x 2                 x 1,729.60 to 3,739.80, rows at y 31.80 and
+                               583.80, spine 154.50
+reference, 2 x 4               x 109.94 to 1,099.86, rows at y 921.90,
+                               1,473.90, 1,915.50 and 2,467.50, spines
+                               154.50, port-1 channel 44.10
+=============================  ==========================================
+
+The sizes come from the macro's faces. The south face, which becomes the
+data face, holds 74 pins on met4: din0 and dout0, wmask0, clk0 (29.4 um from
+the west corner), addr0[0] and port 1's tied addr1[7:4]. The west face holds
+addr0[7:1], csb0 and web0 on met3, the north face port 1's dout1, addr1[0] and
+clk1, and the east face addr1[3:1] and csb1.
+
+* A spine carries two data faces of 74 pins, 148 met4 pins across a 480 um
+  column against its 521 met4 tracks, and along its length every signal of
+  its memories. At the capture block's west end these are 144 wires (two
+  banks of 9 address bits and a write enable, the shared 24-bit data, four
+  selects and four 24-bit read words), about 98 um of met3 alone, and the
+  spine also holds each memory's 32 mux cells, read registers, bit-8
+  register, two gates, 24 drivers and the ties. Release 1.0's 150 um spine
+  carried eight 2 KB memories' traffic; here one spine carries four, and 150
+  um is kept, which the grid of the macros' top edges makes 154.50 um.
+* A column gap holds the drivers of two west faces' address pins (seven
+  16x inverters each) in rows beside the pins, within the 25 um they must
+  keep: 30 um, as in release 1.2.
+* The port-1 faces hold only ties. They keep 20 um to the die edge, and 40 um
+  where two of them face each other in the reference block (44.10 um on the
+  grid).
+* The reference block stands 100 um off the west edge, which leaves a strip
+  for the DFE ports' boundary logic and crossing flops, since no signal
+  crosses a macro below met5.
+
+The capture block ends 155 um west of the notch's inside corner, under the
+ADC pins, and fb_capture and the FIFO lie in the 448 um between its top and
+the ADC band. The logic lies between the two blocks. The floorplan check
+holds the placed DEF to all of this (``make sram1k-check-floorplan``).
+
+Clock plan
+~~~~~~~~~~
+
+The clk_core pin lies on the west edge, 1.1 mm from the logic behind the
+reference block and 4 mm from the east end of the capture spine. With
+release 1.4's tree plan it reached 3.63 ns with 0.68 ns of skew on the tree
+estimate at ss, against 3.5 and 0.6 ns. Four choices bring it within:
+
+* clk_core and clk_dfe stand at the foot of the west arm, level with the
+  lower reference spine, and a trunk to the logic crosses the reference
+  block in whichever spine or channel makes its way shortest;
+* trunk stages run 1,300 um instead of 900 um, since at 900 um a stage took
+  0.44 ns at ss, most of it in the buffer, and a head, or a bank gate with its
+  head, whose trunk would need another stage for its last 700 um or less
+  stands back along the trunk and drives the rest itself;
+* a root buffer drives the trunks, since 15 trunks gave the pin's own driver
+  0.54 ns of slew.
+
+* the capture spine has a branch for each column with its leaves straight
+  under the head, and leaves early by more than 0.30 ns are delayed, as in
+  release 1.5.
+
 Clock trees
 -----------
 

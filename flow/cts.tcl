@@ -248,7 +248,9 @@ for {set k 0} {$k < [llength $spines]} {incr k} {
         set last [expr {[llength $sorted] * ($part + 1) / $branches - 1}]
         # The compact level's west spine holds no registers, and an empty branch gets no tree.
         if {$last < $first} continue
-        lappend heads [clock_levels [lmap item [lrange $sorted $first $last] {lindex $item 1}] clk_spine $spine_levels]
+        # A level may give a spine levels of its own, after its branch count.
+        set levels [expr {[llength [lindex $spines $k]] > 5 ? [lindex $spines $k 5] : $spine_levels}]
+        lappend heads [clock_levels [lmap item [lrange $sorted $first $last] {lindex $item 1}] clk_spine $levels]
     }
 }
 
@@ -337,6 +339,14 @@ foreach load [concat $hub_loads $heads] {
     incr count
 }
 puts "clk_core tree: [llength $main] free pins, $spine_count in spines, [llength $trunk_gates] gates, $clock_tree_count buffers"
+
+# A root buffer at the pin, where a level asks for it, since the pin's own driver is too weak
+# for the first stages of many trunks.
+if {[info exists clock_root_stage] && $clock_root_stage} {
+    insert_buffer -buffer_cell $clock_root_buffer -net [$core_net getName] \
+        -location [list [expr {double([$core xMin]) / [$block getDefUnits]}] [expr {double([$pin_box yCenter]) / [$block getDefUnits]}]] \
+        -buffer_name clk_core_root -net_name clk_core_root
+}
 
 # Spare flops on their nearest leaf
 # Clusters follow the spread of the free registers, which are sparse where most flops sit

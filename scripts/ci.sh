@@ -103,5 +103,18 @@ step met4-trace-test make test-met4-trace
 step fast-flow make fast-check-floorplan fast-test-check-floorplan fast-scan-crossings-check \
     fast-check-chains fast-test-check-chains
 
+# Release 1.6, the 1 KB SRAM: its patched sources and their diff against release 1.4's, the model,
+# the sign-off's bench, the rules, the wrapper's own bench and its faults, and the level's flow
+# through placement with its checks and the early sign-off on its placed DEF
+step sram1k-src make sram1k-src sram1k-diff
+step sram1k-model make sram1k-model
+step sram1k-function signoff run signoff/clpc_sram1k.toml --only lock,design,bench --out build/ci/sram1k_function
+step sram1k-rules make rules DESIGN_JSON=designs/clpc_sram1k.json RULES_OUT=build/ci/sram1k_rules
+step sram1k-wrapper make sram1k-wrapper-bench
+step sram1k-wrapper-faults make -j3 sram1k-wrapper-faults THREADS=4
+step sram1k-flow make sram1k-check-floorplan sram1k-test-check-floorplan sram1k-scan-crossings-check \
+    sram1k-check-chains sram1k-test-check-chains
+step sram1k-early make sram1k-early EARLY_OUT=build/ci/sram1k_early
+
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ] || { echo "failed: ${failures[*]}"; exit 1; }

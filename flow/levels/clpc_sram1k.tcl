@@ -56,9 +56,8 @@ proc place_clock_pins {} {
 
 # Clock tree
 # The capture spine ends 3.7 mm from the clk_core pin, so its registers and SRAM gates take a
-# branch for each column, with leaves straight under each head.
+# branch for each column (sram_spines below), and the free registers four branches.
 set clock_main_branches 4
-set spine_levels {}
 
 # The clk_core pin is 1.1 mm from the logic and 4.3 mm from the far end of the capture spine, and
 # at 900 um a trunk stage took 0.44 ns at ss, most of it in the buffer, so the stages run longer.
@@ -67,7 +66,11 @@ proc level_overrides {} {
     set clock_trunk_reach 1300
     set clock_leaf_step 0.30
 }
+# A head, or a bank gate with its head, whose trunk would need another stage for its last
+# 700 um or less stands back along the trunk, and drives the rest of the way itself.
 set trunk_head_reach 700
+# 15 trunks start at the pin, whose driver gave them 0.54 ns of slew
+set clock_root_stage 1
 
 # SRAM placement
 # Even rows are mirrored, so that their data faces look up into the spine above them. Each top
@@ -146,7 +149,9 @@ proc sram_blockages {} {
 }
 
 # Spines between facing data faces, in database units, with the clock branches of their free
-# registers: the capture block's across four columns, and the reference block's two
+# registers and the levels under each head: the capture block's across four columns with leaves
+# straight under each head, and the reference block's two with middle buffers, since one head
+# driving a spine's leaves and four SRAM gates gave the gates 0.51 ns of slew at ss.
 proc sram_spines {block} {
     set rows [dict create]
     foreach inst [$block getInsts] {
@@ -156,7 +161,7 @@ proc sram_spines {block} {
         dict lappend rows [list $group [$box yMin]] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     set spines {}
-    foreach group {capture reference} branches {4 1} {
+    foreach group {capture reference} branches {4 1} levels {{} middle} {
         set keys [lsort -integer -index 1 [lsearch -all -inline -index 0 [dict keys $rows] $group]]
         foreach {lower upper} $keys {
             set boxes [concat [dict get $rows $lower] [dict get $rows $upper]]
@@ -164,7 +169,7 @@ proc sram_spines {block} {
             set xmax [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
             set ymin [tcl::mathfunc::max {*}[lmap box [dict get $rows $lower] {lindex $box 3}]]
             set ymax [tcl::mathfunc::min {*}[lmap box [dict get $rows $upper] {lindex $box 1}]]
-            lappend spines [list $xmin $ymin $xmax $ymax $branches]
+            lappend spines [list $xmin $ymin $xmax $ymax $branches $levels]
         }
     }
     return $spines
