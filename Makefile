@@ -521,6 +521,19 @@ EARLY_OUT ?= build/signoff/early
 early: $(PLACED_DEF)
 	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) --out $(EARLY_OUT)
 
+# met3 and met4 at global route in the gcells along every SRAM pin face, against their tracks,
+# with a map; the test shows it failing on routes crowded along a face
+face-gcells: $(BUILD)/5_1_global_route.odb $(SRAM_LEF)
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON_EXE) scripts/face_gcells.py --def $(PLACED_DEF) --guide $(BUILD)/5_1_global_route.guide --lef $(SRAM_LEF) \
+	    --master $(SRAM_NAME) --image $(BUILD)/face_gcells.png --summary $(BUILD)/reports/face_gcells.txt
+
+test-face-gcells: $(BUILD)/5_1_global_route.odb $(SRAM_LEF)
+	$(PYTHON_EXE) tests/face_gcells_test.py $(PLACED_DEF) $(BUILD)/5_1_global_route.guide $(SRAM_LEF) $(SRAM_NAME) \
+	    $(BUILD)/tests/face_gcells
+
+.PHONY: face-gcells test-face-gcells
+
 # The checks of every landing
 ci:
 	scripts/ci.sh
