@@ -10,9 +10,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import check_floorplan  # noqa: E402
 
 CHECK = ["python3", "scripts/check_floorplan.py", "--settings", "flow/settings.tcl", "--def"]
-SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 ROW = re.compile(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0 ;\n", re.M)
 SETTINGS = check_floorplan.read_settings("flow/settings.tcl")
+SRAM = SETTINGS["sram_master"]
 
 
 def settings_value(name):
