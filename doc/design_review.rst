@@ -15,8 +15,9 @@ section (not the first reading's S1 to S6), and the review of release 1.4's
 results gave P1 to P3. The plan for the testbench's turned radio was reviewed
 in the same way and gave B1 to B5, beside R1 and R2 of the review of release
 1.5's results; B6 was found when CI's early sign-off failed on that plan's
-lock. The state column says where each stands at the commit that last
-changed this file.
+lock. The plan for the 1 KB SRAM of release 1.6 gave M1 to M6 of its own
+section (not release 1.3's M1 to M3), and its trial gave C1. The state column
+says where each stands at the commit that last changed this file.
 
 .. list-table::
    :header-rows: 1
@@ -699,3 +700,98 @@ outcome, so R1 became a test of that statement.
        passed, lock included (run record "Testbench: the turned radio",
        section "Lock")
      - closed
+
+1 KB SRAM (release 1.6)
+-----------------------
+
+The plan: release 1.4's function with sixteen 256 x 32 macros, two behind
+each wrapper, in a new L at 45%. M1 to M6 were found in the plan before any
+work and fixed in it; C1 was found at the trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 25 20 10
+
+   * - id
+     - finding
+     - severity
+     - fix, or reason for none
+     - test or run
+     - state
+   * - M1
+     - No arm holds a window of eight macros: four side by side take 1,919
+       um against 1,875 um under the notch.
+     - blocks the floorplan
+     - the capture windows as one block of four columns and two rows from the
+       south-east corner, the reference window as one block of two columns
+       and four rows in the west, off the west edge by a strip
+     - ``make sram1k-check-floorplan`` on the trial's placement (pass, 44.7%,
+       16 macros, narrowest channel 30.36 um) and ``make sram1k-face-gcells``
+       at global route; both in CI (the first) or on the trial (run record
+       "Derivative with other memories")
+     - closed
+   * - M2
+     - csb0 kept as the select beside a gate per macro, or a bit-8 register
+       with an enable, hides mutants on the gates and on that enable, and a
+       bench of the wrapper never counts for the score.
+     - blocks sign-off
+     - csb0 held low on both macros, each gate the only select; the bit-8
+       register loads on every clk_core edge
+     - the sign-off's mutant check on the level, default draw: 26 of 30,
+       survivors 5, 19, 21 and 22 (release 1.4's); of the drawn mutants two
+       land in the wrapper (15, an address driver input, caught; 18, a gate's
+       test enable, set aside as scan mode only). Seeds 1 and 2 are not yet
+       run.
+     - open for the seeds
+   * - M3
+     - The plan took the 2 KB macro's pin faces; the 1 KB macro has clk0,
+       addr0[0] and port 1's addr1[7:4] among 74 pins on its south face and 9
+       pins on its west face.
+     - misplaces cells
+     - the pin list corrected; each spine sized for two faces of 74 pins
+       (specification, "1 KB SRAM (release 1.6)")
+     - ``make sram1k-face-gcells`` on the trial's global route: every gcell
+       along a pin face within its met3 and met4 tracks (worst 1.00), with
+       the map; ``make sram1k-test-face-gcells`` shows the check failing on
+       crowded routes
+     - closed
+   * - M4
+     - The read stage was given half a period (6.10 ns); data after the
+       falling edge has the 4.069 ns low phase.
+     - misstates a budget
+     - the budget is 4.069 ns less clock-to-output and the mux
+     - the trial's worst read path at global route: +1.938 ns at ss; at
+       sign-off, among the slack group's paths (setup +0.791 ns overall on
+       the first layout)
+     - closed
+   * - M5
+     - The SDCs' SRAM derates, the case analysis on port 1's clock and the
+       floorplan check name the 2 KB macro and one instance per memory.
+     - fails CI and sign-off
+     - the level's own constraints (sram1k/constraints) and flow settings,
+       the floorplan check counting the level's macros, the source patch
+       touching only the wrapper
+     - the sign-off's sdc (32 of 32), constrained (26 of 26) and exceptions
+       groups on the level, ``make sram1k-diff`` and the floorplan check in
+       CI
+     - closed
+   * - M6
+     - The section strung facts with colons and semicolons, and said a bench
+       proves the wrapper.
+     - style
+     - plain sentences; a bench tests
+     - none needed
+     - closed
+   * - C1
+     - With release 1.4's tree plan clk_core reached 3.63 ns and 0.68 ns of
+       skew on the trial's tree estimate, against 3.5 and 0.6 ns: the pin lies
+       1.1 mm from the logic behind the reference block, and 4 mm from the
+       east end of the capture spine.
+     - fails a limit
+     - clock pins level with the lower reference spine, trunks through the
+       spines, longer trunk stages, heads standing back along their trunks,
+       a root buffer, leaf balancing (specification, "Clock plan")
+     - the tree estimate (3.18 ns, 0.30 ns skew) and our clock check on the
+       sign-off's parasitics
+     - open until the clock check passes on the level
+

@@ -5,6 +5,29 @@ These notes are for the chip team that places CLPC. The ports, registers and
 reset behaviour are in the interface document, and the function and budgets
 in the specification.
 
+Release 1.6 (in development)
+----------------------------
+
+Release 1.6 is release 1.4's function with the kit's 1 KB SRAM, the level
+``clpc_sram1k``: sixteen sky130_sram_1kbyte_1rw1r_32x256_8 macros, two behind
+each 512 x 32 memory, in a new L of 3,770.16 x 2,902.24 um (10,941,909 um^2
+of die box) with the north-east quarter, 1,874.96 x 1,441.60 um of core, cut
+out. Software sees release 1.4's registers, VERSION included, and the same
+results; the clocks, modes, constraints' budgets and supply pins are release
+1.4's. The pins keep their edges: the DFE pins and their clocks on the west
+edge of the west arm, the register port, scan and resets on the south edge
+within 330 um of the south-west corner, and the ADC pins on the notch edges within 100 um of its
+inside corner, with the 20 um band. clk_core and clk_dfe now stand at the foot
+of the west edge, level with the lower reference spine, and the place of each
+pin along its edge is the pin placer's, as in every release. The layout's
+views are written by ``make sram1k-layout`` into ``build/clpc_sram1k/views``.
+
+The SRAMs draw 6 mW each in the sign-off's power figure, 96 mW for the
+sixteen, so the block's power in the func workload at tt is about 129 mW on
+the first layout, of which the design's own part is about 33 mW (release
+1.4: 29.7 mW). The release has no release run yet; its figures will be given
+here from that run.
+
 Release 1.5
 -----------
 

@@ -19,7 +19,11 @@ release 1.2's outline with clock gates on the SRAM clocks and three register
 banks, and draws 77.7 mW against 96.8 mW. Release 1.5 (`clpc_fast`) is a
 faster speed grade of release 1.4: clk_core at 122.88 MHz (the PLL divided by
 2, 2:1 to clk_dfe) in release 1.2's outline, with pipeline stages in six units
-and the cycle constants that stand for a time set by the grade.
+and the cycle constants that stand for a time set by the grade. Release 1.6
+(`clpc_sram1k`), in development, builds release 1.4's function with sixteen
+256 x 32 macros (sky130_sram_1kbyte_1rw1r_32x256_8), two behind each memory,
+in a new L at 45% (specification, "1 KB SRAM (release 1.6)"; run record
+"Derivative with other memories"). It has no release run and no verdict yet.
 
 **Releases 1.4 and 1.5 are signed off**: the whole sign-off of each gives
 SIGNOFF PASS, and every script of our own passes on both. Releases 1.0 to 1.3
@@ -136,7 +140,7 @@ versions.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, the case files' check, the sign-off function group (lock, design, bench, coverage, mutants), the testbench with its bound rules, the flow through placement and scan stitching with the floorplan and scan chain checks and the scan crossing list, the equivalence proof, and the early sign-off on the placed DEF; then for releases 1.1 and 1.3 the patched sources and model, design, bench, bound rules and hand-made faults, 1.1's edge cases and mutant survivors, 1.2's placement, chains and spare table, 1.3's metal-only change with the sign-off's frozen check and its edge cases, 1.4's patched sources, model, bench, bound rules, hand-made fault, edge cases and flow through placement with its checks, and 1.5's patched sources, model, bench, bound rules, hand-made faults, its own bench and the survivors' bench with their faults, the testbench's faults on 1.0, 1.4 and 1.5, the table scripts' tests and flow through placement with its checks; about 18 minutes on an idle machine |
+| `make ci` | the test command: model checks, the case files' check, the sign-off function group (lock, design, bench, coverage, mutants), the testbench with its bound rules, the flow through placement and scan stitching with the floorplan and scan chain checks and the scan crossing list, the equivalence proof, and the early sign-off on the placed DEF; then for releases 1.1 and 1.3 the patched sources and model, design, bench, bound rules and hand-made faults, 1.1's edge cases and mutant survivors, 1.2's placement, chains and spare table, 1.3's metal-only change with the sign-off's frozen check and its edge cases, 1.4's patched sources, model, bench, bound rules, hand-made fault, edge cases and flow through placement with its checks, and 1.5's patched sources, model, bench, bound rules, hand-made faults, its own bench and the survivors' bench with their faults, the testbench's faults on 1.0, 1.4 and 1.5, the table scripts' tests and flow through placement with its checks, and 1.6's patched sources and their diff, model, bench, bound rules, the wrapper's bench and faults, flow through placement with its checks and the early sign-off; about 18 minutes on an idle machine |
 | `make rules` | the testbench with its rules bound into the units; about 25 s |
 | `make gds views` | release 1.0 to GDS and views in build/clpc/views |
 | `make eco-layout` | release 1.1 in build/rf_hold; about 6 minutes after release 1.0 |
@@ -154,6 +158,9 @@ versions.
 | `make fast-edges`, `make fast-edges-test` | the new-result flag's edge cases on release 1.5's RTL in the 2:1 frame, and their hand-made faults |
 | `make met4-trace` | met4 beside reference SRAMs 3 and 0, by unit and kind, in releases 1.2, 1.4 and 1.5 |
 | `make congestion` | signal wire usage per gcell and layer of a routed DEF |
+| `make sram1k-layout`, `make sram1k-signoff` | release 1.6 in build/clpc_sram1k, about 3 minutes; its sign-off and our own checks |
+| `make sram1k-diff`, `make sram1k-wrapper-bench`, `make sram1k-wrapper-faults` | release 1.6's sources against release 1.4's (only the wrapper may differ); the wrapper's own bench and its hand-made faults |
+| `make sram1k-face-gcells`, `make sram1k-test-face-gcells` | met3 and met4 at global route along every SRAM pin face of release 1.6, with a map, and that check failing on crowded routes |
 | `make signoff` | every level from a clean checkout, each with its sign-off and our own checks, in four chains, two at a time; about 80 minutes |
 | `make image` | pictures of the placed and routed layouts |
 
