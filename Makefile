@@ -12,8 +12,9 @@ RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.ar
 
 include tools/tools.mk
 
-# The SRAM macro of the level
+# The SRAM macro of the level, and how many of it the layout holds
 SRAM_NAME ?= sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_COUNT ?= 8
 KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT_SRAM_LIB := $(KIT_SRAM)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 KIT_SRAM_LEF := $(KIT_SRAM)/lef/$(SRAM_NAME).lef
@@ -465,7 +466,7 @@ candidate-paths: $(BUILD)/reports/candidate_paths.txt
 	@cat $<
 
 clock-check: $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/clock_$(corner).txt)
-	python3 scripts/clock_check.py $^
+	python3 scripts/clock_check.py --srams $(SRAM_COUNT) $^
 
 hold-table: $(foreach corner,$(CHECK_CORNERS),$(CHECK_OUT)/hold_$(corner).txt)
 	python3 scripts/hold_table.py --table $(CHECK_OUT)/hold_table.rst $^

@@ -10,7 +10,7 @@ INSERTION_LIMITS = {"clk_core": 3.5, "clk_dfe": 3.5, "clk_fb": 3.0}
 CROSSING_MATCH = 0.4
 
 
-def read_figures(path):
+def read_figures(path, srams):
     figures = {"trees": {}, "sram": [], "crossings": []}
     for number, line in enumerate(open(path).read().splitlines(), 1):
         fields = line.split("\t")
@@ -31,16 +31,21 @@ def read_figures(path):
         except ValueError:
             sys.exit(f"FAIL: {path}:{number}: unparsed line: {line}")
     missing = [clock for clock in CLOCKS if clock not in figures["trees"]]
-    if "corner" not in figures or missing or len(figures["sram"]) != 8 or not figures["crossings"]:
-        sys.exit(f"FAIL: {path} is incomplete (corner line, trees {missing or 'all'} missing, "
-                 f"{len(figures['sram'])} SRAM pins, {len(figures['crossings'])} crossing paths)")
+    if "corner" not in figures or missing or len(figures["sram"]) != srams or not figures["crossings"]:
+        sys.exit(f"FAIL: {path} is incomplete (corner line {'found' if 'corner' in figures else 'missing'}, "
+                 f"trees missing: {missing or 'none'}, {len(figures['sram'])} SRAM pins of {srams}, "
+                 f"{len(figures['crossings'])} crossing paths)")
     return figures
 
 
 def main():
     runs = {}
-    for path in sys.argv[1:]:
-        figures = read_figures(path)
+    paths = sys.argv[1:]
+    srams = 8
+    if paths[:1] == ["--srams"]:
+        srams, paths = int(paths[1]), paths[2:]
+    for path in paths:
+        figures = read_figures(path, srams)
         runs[figures["corner"]] = figures
     if sorted(runs) != sorted(CORNERS):
         sys.exit(f"FAIL: figures of corners {sorted(runs)}, not {', '.join(CORNERS)}")

@@ -8,7 +8,7 @@ SRAM1K_SIGNOFF_OUT ?= build/signoff/sram1k
 SRAM1K_DESIGN := designs/clpc_sram1k.json
 SRAM1K_MACRO := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM1K_SDCS := sram1k/constraints/func.sdc sram1k/constraints/shift.sdc sram1k/constraints/capture.sdc
-SRAM1K_MAKE = $(MAKE) LEVEL=clpc_sram1k BUILD=$(SRAM1K_BUILD) DESIGN_JSON=$(SRAM1K_DESIGN) SRAM_NAME=$(SRAM1K_MACRO) \
+SRAM1K_MAKE = $(MAKE) LEVEL=clpc_sram1k BUILD=$(SRAM1K_BUILD) DESIGN_JSON=$(SRAM1K_DESIGN) SRAM_NAME=$(SRAM1K_MACRO) SRAM_COUNT=16 \
     FUNC_SDC=sram1k/constraints/func.sdc MODE_SDCS="$(SRAM1K_SDCS)" VIEW_SDC_SOURCES=sram1k/constraints \
     CHECK_OUT=$(SRAM1K_CHECK_OUT) VIEW_CHECK=$(SRAM1K_CHECK_OUT)/views WORST_SOURCE="the layout of release 1.6"
 
@@ -113,6 +113,27 @@ sram1k-wrapper-faults: $(patsubst sram1k/wrapper_faults/%.patch,$(SRAM1K_WRAPPER
 	@[ -n "$(SRAM1K_WRAPPER_FAULTS)" ] || { echo "no faults in sram1k/wrapper_faults"; exit 1; }
 	@cat $^
 	@! grep -l 'NOT caught' $^ > /dev/null || { echo "sram1k-wrapper-faults: FAIL"; exit 1; }
+
+# The sign-off's mutant check on the level with the default draw and seeds 1 and 2, side by
+# side under make -j, and the drawn mutants that land in the wrapper
+SRAM1K_MUTANT_OUT := build/sram1k/mutants
+SRAM1K_MUTANT_SEEDS ?= default 1 2
+SRAM1K_MUTANT_THREADS ?= 4
+SRAM1K_MUTANT_RUNS := $(foreach seed,$(SRAM1K_MUTANT_SEEDS),$(SRAM1K_MUTANT_OUT)/mutants_$(seed).verdict)
+
+$(SRAM1K_MUTANT_OUT)/mutants_%.verdict: $(SRAM1K_SRC)/applied
+	@mkdir -p $(SRAM1K_MUTANT_OUT)
+	@flags=$$([ $* = default ] || echo "--seed $*"); \
+	    signoff run signoff/clpc_sram1k.toml --only mutants -j $(SRAM1K_MUTANT_THREADS) $$flags \
+	        --out $(SRAM1K_MUTANT_OUT)/mutants_$* > $(SRAM1K_MUTANT_OUT)/mutants_$*.log 2>&1; \
+	    tail -n 1 $(SRAM1K_MUTANT_OUT)/mutants_$*.log | sed "s#^#$*: #" > $@; \
+	    grep -h 'sram_512x32.sv' $(SRAM1K_MUTANT_OUT)/mutants_$*/mutants/mutants.csv | cut -d, -f1-3 | \
+	        sed "s#^#$*: in the wrapper: #" >> $@ || true
+
+sram1k-mutants: $(SRAM1K_MUTANT_RUNS)
+	@cat $^
+
+.PHONY: sram1k-mutants
 
 sram1k-clean:
 	rm -rf $(SRAM1K_BUILD) build/sram1k
