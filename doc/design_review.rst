@@ -737,12 +737,15 @@ work and fixed in it; C1 was found at the trial.
      - blocks sign-off
      - csb0 held low on both macros, each gate the only select; the bit-8
        register loads on every clk_core edge
-     - the sign-off's mutant check on the level, default draw: 26 of 30,
-       survivors 5, 19, 21 and 22 (release 1.4's); of the drawn mutants two
-       land in the wrapper (15, an address driver input, caught; 18, a gate's
-       test enable, set aside as scan mode only). Seeds 1 and 2 are not yet
-       run.
-     - open for the seeds
+     - the sign-off's mutant check on the level (``make sram1k-mutants``):
+       default draw 26 of 30, survivors 5, 19, 21 and 22 (release 1.4's), of
+       its mutants 15 (caught) and 18 (set aside, scan mode only) in the
+       wrapper; seeds 1 and 2 give 23 and 25 of 30, and each draws one wrapper
+       mutant that inverts an address bit into a macro, which only reorders
+       its words and survives (run record "Derivative with other memories",
+       section "Mutants")
+     - closed for the default draw; the seeds' wrapper survivors can't be
+       caught at any pin
    * - M3
      - The plan took the 2 KB macro's pin faces; the 1 KB macro has clk0,
        addr0[0] and port 1's addr1[7:4] among 74 pins on its south face and 9
@@ -760,9 +763,8 @@ work and fixed in it; C1 was found at the trial.
        falling edge has the 4.069 ns low phase.
      - misstates a budget
      - the budget is 4.069 ns less clock-to-output and the mux
-     - the trial's worst read path at global route: +1.938 ns at ss; at
-       sign-off, among the slack group's paths (setup +0.791 ns overall on
-       the first layout)
+     - the trial's worst read path at global route: +1.938 ns at ss; the
+       sign-off's slack group on the layout, setup +0.907 ns overall
      - closed
    * - M5
      - The SDCs' SRAM derates, the case analysis on port 1's clock and the
@@ -791,7 +793,8 @@ work and fixed in it; C1 was found at the trial.
      - clock pins level with the lower reference spine, trunks through the
        spines, longer trunk stages, heads standing back along their trunks,
        a root buffer, leaf balancing (specification, "Clock plan")
-     - the tree estimate (3.18 ns, 0.30 ns skew) and our clock check on the
-       sign-off's parasitics
-     - open until the clock check passes on the level
+     - the tree estimate (3.18 ns, 0.30 ns skew); our clock check on the
+       sign-off's parasitics: clk_core 3.128 ns and 0.368 ns, clk_fb 2.773
+       ns, core-DFE match 0.232 ns
+     - closed
 

@@ -6,8 +6,7 @@ Release 1.6 builds release 1.4's function with sixteen 256 x 32 macros
 of its own at 45%, as level clpc_sram1k. This record gives the trial, the
 macro plan as judged at placement and global route, the clock plan that the
 trial led to, the first layout and its sign-off, and what is still open.
-Figures come from the development build named with each table, on the
-commits of the branch that this record lands with.
+Figures come from the development builds named with each table.
 
 Trial
 -----
@@ -31,7 +30,7 @@ utilization over the L, placed              44.7% (window 40 to 50%)
 floorplan check                             pass, 16 macros, narrowest
                                             channel 30.36 um
 setup at ss, ideal clocks after placement   +0.369 ns
-setup at ss after global route              +0.436 ns, hold +0.084 ns at ff
+setup at ss after global route              +0.436 ns
 SRAM read stage at ss after global route    +1.938 ns (u_ref_ram2.u_macro1
                                             to u_mem.ring_read[2][14]),
                                             224 paths
@@ -43,9 +42,8 @@ busiest gcell                               107% of what detailed routing
 
 The read stage has the 4.069 ns low phase. The worst read path takes 0.38 ns
 from clk0 to dout0 and 1.19 ns through a buffer, the mux's a22o and a load
-buffer to the read register, which leaves 1.94 ns, so the mux costs less than
-the plan's 0.4 ns allowance took from the 1.6 to 1.9 ns of releases 1.2 to
-1.5.
+buffer to the read register, and leaves 1.94 ns, about what releases 1.2 to
+1.5 left in that stage (1.6 to 1.9 ns).
 
 .. image:: sram1k-placed.png
    :width: 600
@@ -117,3 +115,201 @@ since the remaining levels then drive long stars), the gate alone standing
 back along its trunk (its sdlclkp_4 took 0.76 ns over the rest of the way,
 latest 3.87 ns), and a 500 um DFE strip (the logic stayed by the blocks,
 max 4.17 ns).
+
+Macro plan at global route
+--------------------------
+
+``make sram1k-face-gcells`` counts, from the route guides of the global
+route, the routes across each gcell's east edge on met3 and north edge on
+met4, as the router counts them, against the tracks that cross that edge
+less those under a supply stripe. It looks at the band of 6.9 um gcells in
+front of every pin face of the 16 macros, 2,748 gcells, and fails on any over
+its tracks:
+
+=====  ==========================================  ============  ============
+layer  worst along a face                          over 0.90     over 1.00
+=====  ==========================================  ============  ============
+met3   1.00, south face of u_ref_ram0.u_macro1     5 gcells      none
+met4   1.00, south face of u_cap_ram3.u_macro1     1 gcell       none
+=====  ==========================================  ============  ============
+
+Over the whole die 9 met3 gcells are over their tracks by this count, none of
+them at a face; the router itself reported no overflow on any layer. The
+count leaves the router's own track adjustments out (met3 gives up 5%), by
+which the two worst face gcells would stand at 1.05, so the faces are full
+but not over. ``make sram1k-test-face-gcells`` adds twenty met3 routes along
+one face and sees the check fail.
+
+.. image:: sram1k-faces.png
+   :width: 700
+
+The map gives both layers over the die and their larger use along the pin
+faces, with the macros outlined. The busiest channels are the reference
+spines at the block's east end and the capture spine's west end, where the
+spines' signals turn into the logic.
+
+First layout
+------------
+
+The trial's layout was routed to the end, through the ECO stage, in about 1.5
+minutes from the clock tree, with no detailed routing violation but the 26 at the
+ADC pins against the notch, which every level has and the sign-off's DRC does
+not count. Its whole sign-off failed on two groups:
+
+* electrical: 14 pins over the 0.5 ns slew limit at ss in every mode, the
+  clock pins of u_ref_ram0's and u_ref_ram1's gates at 0.508 ns. The lower
+  reference spine's head drove the spine's two leaves and its four SRAM
+  gates across 1 mm, and the ECO stage does not repair clock nets. The
+  reference spines now keep a middle level, which their early branches
+  allow;
+* record: the level had no row in runs/signoff.csv, which the next run
+  writes with ``--record``.
+
+Every other group passed, mutants included (26 of 30, below).
+
+Layout and sign-off
+-------------------
+
+With the reference spines' middle level the layout was built again from the
+sources (build/clpc_sram1k; ``make sram1k-signoff`` with ``--record``, the
+level's first row in runs/signoff.csv):
+
+    SIGNOFF PASS clpc_sram1k: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+That run is the development build's, not a release run: the level has none
+yet, and the verdict that counts will come from one clean ``make signoff`` of
+all seven levels. Every script of our own passed on the layout with the
+sign-off's parasitics (``make sram1k-checks``: floorplan, scan crossings,
+chains, spares, scan shift, four-state reset, clock trees, ADC paths, hold
+table, views read back, cells by cause, worst paths).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.6
+   * - setup at ss, func
+     - >= 0
+     - +0.907 ns (u_gain.shadow_gain[15] to u_gain_out.gain_seen[15])
+   * - hold at ff, every mode
+     - >= 0
+     - +0.074 ns (removal at u_host_bridge.req_held); hold-fix cells 929,
+       1.11% of cell area (limit 8%); table in sram1k_hold_table.rst
+   * - clk_core insertion and skew at ss (our check, sign-off's parasitics)
+     - 3.5 ns, 0.6 ns
+     - 3.128 ns, 0.368 ns (mean 2.943 ns)
+   * - clk_fb insertion at ss
+     - 3.0 ns
+     - 2.773 ns
+   * - core-DFE match at the crossing flops, ss
+     - 0.4 ns
+     - 0.232 ns (82 paths; tt 0.095, ff 0.050)
+   * - SRAM clk0 latency at ss
+     - -
+     - 2.811 to 3.071 ns
+   * - static IR drop
+     - 3%
+     - 11.1 mV (0.62%)
+   * - DRC with density, LVS, antenna
+     - clean
+     - clean
+   * - utilization over the L
+     - 40 to 50%
+     - 44.7% placed, 45.1% routed
+   * - die area
+     - 10,950,000 um^2
+     - 10,941,909 um^2
+   * - scan chains
+     - within 5% of their mean
+     - 8 chains of 917 or 918 flops, 0.10%
+   * - spare cells
+     - about 1% of cell area
+     - 480 in 32 groups, 0.81%, 64 spare flops all on chains
+   * - update latency
+     - 40,960 cycles
+     - 39,689
+   * - bench, coverage
+     - every run, 90%
+     - 18 of 18, 3 of 3
+   * - mutants, default draw
+     - 26 of 30
+     - 26 of 30
+
+The delay cells that balance clk_core are clkbuf_2: 68 ahead of branch heads
+and 252 ahead of early leaves, which draw 0.10 and 0.38 mW. Release 1.5's tree
+had 171 leaf delays.
+
+.. image:: sram1k-layout.png
+   :width: 600
+
+The routed layout at 3 um a pixel (flow/image.tcl).
+
+Power
+-----
+
+From the sign-off's power figures in the func workload at tt
+(``make sram1k-power-table``, against release 1.4's power group run again on
+its rebuilt layout, 77.707 mW as in its release run):
+
+========================  ===========  ===========
+class (mW)                release 1.4  release 1.6
+========================  ===========  ===========
+power_mw                  77.707       128.900
+SRAM stated power         48.000       96.000
+design's own part         29.707       32.900
+SRAM clock pins           2.903        2.073
+clock buffers             8.962        11.234
+flops and latches         11.655       11.828
+logic                     6.143        7.704
+========================  ===========  ===========
+
+The SRAM clock pins fall by 0.83 mW as the plan expected (each access reads
+a smaller array), while the larger die adds 2.27 mW of clock tree and 1.56 mW
+of logic. The design's own part rises by 3.2 mW.
+
+Mutants
+-------
+
+The sign-off's mutant check on the level (``make sram1k-mutants``):
+
+=======  ===============  ======================  =======================
+draw     caught           survivors               drawn in the wrapper
+=======  ===============  ======================  =======================
+default  26 of 30, 19/20  5, 19, 21, 22           15 (an address driver's
+                                                  input, caught); 18 (a
+                                                  gate's test enable, set
+                                                  aside as scan mode only)
+seed 1   23 of 30, 14/20  1, 14, 15, 16, 17, 21,  16 (one address driver's
+                          29                      input inverted, survived);
+                                                  control 95 (caught)
+seed 2   25 of 30, 19/20  4, 12, 13, 17, 23       12 (address bit 0's
+                                                  inverted bus, survived);
+                                                  control 95 (caught)
+=======  ===============  ======================  =======================
+
+The default draw meets the bar with release 1.4's survivors. The two wrapper
+survivors of the seeds invert an address bit on the way into a macro, on one
+macro (seed 1) or on both (seed 2). The inverted bit is used alike for every
+write and read of that macro, so each only reorders the words inside it, and
+nothing at the pins of the block or of the wrapper can tell, which is why no
+bench can catch them. The command did not prove them equivalent in its time
+limit; they would take a 'tool:' row if a release draw left them. Release
+1.4's seeds with the testbench alone gave 22 and 26 of 30.
+
+What failed or went unchecked
+-----------------------------
+
+* No release run of the level yet, and no README column; the verdict above is
+  the development build's.
+* The clk_core insertion was met by planning the trunks around the plan's
+  floorplan (C1), not by a change of the floorplan; the trees cost 320 delay
+  cells and 2.27 mW more than release 1.4's.
+* The face gcell count is ours, from the route guides; the router's own
+  figure is only that no gcell edge overflows. It leaves the router's 5%
+  track adjustment on met3 out.
+* The pins keep their edges; their order along an edge is the pin placer's, as
+  on every level, and was not compared with release 1.4's.
+* Seeds 1 and 2 miss the bar with the testbench alone, as on release 1.4.
+* The first layout's clock-gate slew was found by the sign-off, not by the
+  flow, because the ECO stage leaves clock nets alone.
