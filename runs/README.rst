@@ -307,3 +307,24 @@ by title in its last column, give the paths, causes and fixes.
      - as recorded
      - as recorded
      - Testbench: the turned radio
+   * - release 1.6 trial: placement, clock trees and global route in the
+       level's L, with the clock plan of the trial
+     - global route
+     - +0.436
+     - 0
+     - -
+     - 0
+     - -
+     - 36,999 (synthesis)
+     - -
+     - Derivative with other memories
+   * - release 1.6 layout, development build, SIGNOFF PASS (29 passed)
+     - sign-off
+     - +0.907
+     - 0
+     - +0.074 (ff)
+     - -
+     - 0
+     - 36,983 (synthesis)
+     - 520,759
+     - Derivative with other memories
