@@ -109,7 +109,7 @@ step fast-flow make fast-check-floorplan fast-test-check-floorplan fast-scan-cro
 step sram1k-src make sram1k-src sram1k-diff
 step sram1k-model make sram1k-model
 step sram1k-function signoff run signoff/clpc_sram1k.toml --only lock,design,bench --out build/ci/sram1k_function
-step sram1k-rules make rules DESIGN_JSON=designs/clpc_sram1k.json RULES_OUT=build/ci/sram1k_rules
+step sram1k-rules make sram1k-rules RULES_OUT=build/ci/sram1k_rules
 step sram1k-wrapper make sram1k-wrapper-bench
 step sram1k-wrapper-faults make -j3 sram1k-wrapper-faults THREADS=4
 step sram1k-flow make sram1k-check-floorplan sram1k-test-check-floorplan sram1k-scan-crossings-check \
