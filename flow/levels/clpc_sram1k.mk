@@ -32,9 +32,10 @@ sram1k-src: $(SRAM1K_SRC)/applied
 sram1k-model: $(SRAM1K_SRC)/applied
 	python3 -m pytest -q -p no:cacheprovider $(SRAM1K_SRC)/model
 
-# The level's sources against release 1.4's: only the wrapper may differ.
+# The level's sources against release 1.4's: only the wrapper may differ. The model's tests leave
+# Python caches in both copies, which are not sources.
 sram1k-diff: $(SRAM1K_SRC)/applied $(LOW_POWER_SRC)/applied
-	@changed=$$(diff -rq $(LOW_POWER_SRC) $(SRAM1K_SRC) | grep -v '^Only in .*: applied$$' || true); \
+	@changed=$$(diff -rq -x __pycache__ -x applied $(LOW_POWER_SRC) $(SRAM1K_SRC) || true); \
 	    echo "$$changed"; \
 	    [ "$$changed" = "Files $(LOW_POWER_SRC)/rtl/sram_512x32.sv and $(SRAM1K_SRC)/rtl/sram_512x32.sv differ" ] || \
 	    { echo "sram1k-diff: FAIL, the sources differ from release 1.4's other than in the wrapper"; exit 1; }
