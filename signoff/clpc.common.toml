@@ -93,7 +93,7 @@ reason = "FIFO words are read only behind the synchronized write pointer"
 scheme = "qualified"
 from = ["u_host_bridge.addr_held", "u_host_bridge.we_held", "u_host_bridge.wdata_held"]
 to = ["u_host_bridge.access_addr", "u_host_bridge.access_write", "u_host_bridge.access_wdata"]
-reason = "the request word is held while the request is up and taken only after the synchronized request"
+reason = "the request word is taken only after the synchronized request. From release 1.4 on it is loaded only on the edge that registers the request and held until the next one is registered, which a host reset puts off to the fifth clk_host edge after its assertion, while the core takes it two clk_core edges after the first stage has taken the request. Releases 1.0 to 1.3 load it on every edge without a request and keep erratum E2: a host reset in the first clk_host cycle of a request can change it while the core takes it"
 
 [[crossing]]
 scheme = "qualified"

@@ -76,8 +76,9 @@ set_false_path -hold -from [get_clocks clk_fb] -to [get_clocks clk_core]
 # Synchronizers resolve these crossings, so there is no hold relation to check.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fb]
 
-# clk_host and clk_core are unrelated. Address and data are held while the synchronized
-# request settles, so one clk_core period bounds them with a cycle to spare.
+# clk_host and clk_core are unrelated. The request word is loaded only on the edge that
+# registers a request and held until the next, and the core takes it two clk_core edges after
+# the synchronizer's first stage, so one clk_core period bounds it with a cycle to spare.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core] 8.138
 # Same bound for the acknowledge and read data going back to the host side.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host] 8.138

@@ -17,7 +17,7 @@ FAST_MAKE = $(MAKE) LEVEL=clpc_fast BUILD=$(FAST_BUILD) DESIGN_JSON=$(FAST_DESIG
 # Only the top make has these rules: the level's own make would otherwise call itself.
 ifneq ($(abspath $(BUILD)),$(abspath $(FAST_BUILD)))
 FAST_SRC := build/fast/src
-FAST_PATCHES := $(wildcard eco/rf_hold/*.patch) $(wildcard eco/new_result/*.patch) low_power/rtl.patch \
+FAST_PATCHES := $(wildcard eco/rf_hold/*.patch) $(wildcard eco/new_result/*.patch) low_power/rtl.patch low_power/host_hold.patch \
     $(wildcard fast/rtl.patch fast/model.patch fast/bench.patch)
 
 # Patched sources

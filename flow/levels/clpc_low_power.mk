@@ -12,7 +12,7 @@ LOW_POWER_MAKE = $(MAKE) LEVEL=clpc_low_power BUILD=$(LOW_POWER_BUILD) DESIGN_JS
 # Only the top make has these rules: the level's own make would otherwise call itself.
 ifeq ($(filter $(abspath $(BUILD)),$(abspath $(LOW_POWER_BUILD)) $(abspath $(COMPACT_BUILD)) $(abspath $(NEW_RESULT_BUILD))),)
 LOW_POWER_SRC := build/low_power/src
-LOW_POWER_PATCHES := $(wildcard eco/rf_hold/*.patch) $(wildcard eco/new_result/*.patch) low_power/rtl.patch
+LOW_POWER_PATCHES := $(wildcard eco/rf_hold/*.patch) $(wildcard eco/new_result/*.patch) low_power/rtl.patch low_power/host_hold.patch
 
 # Patched sources
 $(LOW_POWER_SRC)/applied: $(LOW_POWER_PATCHES) $(shell git ls-files rtl model tb tests/cases 2>/dev/null)
@@ -153,12 +153,22 @@ low-power-form-mutants: $(LOW_POWER_FORM_RUNS) scripts/mutant_forms.py
 
 .PHONY: low-power-form-mutants low-power-layout
 
-# Release 1.4's netlist against release 1.3's RTL, with the SRAM clock pins left out
+# Release 1.4's netlist against release 1.3's RTL, with the SRAM clock pins left out. The
+# register port mend is applied to release 1.3's copy too, since it is the one change of
+# function between the two.
 LOW_POWER_EQUIV_OUT ?= build/low_power/equiv_release
+LOW_POWER_EQUIV_REF := build/low_power/equiv_ref
 
-low-power-equiv-release: $(LOW_POWER_SRC)/applied $(NEW_RESULT_SRC)/applied $(SRAM_LIB)
+$(LOW_POWER_EQUIV_REF)/applied: $(NEW_RESULT_SRC)/applied low_power/host_hold.patch
+	rm -rf $(@D)
+	@mkdir -p $(@D)
+	cp -r $(NEW_RESULT_SRC)/rtl $(@D)/
+	patch -s -p1 -d $(@D) < low_power/host_hold.patch
+	touch $@
+
+low-power-equiv-release: $(LOW_POWER_SRC)/applied $(LOW_POWER_EQUIV_REF)/applied $(SRAM_LIB)
 	$(LOW_POWER_MAKE) synth
-	$(call prove_release_equal,$(LOW_POWER_BUILD)/1_synth.v,$(SRAM_LIB),$(NEW_RESULT_RTL),$(LOW_POWER_BUILD)/stages,$(LOW_POWER_EQUIV_OUT))
+	$(call prove_release_equal,$(LOW_POWER_BUILD)/1_synth.v,$(SRAM_LIB),$(subst $(NEW_RESULT_SRC)/rtl/,$(LOW_POWER_EQUIV_REF)/rtl/,$(NEW_RESULT_RTL)),$(LOW_POWER_BUILD)/stages,$(LOW_POWER_EQUIV_OUT))
 
 .PHONY: low-power-equiv-release
 

@@ -15,7 +15,7 @@ SRAM1K_MAKE = $(MAKE) LEVEL=clpc_sram1k BUILD=$(SRAM1K_BUILD) DESIGN_JSON=$(SRAM
 # Only the top make has these rules: the level's own make would otherwise call itself.
 ifneq ($(abspath $(BUILD)),$(abspath $(SRAM1K_BUILD)))
 SRAM1K_SRC := build/sram1k/src
-SRAM1K_PATCHES := $(wildcard eco/rf_hold/*.patch) $(wildcard eco/new_result/*.patch) low_power/rtl.patch sram1k/rtl.patch
+SRAM1K_PATCHES := $(wildcard eco/rf_hold/*.patch) $(wildcard eco/new_result/*.patch) low_power/rtl.patch low_power/host_hold.patch sram1k/rtl.patch
 SRAM1K_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SRAM1K_DESIGN) 2>/dev/null)
 
 # Patched sources
