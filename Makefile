@@ -255,19 +255,26 @@ test-views-check: $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/layout
 # Sign-off, from a clean build
 # Sign-off, from a clean build: the command, then our own checks (which go on after a miss)
 SIGNOFF_FLAGS ?=
-# Every level is rebuilt from a clean tree in four chains, which run side by side as
+# Every level is rebuilt from a clean tree in five chains, which run side by side as
 # SIGNOFF_JOBS allows: release 1.5, release 1.0 and then the ECO level of release 1.1 on its
 # routed database, the derivative of release 1.2 and then release 1.3's metal-only change on
-# it, and release 1.4. The patched sources come first, since two chains read release 1.1's.
-# Our own timing checks of each level read the sign-off's parasitics of that level. The final
-# DEFs of releases 1.0 to 1.4 must equal the recorded ones. Two chains at a time fit in 47 GB:
-# with three, a routing check of the sign-off was killed for want of memory.
+# it, release 1.4 and release 1.6. The patched sources come first, since two chains read
+# release 1.1's. Our own timing checks of each level read the sign-off's parasitics of that
+# level. The final DEFs of the levels built must equal the recorded ones. Two chains at a time
+# fit in 47 GB: with three, a routing check of the sign-off was killed for want of memory.
+# make signoff-delivered runs the chains of releases 1.4 to 1.6 alone.
 SIGNOFF_JOBS ?= 2
+SIGNOFF_CHAINS ?= fast-signoff signoff-release-1.2 low-power-signoff signoff-release-1.0 sram1k-signoff
+DEF_CHECK_LEVELS ?= clpc rf_hold clpc_compact new_result clpc_low_power clpc_fast clpc_sram1k
 signoff:
 	$(MAKE) clean
-	$(MAKE) eco-src new-result-src low-power-src fast-src $(SRAM_LEF)
-	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=recurse fast-signoff signoff-release-1.2 low-power-signoff signoff-release-1.0; \
+	$(MAKE) eco-src new-result-src low-power-src fast-src sram1k-src $(SRAM_LEF)
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=recurse $(SIGNOFF_CHAINS); \
 	    status=$$?; $(MAKE) def-check || status=1; exit $$status
+
+signoff-delivered:
+	$(MAKE) signoff SIGNOFF_CHAINS="fast-signoff low-power-signoff sram1k-signoff" \
+	    DEF_CHECK_LEVELS="clpc_low_power clpc_fast clpc_sram1k"
 
 signoff-release-1.0:
 	$(MAKE) -j 1 report gds views image
@@ -279,11 +286,16 @@ signoff-release-1.0:
 signoff-release-1.2:
 	$(MAKE) -j 1 compact-signoff; status=$$?; $(MAKE) -j 1 new-result-signoff || status=1; exit $$status
 
-.PHONY: signoff-release-1.0 signoff-release-1.2
+.PHONY: signoff-release-1.0 signoff-release-1.2 signoff-delivered
 
-# Final DEFs of the released levels against their record
+# Final DEFs of the levels built against their record; a level without a record fails
+empty :=
+space := $(empty) $(empty)
 def-check:
-	md5sum -c runs/final-defs.md5
+	@for level in $(DEF_CHECK_LEVELS); do \
+	    grep -q " build/$$level/6_final.def$$" runs/final-defs.md5 || { echo "no recorded final DEF for $$level"; exit 1; }; \
+	done
+	grep -E " build/($(subst $(space),|,$(strip $(DEF_CHECK_LEVELS))))/6_final.def$$" runs/final-defs.md5 | md5sum -c
 
 $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 	IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(LOGS)/image_$*.log 2>&1 || { tail $(LOGS)/image_$*.log; exit 1; }
@@ -561,3 +573,6 @@ include flow/levels/clpc_fast.mk
 
 # Release 1.6: the 1 KB SRAM
 include flow/levels/clpc_sram1k.mk
+
+# Host reset inside a register write, on releases 1.0 and 1.4 to 1.6
+include flow/host_reset.mk

@@ -116,5 +116,9 @@ step sram1k-flow make sram1k-check-floorplan sram1k-test-check-floorplan sram1k-
     sram1k-check-chains sram1k-test-check-chains
 step sram1k-early make sram1k-early EARLY_OUT=build/ci/sram1k_early
 
+# A host reset inside a register write: releases 1.4 to 1.6 must pass, release 1.0 keeps the
+# fault and must fail
+step host-reset make host-reset-bench host-reset-fault
+
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ] || { echo "failed: ${failures[*]}"; exit 1; }
