@@ -227,10 +227,12 @@ set heads {}
 if {$clock_main_branches == 1} {
     lappend heads [clock_levels $main clk_core]
 } else {
-    # Branches split along the longer side of the registers' spread
+    # Branches split along the longer side of the registers' spread, or the side that the
+    # level names
     set xs [lmap pin $main {[[$pin getInst] getBBox] xCenter}]
     set ys [lmap pin $main {[[$pin getInst] getBBox] yCenter}]
     set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    if {[info exists clock_main_axis]} { set along [expr {$clock_main_axis eq "y"}] }
     set sorted [lsort -integer -index 0 [lmap pin $main x $xs y $ys {list [expr {$along ? $y : $x}] $pin}]]
     for {set part 0} {$part < $clock_main_branches} {incr part} {
         set first [expr {[llength $sorted] * $part / $clock_main_branches}]

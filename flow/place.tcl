@@ -22,6 +22,15 @@ foreach box [sram_spines $block] {
         [expr {$xmin / double($dbu)}] [expr {$ymin / double($dbu)}] [expr {$xmax / double($dbu)}] [expr {$ymax / double($dbu)}]]]
 }
 
+# Crowded corners, where the level names them, get the spines' cap
+if {[llength [info procs placement_caps]]} {
+    foreach box [placement_caps $block] {
+        lassign $box xmin ymin xmax ymax
+        lappend spines [create_blockage -max_density $spine_density -region [list \
+            [expr {$xmin / double($dbu)}] [expr {$ymin / double($dbu)}] [expr {$xmax / double($dbu)}] [expr {$ymax / double($dbu)}]]]
+    }
+}
+
 global_placement -timing_driven -density $place_density -overflow $place_overflow -skip_io
 foreach spine $spines { odb::dbBlockage_destroy $spine }
 

@@ -58,6 +58,10 @@ proc place_clock_pins {} {
 # The capture spine ends 3.7 mm from the clk_core pin, so its registers and SRAM gates take a
 # branch for each column (sram_spines below), and the free registers four branches.
 set clock_main_branches 4
+# The free registers spread about as far in x as in y in this L, so the longer side flips with
+# small changes of placement. Cut along y, one branch took the whole west arm and reached
+# 3.68 ns at ss on the tree estimate; the branches are cut along x.
+set clock_main_axis x
 
 # The clk_core pin is 1.1 mm from the logic and 4.3 mm from the far end of the capture spine, and
 # at 900 um a trunk stage took 0.44 ns at ss, most of it in the buffer, so the stages run longer.
