@@ -173,11 +173,14 @@ Timing at the pins
    * - dfe\_
      - mean clk_dfe arrival at the block's registers
      - 0.3 ns min, 6.5 ns max after the edge
-     - changes at most 6.5 ns after the edge, and not before 0.5 ns after it
+     - valid at most 9.776 ns after the edge (16.276 - 6.5 ns, since the DFE
+       takes the last 6.5 ns of the period), and no change before 0.5 ns
+       after it
    * - host\_
      - mean clk_host arrival at the block's registers
-     - 0.5 ns min, 13.0 ns max
-     - 0.5 ns min, 13.0 ns max
+     - 0.5 ns min, 13.0 ns max after the edge
+     - valid at most 12.0 ns after the edge (25.0 - 13.0 ns). No minimum
+       delay after the edge is held
    * - fb\_
      - rising edge of clk_fb at the pins
      - data changes 1.0 ns min, 5.7 ns max after the edge
@@ -212,10 +215,11 @@ The register port is a four-phase handshake on clk_host.
 4. The block lowers host_ack. The host may start the next request in the
    cycle after it sees host_ack low.
 
-host_req may rise in the same cycle as the address and data. An access takes
-about 6 clk_host cycles from host_req to host_ack, and about 4 more from the
-fall of host_req to the fall of host_ack. Reading WINDOW_DATA takes up to 4
-clk_core cycles longer. Every request is acknowledged exactly once. A
+host_req may rise in the same cycle as the address and data. host_ack rises
+at the latest on the fifth clk_host edge after the edge that samples host_req
+high (the seventh for a read of WINDOW_DATA), and falls at the latest on the
+fourth edge after the edge that samples host_req low, at either speed grade.
+Every request is acknowledged exactly once. A
 request is never acknowledged while clk_core or clk_host is in reset; it
 waits, and is performed once both are out of reset.
 
@@ -258,7 +262,7 @@ ignored. The reset values are those after a clk_core reset.
      - 0
      - [0] CLEAR_COUNTERS: writing 1 clears the counters at 0x19 to 0x1D
        and UPDATE_CYCLES_MAX; [1] ACK_RESULT: writing 1 clears NEW_RESULT
-       (see "New-result flag"; new in release 1.3)
+       (see "New-result flag"; new in release 1.3). Reads 0
    * - 0x04
      - STATUS
      - RO
@@ -280,6 +284,7 @@ ignored. The reset values are those after a clk_core reset.
      - RW
      - 2
      - [10:0] first lag searched, in samples, clamped on write to 2..767
+       (the field's 11 bits are taken first)
    * - 0x07
      - QUANT_SHIFT
      - RW
@@ -403,7 +408,9 @@ ignored. The reset values are those after a clk_core reset.
      - CAPTURE_STAMP
      - RO
      - 0
-     - [15:0] REF_STAMP, [31:16] FB_STAMP at the last capture start
+     - [15:0] REF_STAMP, [31:16] FB_STAMP at the last capture start: the
+       stamps of x[0] and y[0], the first reference and feedback samples at
+       or after the capture start
    * - 0x20
      - WINDOW_ADDR
      - RW
@@ -441,7 +448,14 @@ ABANDON_CAUSE bits:
      - cause
    * - 0
      - stale reference: fewer than 1,024 reference samples written since the
-       ring's release at the capture start
+       ring's release at the capture start. The ring is released when the
+       least-squares pass ends, or at the abandon of a measurement whose ring
+       hold had begun (1,024 samples written after its capture start). A
+       ring that was not yet held is not released, and the samples written
+       since the last release keep counting. For example, after a capture
+       that times out with 450 reference samples after its start, a pause
+       and then 400 samples before the next capture start, that measurement
+       goes ahead
    * - 1
      - capture time-out: both windows not filled within the capture limit,
        1,536 clk_dfe samples from the capture start (2,048 clk_core cycles;
@@ -555,9 +569,12 @@ COUNT_UPDATES and UPDATE_CYCLES_MAX take a result one clk_core cycle later
 than NEW_RESULT does. A COMMAND write with bits 0 and 1 set in the result's
 own cycle therefore clears them first, and the result is then counted, just
 as it still sets NEW_RESULT. A write in the next cycle clears all three. So
-after any clear and acknowledge, the flag and the count agree: a result that
-the flag reports is also counted, and one that the flag has dropped is not.
-This holds in every release that has NEW_RESULT.
+after any clear and acknowledge, the flag and the count agree: a result
+written to the shadow that the flag reports is also counted, and one that the
+flag has dropped is not. This holds in every release that has NEW_RESULT.
+With OPEN_LOOP set, a result sets NEW_RESULT and UPDATE_CYCLES_MAX but is
+not counted in COUNT_UPDATES, which counts only results written to the
+shadow.
 
 .. list-table::
    :header-rows: 1
@@ -643,8 +660,8 @@ the same stimulus, every result in samples, every gain word, status bit and
 count of events is the same in both grades.
 
 At 2:1 a strobe that the DFE side samples on the clk_dfe edge where a clk_dfe
-reset takes effect is ignored and not counted. At 4:3 the earlier releases
-ignore it in two of the three phases of the clock frame and accept it in the
+reset takes effect is ignored and not counted. At 4:3 releases 1.0 to 1.4 and
+release 1.6 ignore it in two of the three phases of the clock frame and accept it in the
 third, on the clk_dfe edge that comes two thirds of a clk_core period after a
 clk_core edge. The measurement that it starts runs like the first one after a
 DFE reset: it reads back 0x1000, goes ahead when the reference runs without
@@ -662,12 +679,25 @@ dfe_ref_valid is high. The reference may run with gaps, but a measurement
 needs 1,024 samples after its capture start within the capture limit (1,536
 samples, see ABANDON_CAUSE bit 1).
 
-dfe_slot is high for exactly one clk_dfe cycle per slot. When the block
+dfe_slot is high for exactly one clk_dfe cycle per slot. After a clk_dfe
+reset the DFE may start its slots at any phase, so the first strobe after the
+reset can come at any distance from the last one before it. When the block
 holds a new accepted result (whether or not the strobe itself is accepted
 for a measurement), dfe_gain and dfe_rf_step change together on the
 second clk_dfe edge after the edge that samples dfe_slot high, and hold until
 the next such load. With no new result they keep their value. They never show
 a mixture of two words. After a clk_dfe reset they read 0x1000 and 0.
+
+The load is decided from the shadow as the DFE side sees it one clk_dfe edge
+after the strobe, and the strobe's acceptance from the sequencer's state two
+to three clk_core cycles after the strobe (three to four in release 1.5). A
+strobe sampled within that gap before a shadow write therefore loads
+nothing, and is accepted if the sequencer is idle when it sees it. The result
+stays pending for the next strobe. A result written while another is pending
+replaces it, so each strobe loads the newest result. The replaced result is
+counted in COUNT_UPDATES and has set NEW_RESULT, is never counted in
+COUNT_LOADS, and has started or used up an RF step hold as any written
+result does.
 
 A strobe is accepted when ENABLE is set, the sequencer is idle, and neither
 clk_core nor clk_dfe is in reset. Any other strobe is counted in
@@ -704,7 +734,8 @@ strobes, samples and register accesses running.
      - ENABLE is clear, so no strobe is accepted until software sets it
        again. A host request that waited, or one raised in the first cycle
        after the release, is performed once the core is out of reset and
-       sees reset values, NEW_RESULT = 0 among them.
+       sees reset values, NEW_RESULT = 0 among them. The reference ring
+       counts as stale until 1,024 new samples have been written.
    * - rst_dfe_n
      - dfe_gain reads 0x1000 and dfe_rf_step 0. Strobes and reference
        samples are ignored and not counted. A measurement between its gain
@@ -743,13 +774,19 @@ Requests that meet
    * - requests
      - outcome
    * - host write to a configuration register during a measurement
-     - configuration is copied at strobe acceptance; the write applies from
-       the next accepted strobe
+     - CONTROL.OPEN_LOOP and the registers 0x05 to 0x0E are copied at
+       strobe acceptance, so the write applies from the next accepted
+       strobe
    * - CLEAR_COUNTERS in the cycle where a counter counts
      - the clear wins; that event is not counted
    * - shadow write and shadow load in the same clk_core cycle
-     - can't happen: the shadow is written at least 256 cycles before the
-       next strobe, and the load follows a strobe
+     - with strobes one slot apart the shadow is written at least 256
+       cycles before the next strobe. After a clk_dfe reset a strobe can
+       come just before a shadow write: a strobe sampled within the gap
+       between the load decision and the acceptance (see "DFE interface")
+       loads nothing and is accepted if the sequencer is idle, and the
+       result stays pending. A result written while another is pending
+       replaces it
    * - host read of WINDOW_DATA and the correlator
      - never on one SRAM. The host window is the capture bank that the
        current measurement does not use. It switches at each capture start,
@@ -782,8 +819,8 @@ Requests that meet
    * - COMMAND written with bits 0 and 1 set in the cycle where a result is
        recorded
      - the result wins in every register that records it. NEW_RESULT stays
-       1, COUNT_UPDATES reads 1 and UPDATE_CYCLES_MAX reads that result's
-       UPDATE_CYCLES
+       1, COUNT_UPDATES reads 1 (0 with OPEN_LOOP) and UPDATE_CYCLES_MAX
+       reads that result's UPDATE_CYCLES
    * - COMMAND written with bits 0 and 1 set in the cycle after a result is
        recorded
      - the clear wins. NEW_RESULT, COUNT_UPDATES and UPDATE_CYCLES_MAX

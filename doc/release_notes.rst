@@ -33,8 +33,8 @@ one of the release run of 8eeeac9.
 Errata
 ------
 
-E1, releases 1.0 to 1.4: a strobe at a DFE reset's edge is taken in one
-phase of three. A strobe that the DFE side samples on the clk_dfe edge where
+E1, releases 1.0 to 1.4 and 1.6: a strobe at a DFE reset's edge is taken in
+one phase of three. A strobe that the DFE side samples on the clk_dfe edge where
 the DFE reset synchronizer asserts reaches the sequencer a cycle ahead of the
 reset state when that edge comes two thirds of a clk_core period after a
 clk_core edge, one of the three phases of the 4:3 frame. The sequencer then
@@ -59,7 +59,8 @@ with the strobe ignored.
 Fix: release 1.5's strobe waits a clk_core cycle in the crossing (ref_tap), so
 the sequencer sees it beside the reset state and ignores it in every phase;
 strobe_at_reset shows all three phases ignored at 2:1. The interface's section
-"Speed grades" now states both behaviours. Releases 1.0 to 1.4 keep theirs.
+"Speed grades" states both behaviours. Releases 1.0 to 1.4 keep theirs, and
+release 1.6, which runs at 4:3 with release 1.4's function, behaves the same.
 
 Release 1.0
 -----------

@@ -105,8 +105,9 @@ A measurement runs in this order.
 
 1. The DFE raises dfe_slot for one cycle. The strobe reaches clk_core
    through one flop-to-flop crossing, and is accepted when the block is
-   enabled, idle and neither clk_core nor clk_dfe is in reset. The
-   configuration registers are copied at that point.
+   enabled, idle and neither clk_core nor clk_dfe is in reset.
+   CONTROL.OPEN_LOOP and the registers 0x05 to 0x0E are copied at that
+   point.
 2. The sequencer waits CAPTURE_OFFSET cycles. Meanwhile gain_out loads any
    pending shadow result two clk_dfe edges after the strobe.
 3. Capture start. The reference ring must hold at least 1,024 samples
@@ -122,7 +123,8 @@ A measurement runs in this order.
 5. Refinement: one division gives the fractional delay.
 6. Least squares: one pass of 1,024 cycles over the feedback window and the
    reference through the Farrow interpolator. The ring is released for
-   writing when this pass ends.
+   writing when this pass ends, or at an abandon once the ring is held (see
+   ABANDON_CAUSE bit 0 in the interface document).
 7. Gain: a 16-step magnitude (CORDIC), one division and one multiply give
    the new gain word and RF step.
 8. The result is written to the shadow register, unless OPEN_LOOP is set,
@@ -133,24 +135,54 @@ A measurement runs in this order.
 
    * - step
      - clk_core cycles
+     - ends, cycles after the capture end
+     - figures written at its end
    * - capture (both windows full)
-     - about 1,370
-   * - lag search, 13 passes of 1,043
-     - 13,559
+     - about 1,370 (1,366 with no gaps)
+     - 0
+     - 
+   * - lag search, 13 passes of 1,043 and 27 cycles of unload and peak
+       search
+     - 13,586, as SEARCH_CYCLES counts it, from the cycle after the
+       capture end
+     - 13,587
+     - LAST_PEAK, SEARCH_CYCLES
    * - refine
-     - about 40
+     - 38
+     - 13,625
+     - LAST_DELAY
    * - least squares
-     - about 1,040
+     - 1,047
+     - 14,672
+     - LAST_ENERGY
    * - gain
-     - about 90
+     - 89
+     - 14,761
+     - LAST_RATIO
+   * - shadow write
+     - 1
+     - 14,762
+     - LAST_GAIN, the shadow
    * - total from capture start to shadow write
-     - about 16,100
+     - 16,128 with no gaps
+     -
+     -
 
-The search takes 13,559 cycles (166 us) at 20 lanes, 16,624 (203 us) at 16
-and 22 x 1,035 = 22,770 (278 us) at 12. At 20 lanes with the smallest offset
-the shadow is written about 17,500 cycles after the strobe, well inside the
-slot. UPDATE_CYCLES and SEARCH_CYCLES report the two figures for every
-measurement.
+The capture ends on the clk_core edge where both windows are full, and each
+later step ends on the edge that the third column counts from there.
+LAST_PEAK and SEARCH_CYCLES are written on their edge even when the peak
+abandons the measurement. Every other figure is written only if the
+measurement has not been abandoned on or before its edge, and keeps its
+earlier value otherwise. In release 1.5 every step after the
+capture ends 2 cycles later (its search is 13,588 cycles); the lengths of
+refine, least squares and gain are the same.
+
+The search takes 13,586 cycles (166 us) at 20 lanes (the passes' 13,559 and
+27 cycles of unload and peak search), 16,651 (203 us) at 16 (16 x 1,039 and
+27) and 22,785 (278 us) at 12 (22 x 1,035 and 15). At 20 lanes with the
+smallest offset the shadow is written 17,528 cycles after the strobe, well
+inside the slot. UPDATE_CYCLES and SEARCH_CYCLES report the two figures for
+every measurement.
 
 Measurement arithmetic
 ----------------------
@@ -253,8 +285,9 @@ s_old the RF step read back:
    to 0 from below).
 2. During an RF step hold (interface, "RF step hold") the step is
    unchanged. Otherwise, if g > RF_HIGH and s_old < 63, the new step is
-   s_old + 1 and g = g >> 1, and if g < RF_LOW and s_old > 0, the new step
-   is s_old - 1 and g = g << 1. Otherwise the step is unchanged. One RF step is 6.02 dB, a
+   s_old + 1 and g = g >> 1; otherwise, if g < RF_LOW and s_old > 0, the
+   new step is s_old - 1 and g = g << 1. Otherwise the step is unchanged.
+   At most one step is taken, and the step up is tested first. One RF step is 6.02 dB, a
    factor of two in amplitude.
 3. g is clamped to GAIN_MIN .. GAIN_MAX, GAIN_MAX last (so
    g = min(max(g, GAIN_MIN), GAIN_MAX) if the two are crossed).
@@ -377,8 +410,9 @@ Crossings
    * - crossing
      - scheme
    * - clk_fb to clk_core
-     - fb_fifo: Gray pointers through two-flop synchronizers; a data word is
-       read only behind the synchronized write pointer
+     - fb_fifo: Gray pointers through synchronizers, the write pointer into
+       clk_core through three stages and the read pointer back through two.
+       A data word is read only behind the synchronized write pointer
    * - clk_dfe to and from clk_core
      - flop to flop, timed as related clocks: reference samples with a toggle
        flag, the strobe as a one-cycle pulse, the load pulse, the gain in
