@@ -62,6 +62,32 @@ strobe_at_reset shows all three phases ignored at 2:1. The interface's section
 "Speed grades" states both behaviours. Releases 1.0 to 1.4 keep theirs, and
 release 1.6, which runs at 4:3 with release 1.4's function, behaves the same.
 
+E2, releases 1.0 to 1.3: a host reset in the first clk_host cycle of a request
+can make the core perform another access. The register port's word registers
+load the pins on every clk_host edge without a request, and a host reset
+clears the request at once. When the core's synchronizer has taken the request
+just before the reset, the core takes the word two clk_core cycles later, after
+the next clk_host edge has loaded what the host drives during its own reset.
+For a write of TARGET_GAIN with the reset 3 ns after the registering edge at
+81.92 MHz, the write is lost and the core reads address 0 (the host's reset
+word), or it performs the other write on the bus: a write of 0 to CONTROL
+clears ENABLE and stops the loop. Nothing is acknowledged or reported, and in
+silicon the core can also take a mixture of two words. At 122.88 MHz the core
+takes the word about 0.6 ns before that clk_host edge in simulation, inside
+the difference of the two clock trees.
+
+Effect and workaround: a host reset during a register write can leave any
+configuration register changed. After a host reset, software must write every
+configuration register and CONTROL again.
+
+Fix: from the layouts of releases 1.4 and 1.5 in section "Register port mend",
+and in release 1.6, the word is loaded only on the edge that registers a
+request and held until the next one, which a host reset puts off to the fifth
+clk_host edge after its assertion (low_power/host_hold.patch). The write then
+takes effect as asked or not at all, and no other register changes (``make
+host-reset-bench``). Releases 1.0 to 1.3 are frozen and keep the fault, which
+``make host-reset-fault`` shows on release 1.0: 1,132 of 2,352 trials fail.
+
 Release 1.0
 -----------
 
