@@ -760,8 +760,10 @@ strobes, samples and register accesses running.
        read after that.
    * - rst_host_n
      - host_ack is low and host_rdata is 0. A request that the core has seen
-       is completed in the core (a write takes effect), but not acknowledged.
-       NEW_RESULT keeps its value.
+       is completed in the core (a write takes effect), but not acknowledged,
+       and no other access is performed. Releases 1.0 to 1.3 can perform
+       another access instead when the reset comes in the request's first
+       clk_host cycle (release notes, erratum E2). NEW_RESULT keeps its value.
      - the host must start with host_req low. The first request after the
        release is acknowledged normally.
 

@@ -419,8 +419,14 @@ Crossings
        force, the shadow word and its pending flag, and each side's reset
        state
    * - clk_host to and from clk_core
-     - request and acknowledge through two-flop synchronizers; address, data
-       and read data are held while they are sampled
+     - request and acknowledge through two-flop synchronizers. The request
+       word is loaded only on the edge that registers a request and held
+       until the next one, which a host reset puts off to the fifth clk_host
+       edge after its assertion (at least 100 ns). The core takes the word
+       two clk_core edges after its first synchronizer stage has taken the
+       request, and ends the access within eight. Read data are held while
+       they are sampled. Releases 1.0 to 1.3 load the word on every edge
+       without a request (release notes, erratum E2)
    * - resets
      - one reset_sync per domain
 
