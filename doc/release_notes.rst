@@ -6,13 +6,16 @@ configuration in signoff/ and its own layout. Release 1.0 is the level
 ``clpc``, release 1.1 the ECO level ``clpc_rf_hold``, release 1.2 the
 derivative ``clpc_compact``, release 1.3 the metal-only change
 ``clpc_new_result``, release 1.4 the power recovery ``clpc_low_power`` and
-release 1.5 the faster speed grade ``clpc_fast``.
+release 1.5 the faster speed grade ``clpc_fast``. Release 1.6, the 1 KB SRAM
+``clpc_sram1k``, is in development.
 Every figure below comes from ``make signoff`` run from a clean checkout of
 the commit that its section names, and from our own checks on the same
 layout.
 
-**Releases 1.4 and 1.5 are signed off**: the whole sign-off of each gives
-SIGNOFF PASS and every script of our own passes on both. **Releases 1.0 to 1.3 are not signed off.**
+**Releases 1.4 and 1.5 are signed off** in their layouts with the register
+port mend (section "Releases 1.4 and 1.5 with the register port mend"): the
+whole sign-off of each gives SIGNOFF PASS and every script of our own passes
+on both. **Releases 1.0 to 1.3 are not signed off**, and keep erratum E2.
 The whole sign-off of each of those four levels ends in SIGNOFF OPEN: every
 check passes except the mutant score, 25 of 30 caught against 26 needed,
 whose five survivors change nothing that the specification lets the pins
@@ -23,8 +26,9 @@ which since release 1.4 reads each level's sign-off parasitics, misses the
 0.4 ns core-DFE match by 0.005 ns on releases 1.2 and 1.3; every other
 script of our own passes on every level.
 
-These verdicts come from the release run of 3c682ec, ``make signoff`` from a
-clean checkout of all six levels with the renewed testbench, which adds a
+The verdicts of releases 1.4 and 1.5 come from the release run of e26cb1c.
+Those of releases 1.0 to 1.3 come from the release run of 3c682ec, ``make
+signoff`` from a clean checkout of all six levels with the renewed testbench, which adds a
 radio turned by a quarter and an energy order against a DFE reset (run record
 "Testbench: the turned radio", section "Release run"). Every final DEF equals
 its recorded checksum, and every figure but release 1.5's mutant score is the
@@ -87,6 +91,86 @@ clk_host edge after its assertion (low_power/host_hold.patch). The write then
 takes effect as asked or not at all, and no other register changes (``make
 host-reset-bench``). Releases 1.0 to 1.3 are frozen and keep the fault, which
 ``make host-reset-fault`` shows on release 1.0: 1,132 of 2,352 trials fail.
+
+Releases 1.4 and 1.5 with the register port mend
+------------------------------------------------
+
+Releases 1.4 and 1.5 are laid out again with the mend of erratum E2
+(low_power/host_hold.patch), with no other change of function, VERSION or
+pins. Release 1.6 takes the mend with release 1.4's sources. Releases 1.0 to
+1.3 are frozen and keep the fault. The first layouts of releases 1.4 and 1.5
+(final DEFs c2fc9ffc29a99d14f0759b0bb7d91e63 and
+8daffe8682938c55c32dbef068b071cb) are rebuilt by ``make signoff`` at e174108.
+
+Release 1.4's placement now caps density at the south-west corner of the
+west column's lower SRAM, where global routing overflowed by one track after
+the mend (run record "Register port: a host reset in a request's first
+cycle"). Release 1.5's flow is unchanged. ``make signoff
+SIGNOFF_CHAINS="fast-signoff low-power-signoff" DEF_CHECK_LEVELS="clpc_low_power
+clpc_fast"`` from a clean checkout of e26cb1c, two chains of 8 threads side by
+side, took 71 minutes and gave::
+
+    SIGNOFF PASS clpc_low_power: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS clpc_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every script of our own passed on both levels, and both final DEFs equal
+runs/final-defs.md5 (release 1.4 cd9c0ac5853c093c4f22dd22ca646f81, release
+1.5 9223517757e4edf6cdaf58bcffac9d75).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.4
+     - release 1.5
+   * - setup slack at ss, func
+     - >= 0
+     - +0.689 ns (first layout +0.548)
+     - +0.653 ns (first layout +0.642)
+   * - worst hold slack at ff; hold-fix cells
+     - >= 0; under 8%
+     - +0.096 ns; 1.51%
+     - +0.067 ns; 1.17%
+   * - clk_core mean insertion and skew, clk_fb mean insertion, core-DFE
+       match at the crossing flops (our check, sign-off's parasitics, ss)
+     - 3.5 ns, 0.6 ns, 3.0 ns, 0.4 ns
+     - 2.979, 0.591, 2.462, 0.399 ns
+     - 2.973, 0.355, 2.435, 0.160 ns
+   * - static IR drop
+     - 3%
+     - 6.8 mV (0.38%)
+     - 7.6 mV (0.42%)
+   * - utilization over the L, spare cells, scan chains from their mean
+     - 55 to 65%, about 1%, within 5%
+     - 59.3%, 480 (0.85%), 0.08%
+     - 60.4%, 570 (0.87%), 0.05%
+   * - DRC, LVS, antenna
+     - clean
+     - clean
+     - clean
+   * - bench, coverage
+     - all runs, 90%
+     - 12, 99.6% / 99.5%
+     - 12, 99.6% / 99.5%
+   * - mutants (a new draw on the mended sources)
+     - 85%
+     - 27 of 30, 19 of 20 in control
+     - 27 of 30, 20 of 20 in control
+   * - power in the func workload at tt
+     - 1.4: 80.0 mW
+     - 78.4 mW, met
+     - 89.3 mW (recorded)
+
+The mended sources pass ``make host-reset-bench`` on releases 1.4, 1.5 and
+1.6, and release 1.4's netlist is proved equal to release 1.3's RTL with the
+same patch (``make low-power-equiv-release``). Release 1.4's clk_core skew
+and core-DFE match now lie within 0.01 ns of their limits on our check.
+
+Release 1.6 is laid out with the mend in development only. Its sign-off's
+slack and clock groups pass on that layout (setup +0.276 ns, hold +0.082 ns),
+but the electrical group fails on three pins of the ring's write data to
+ref_ram2 at 0.514 ns against the 0.5 ns slew limit. It has no release run.
 
 Release 1.0
 -----------
@@ -1034,8 +1118,8 @@ Make targets of release 1.4
      - the hand-made fault of an SRAM gate held open, which must fail the
        workload run
    * - ``make low-power-equiv-release``
-     - release 1.4's netlist against release 1.3's RTL, with the SRAM clock
-       pins left out
+     - release 1.4's netlist against release 1.3's RTL, both with the
+       register port mend, with the SRAM clock pins left out
    * - ``make new-result-edges``, ``make new-result-edges-test``
      - the edge cases of release 1.3's flag on a bench of our own, and its
        three hand-made faults

@@ -328,3 +328,37 @@ by title in its last column, give the paths, causes and fixes.
      - 36,983 (synthesis)
      - 520,759
      - Derivative with other memories
+   * - release 1.4 with the register port mend, development build: global
+       route overflowed by one track on two gcell edges at the west column's
+       corner (115%), then clean with the corner's density cap (103%)
+     - global route
+     - +0.736
+     - 0
+     - +0.101 (ff)
+     - 2 edges, then 0
+     - -
+     - -
+     - -
+     - Register port: a host reset in a request's first cycle
+   * - releases 1.4 and 1.5 with the register port mend, release run of
+       e26cb1c, SIGNOFF PASS (30 passed each)
+     - sign-off
+     - +0.689 / +0.653
+     - 0
+     - +0.096 / +0.067 (ff)
+     - 0
+     - 0
+     - 35,973 / 46,674 (synthesis)
+     - 493,525 / 571,715
+     - Register port: a host reset in a request's first cycle
+   * - release 1.6 with the register port mend, development build: slack and
+       clocks pass, electrical fails on three pins (0.514 ns)
+     - sign-off (slack, electrical, clocks)
+     - +0.276
+     - 0
+     - +0.082 (ff)
+     - 0
+     - -
+     - -
+     - -
+     - Register port: a host reset in a request's first cycle

@@ -25,18 +25,28 @@ and the cycle constants that stand for a time set by the grade. Release 1.6
 in a new L at 45% (specification, "1 KB SRAM (release 1.6)"; run record
 "Derivative with other memories"). It has no release run and no verdict yet.
 
-**Releases 1.4 and 1.5 are signed off**: the whole sign-off of each gives
-SIGNOFF PASS, and every script of our own passes on both. Releases 1.0 to 1.3
+Releases 1.4 and 1.5 are laid out again with the register port mend: the
+word of a register request is loaded only on the clk_host edge that
+registers the request, so a host reset in the request's first cycle can no
+longer make the core perform another access (release notes, erratum E2; run
+record "Register port: a host reset in a request's first cycle"). Release 1.6
+takes the mend with release 1.4's sources. Releases 1.0 to 1.3 are frozen and
+keep the fault. The first layouts of releases 1.4 and 1.5, without the mend,
+are rebuilt by `make signoff` at e174108.
+
+**Releases 1.4 and 1.5 are signed off** with the mend: the whole sign-off of
+each gives SIGNOFF PASS, and every script of our own passes on both. Releases 1.0 to 1.3
 are not signed off: each level's whole sign-off ends in SIGNOFF OPEN for the
 mutant score alone, and our clock check misses on 1.2 and 1.3 by 0.005 ns.
 
-These verdicts, and the table below, come from the release run of 3c682ec,
-the first with the renewed testbench, which adds a radio turned by a quarter
+The verdicts and columns of releases 1.4 and 1.5 come from the release run of
+e26cb1c (`make signoff` of their two chains from a clean checkout, 71
+minutes; both final DEFs equal their record). Those of releases 1.0 to 1.3
+come from the release run of 3c682ec, the first with the renewed testbench, which adds a radio turned by a quarter
 at a weak loop gain and the energy floor against a DFE reset (run record
 "Testbench: the turned radio"). With it release 1.5 catches 26 of 30 mutants
-and 20 of 20 in control, where the testbench of 8eeeac9 caught 25; every
-other figure of the table is what the run of 8eeeac9 gave, and all six final
-DEFs are the recorded ones.
+and 20 of 20 in control on its first layout, where the testbench of 8eeeac9
+caught 25.
 
 <img src="runs/compact-layout.png" width="360" alt="routed layout of release 1.2">
 
@@ -52,23 +62,23 @@ release did not report.
 |---|---|---|---|---|---|---|---|
 | level | | `clpc` | `clpc_rf_hold` | `clpc_compact` | `clpc_new_result` | `clpc_low_power` | `clpc_fast` |
 | clk_core | | 81.92 MHz | 81.92 MHz | 81.92 MHz | 81.92 MHz | 81.92 MHz | 122.88 MHz |
-| setup slack, func | >= 0 | +0.599 ns | +0.596 ns | +0.599 ns | +0.599 ns | +0.548 ns | +0.642 ns |
-| worst hold slack (ff) | >= 0 | +0.057 ns | +0.097 ns (removal +0.069) | +0.081 ns | +0.081 ns | +0.090 ns | +0.106 ns |
-| hold-fix cells | under 8% of cell area | 1.12% | 1.15% | 1.28% | 1.28% | 1.16% | 1.08% |
-| clk_core insertion, skew (sign-off's parasitics) | 3.5 ns, 0.6 ns | 3.321, 0.396 ns | 3.321, 0.387 ns | 3.164, 0.579 ns | 3.164, 0.579 ns | 2.966, 0.540 ns | 3.076, 0.496 ns |
-| clk_fb insertion (sign-off's parasitics) | 3.0 ns | 2.625 ns | 2.625 ns | 2.261 ns | 2.261 ns | 2.130 ns | 2.378 ns |
-| clk_core to clk_dfe match (sign-off's parasitics) | 0.4 ns | 0.240 ns | 0.271 ns | 0.405 ns, missed | 0.405 ns, missed | 0.217 ns | 0.206 ns |
+| setup slack, func | >= 0 | +0.599 ns | +0.596 ns | +0.599 ns | +0.599 ns | +0.689 ns | +0.653 ns |
+| worst hold slack (ff) | >= 0 | +0.057 ns | +0.097 ns (removal +0.069) | +0.081 ns | +0.081 ns | +0.096 ns | +0.067 ns |
+| hold-fix cells | under 8% of cell area | 1.12% | 1.15% | 1.28% | 1.28% | 1.51% | 1.17% |
+| clk_core insertion, skew (sign-off's parasitics) | 3.5 ns, 0.6 ns | 3.321, 0.396 ns | 3.321, 0.387 ns | 3.164, 0.579 ns | 3.164, 0.579 ns | 2.979, 0.591 ns (mean) | 2.973, 0.355 ns (mean) |
+| clk_fb insertion (sign-off's parasitics) | 3.0 ns | 2.625 ns | 2.625 ns | 2.261 ns | 2.261 ns | 2.462 ns (mean) | 2.435 ns (mean) |
+| clk_core to clk_dfe match (sign-off's parasitics) | 0.4 ns | 0.240 ns | 0.271 ns | 0.405 ns, missed | 0.405 ns, missed | 0.399 ns | 0.160 ns |
 | die area (um^2) | 8,360,400 (1.2: 6,310,000) | 8,360,313 | as 1.0 | 6,305,490 | 6,305,490 | 6,305,490 | 6,305,490 |
 | utilization over the L, routed | 45% (1.2: 60%) | 45.9% | - | 60.4% | as 1.2 | 59.3% | 60.4% |
-| scan chains from their mean | within 5% | 0.06% | 1.10% | 0.05% | 0.05% | 0.10% | 0.09% |
-| static IR drop | 3% | 10.3 mV (0.57%) | 10.3 mV (0.57%) | 8.8 mV | 8.8 mV (0.49%) | 6.9 mV (0.38%) | 7.5 mV (0.42%) |
+| scan chains from their mean | within 5% | 0.06% | 1.10% | 0.05% | 0.05% | 0.08% | 0.05% |
+| static IR drop | 3% | 10.3 mV (0.57%) | 10.3 mV (0.57%) | 8.8 mV | 8.8 mV (0.49%) | 6.8 mV (0.38%) | 7.6 mV (0.42%) |
 | DRC, LVS, antenna | clean | clean | clean | clean | clean | clean | clean |
 | update latency (cycles) | 40,960 (1.5: 61,440) | 39,689 | 39,689 | 39,689 | 39,689 | 39,689 | 59,827 |
 | ECO cells added, start cells moved | 698, none | - | 633, 0 | - | 0, 0 (14 spares used, 29 nets rerouted) | - | - |
-| spare cells | about 1% of cell area | - | - | 510 (0.90%) | 510, 14 in use | 525 (0.93%) | 555 (0.86%) |
+| spare cells | about 1% of cell area | - | - | 510 (0.90%) | 510, 14 in use | 480 (0.85%) | 570 (0.87%) |
 | bench runs, line and branch coverage | all, 90% | 10, 99.6% / 99.5% | 11, 99.6% / 99.5% | 11, 99.6% / 99.5% | 12, 99.6% / 99.5% | 12, 99.6% / 99.5% | 12, 99.6% / 99.5% |
-| mutants caught | 85% | 25 of 30, missed | 25 of 30, missed | 25 of 30, missed | 25 of 30, missed | 26 of 30, met | 26 of 30, met |
-| power, func at tt | 1.4: 80.0 mW | 95.5 mW | 95.6 mW | 96.8 mW | 96.8 mW | 77.7 mW, met | 88.2 mW (recorded) |
+| mutants caught | 85% | 25 of 30, missed | 25 of 30, missed | 25 of 30, missed | 25 of 30, missed | 27 of 30, met | 27 of 30, met |
+| power, func at tt | 1.4: 80.0 mW | 95.5 mW | 95.6 mW | 96.8 mW | 96.8 mW | 78.4 mW, met | 89.3 mW (recorded) |
 
 ## Closed and open
 
@@ -81,8 +91,8 @@ records its figures in runs/signoff.csv:
 | 1.1 | 4262682 | fe67682 | run record "RF step dwell ECO" |
 | 1.2 | e19e79a, again at e43a5a3 | e19e79a (final DEF 8dc9b481df9d667f352ccc71998fee12) | run record "Compact outline" |
 | 1.3 | 353fa0e (levels 1.0 to 1.2 at e43a5a3) | 353fa0e (final DEF b2b8ddcedee84748de18b0549cac523d) | run record "New-result flag in metal only" |
-| 1.4 | 3409c23, all five levels in one run | 3409c23 (final DEF c2fc9ffc29a99d14f0759b0bb7d91e63) | run record "Power recovery" |
-| 1.5 | 8eeeac9, all six levels in one run; again at 3c682ec with the renewed testbench | 8eeeac9 (final DEF 8daffe8682938c55c32dbef068b071cb) | run records "Faster speed grade" and "Testbench: the turned radio" |
+| 1.4 | 3409c23, all five levels in one run; with the register port mend at e26cb1c | e26cb1c (final DEF cd9c0ac5853c093c4f22dd22ca646f81; before the mend c2fc9ffc29a99d14f0759b0bb7d91e63, at e174108) | run records "Power recovery" and "Register port: a host reset in a request's first cycle" |
+| 1.5 | 8eeeac9, all six levels in one run; again at 3c682ec with the renewed testbench; with the register port mend at e26cb1c | e26cb1c (final DEF 9223517757e4edf6cdaf58bcffac9d75; before the mend 8daffe8682938c55c32dbef068b071cb, at e174108) | run records "Faster speed grade", "Testbench: the turned radio" and "Register port: a host reset in a request's first cycle" |
 
 Closed on every level: timing in all three modes at ss, tt and ff, the clock
 trees, DRC, LVS, antenna, the static IR drop, the scan chains, the bench and
@@ -93,19 +103,27 @@ start cell, and the release runs rebuilt the earlier levels' final DEFs to
 their recorded checksums. Release 1.3 added, removed, moved and resized no
 cell, and rerouted 29 nets (limit 56).
 
-Release 1.5 closes setup at 8.138 ns with +0.642 ns at ss and every check
+Release 1.5 closes setup at 8.138 ns with +0.653 ns at ss and every check
 of the sign-off, with every script of our own passing. Its synthesis keeps
 12% of the period free, which the trial showed to be the cause of its long
 paths, and stages in six units carry the rest (run record "Faster speed
-grade"). Its mutant score is 26 of 30 with the renewed testbench, which
-catches the survivor in the least-squares sum's imaginary part that the
-release run of 8eeeac9 left; survivors 5, 19, 21 and 22 remain. Open
+grade"). The mend's new draw of mutants scores 27 of 30 on releases 1.4 and
+1.5. Open
 on 1.5: the hotter met4 column beside reference SRAM 0, traced and left, since
 it routes clean and does not carry the SRAM read stage. With our own benches every draw on the grade's sources meets
 both bars (seed 1: 26 of 30 and 16 of 20), and the new-result edge bench
-passes on 1.5 in the 2:1 frame. Power is 88.2 mW, recorded without a bound.
+passes on 1.5 in the 2:1 frame. Power is 89.3 mW, recorded without a bound.
+On release 1.4 the clk_core skew (0.591 ns) and the core-DFE match (0.399 ns)
+now lie within 0.01 ns of their limits on our check.
 
-Open on releases 1.0 to 1.3: the mutant score. The five survivors change nothing
+Release 1.6 is laid out with the mend in development only: on that layout
+the sign-off's slack and clock groups pass, and its electrical group fails on
+three pins of the ring's write data to ref_ram2 (0.514 ns against 0.5 ns at
+ss), routed round the reference block. Two mends tried in the flow made the
+ECO stage's own buffers worse and were dropped (run record "Register port: a
+host reset in a request's first cycle").
+
+Open on releases 1.0 to 1.3: erratum E2, which they keep, and the mutant score. The five survivors change nothing
 that the specification lets the pins show, and the checkers of `make rules`
 catch each one, but the sign-off's bench refuses binds, so the row stands in
 `signoff/pending` as a limit of the tool (run record "Mutant survivors").
@@ -118,7 +136,7 @@ resized nothing, so no cell was made smaller after routing, and the
 equivalence proof against release 1.3 leaves the SRAM clock pins out. A bench
 of our own for release 1.3's flag checks the outcome that the interface now
 gives for COMMAND 3 in a result's cycle, and passes on 1.3 and 1.4. At 4:3
-releases 1.0 to 1.4 accept a strobe that arrives on the clk_dfe edge where a
+releases 1.0 to 1.4 and 1.6 accept a strobe that arrives on the clk_dfe edge where a
 DFE reset takes effect in one of the three phases of the clock frame, and its
 measurement goes ahead from 0x1000 unless the reference pauses: release notes
 erratum E1, now tested on releases 1.4 and 1.5 by the survivors' bench, and
@@ -140,7 +158,7 @@ versions.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, the case files' check, the sign-off function group (lock, design, bench, coverage, mutants), the testbench with its bound rules, the flow through placement and scan stitching with the floorplan and scan chain checks and the scan crossing list, the equivalence proof, and the early sign-off on the placed DEF; then for releases 1.1 and 1.3 the patched sources and model, design, bench, bound rules and hand-made faults, 1.1's edge cases and mutant survivors, 1.2's placement, chains and spare table, 1.3's metal-only change with the sign-off's frozen check and its edge cases, 1.4's patched sources, model, bench, bound rules, hand-made fault, edge cases and flow through placement with its checks, and 1.5's patched sources, model, bench, bound rules, hand-made faults, its own bench and the survivors' bench with their faults, the testbench's faults on 1.0, 1.4 and 1.5, the table scripts' tests and flow through placement with its checks, and 1.6's patched sources and their diff, model, bench, bound rules, the wrapper's bench and faults, flow through placement with its checks and the early sign-off; about 18 minutes on an idle machine |
+| `make ci` | the test command: model checks, the case files' check, the sign-off function group (lock, design, bench, coverage, mutants), the testbench with its bound rules, the flow through placement and scan stitching with the floorplan and scan chain checks and the scan crossing list, the equivalence proof, and the early sign-off on the placed DEF; then for releases 1.1 and 1.3 the patched sources and model, design, bench, bound rules and hand-made faults, 1.1's edge cases and mutant survivors, 1.2's placement, chains and spare table, 1.3's metal-only change with the sign-off's frozen check and its edge cases, 1.4's patched sources, model, bench, bound rules, hand-made fault, edge cases and flow through placement with its checks, and 1.5's patched sources, model, bench, bound rules, hand-made faults, its own bench and the survivors' bench with their faults, the testbench's faults on 1.0, 1.4 and 1.5, the table scripts' tests and flow through placement with its checks, and 1.6's patched sources and their diff, model, bench, bound rules, the wrapper's bench and faults, flow through placement with its checks and the early sign-off, and the host reset bench on releases 1.4 to 1.6 and its failure on release 1.0; about 20 minutes on an idle machine |
 | `make rules` | the testbench with its rules bound into the units; about 25 s |
 | `make gds views` | release 1.0 to GDS and views in build/clpc/views |
 | `make eco-layout` | release 1.1 in build/rf_hold; about 6 minutes after release 1.0 |
@@ -161,11 +179,13 @@ versions.
 | `make sram1k-layout`, `make sram1k-signoff` | release 1.6 in build/clpc_sram1k, about 3 minutes; its sign-off and our own checks |
 | `make sram1k-diff`, `make sram1k-wrapper-bench`, `make sram1k-wrapper-faults` | release 1.6's sources against release 1.4's (only the wrapper may differ); the wrapper's own bench and its hand-made faults |
 | `make sram1k-face-gcells`, `make sram1k-test-face-gcells` | met3 and met4 at global route along every SRAM pin face of release 1.6, with a map, and that check failing on crowded routes |
-| `make signoff` | every level from a clean checkout, each with its sign-off and our own checks, in four chains, two at a time; about 80 minutes |
+| `make host-reset-bench`, `make host-reset-fault` | a host reset inside the first clk_host cycle of a register write, swept over the clk_core phase, on releases 1.4 to 1.6 (must pass) and on release 1.0, which keeps erratum E2 (must fail) |
+| `make signoff` | every level from a clean checkout, each with its sign-off and our own checks, in five chains, two at a time; `SIGNOFF_CHAINS` and `DEF_CHECK_LEVELS` pick chains and the final DEFs compared |
+| `make signoff-delivered` | the chains of releases 1.4, 1.5 and 1.6 alone; release 1.6 has no recorded final DEF yet, so its comparison fails there. Releases 1.4 and 1.5 took 71 minutes side by side |
 | `make image` | pictures of the placed and routed layouts |
 
 Release 1.0's sources and layout scripts are in rtl/, tb/, model/,
-constraints/ and flow/. The later levels' patches are in eco/, low_power/ and fast/ (with release 1.5's constraints)
+constraints/ and flow/. The later levels' patches are in eco/, low_power/ (with the register port mend), fast/ (with release 1.5's constraints) and sram1k/
 and their design descriptions in designs/. The sign-off configuration, the locked
 limits and the open items are in signoff/, the documents in doc/ and the run
 records in runs/. Every result goes to `build/`, which is never committed.
