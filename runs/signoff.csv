@@ -31,34 +31,34 @@ clpc_compact,timed_endpoints,45167
 clpc_compact,wire_length_um,1.93144e+06
 clpc_fast,bench_search_cycles,13588
 clpc_fast,bench_update_cycles,59827
-clpc_fast,cell_area_um2,568066
+clpc_fast,cell_area_um2,571715
 clpc_fast,core_area_um2,6.19908e+06
 clpc_fast,die_area_um2,6.30549e+06
 clpc_fast,excepted_endpoints,256
 clpc_fast,exceptions,17
-clpc_fast,hold_slack_ns,0.105852
+clpc_fast,hold_slack_ns,0.066645
 clpc_fast,max_delays_ns,8.138
 clpc_fast,period_ns,8.138
-clpc_fast,power_mw,88.1873
-clpc_fast,setup_slack_ns,0.64176
-clpc_fast,synth_cells,46518
-clpc_fast,timed_endpoints,46675
-clpc_fast,wire_length_um,2.06357e+06
+clpc_fast,power_mw,89.2579
+clpc_fast,setup_slack_ns,0.653007
+clpc_fast,synth_cells,46674
+clpc_fast,timed_endpoints,46690
+clpc_fast,wire_length_um,2.032e+06
 clpc_low_power,bench_search_cycles,13586
 clpc_low_power,bench_update_cycles,39689
-clpc_low_power,cell_area_um2,492210
+clpc_low_power,cell_area_um2,493525
 clpc_low_power,core_area_um2,6.19908e+06
 clpc_low_power,die_area_um2,6.30549e+06
 clpc_low_power,excepted_endpoints,256
 clpc_low_power,exceptions,17
-clpc_low_power,hold_slack_ns,0.089676
+clpc_low_power,hold_slack_ns,0.096474
 clpc_low_power,max_delays_ns,12.207
 clpc_low_power,period_ns,12.207
-clpc_low_power,power_mw,77.7067
-clpc_low_power,setup_slack_ns,0.548477
-clpc_low_power,synth_cells,36691
-clpc_low_power,timed_endpoints,45187
-clpc_low_power,wire_length_um,1.88319e+06
+clpc_low_power,power_mw,78.3686
+clpc_low_power,setup_slack_ns,0.688555
+clpc_low_power,synth_cells,35973
+clpc_low_power,timed_endpoints,45178
+clpc_low_power,wire_length_um,1.8824e+06
 clpc_new_result,bench_search_cycles,13586
 clpc_new_result,bench_update_cycles,39689
 clpc_new_result,cell_area_um2,497047
