@@ -210,6 +210,17 @@ The unchanged sources of releases 1.0, 1.1 and 1.3 were run again through
 the sign-off's mutant check at version 1.6d: the same draw and survivors, 25
 of 30 caught, so their 'tool:' rows stay.
 
+.. image:: mend-low-power-layout.png
+
+Release 1.4's routed layout with the mend at 3 um a pixel (``make
+low-power-image``, final DEF cd9c0ac5853c093c4f22dd22ca646f81). The capped
+corner is the south-west corner of u_ref_ram0.
+
+.. image:: mend-fast-layout.png
+
+Release 1.5's routed layout with the mend, drawn the same way (final DEF
+9223517757e4edf6cdaf58bcffac9d75).
+
 Not checked
 -----------
 
