@@ -219,7 +219,9 @@ host_req may rise in the same cycle as the address and data. host_ack rises
 at the latest on the fifth clk_host edge after the edge that samples host_req
 high (the seventh for a read of WINDOW_DATA), and falls at the latest on the
 fourth edge after the edge that samples host_req low, at either speed grade.
-Every request is acknowledged exactly once. A
+After a clk_host reset the port samples host_req from the fifth clk_host edge
+after the release, one edge after the rest of the domain (from the fourth, with
+the rest, in releases 1.0 to 1.3). Every request is acknowledged exactly once. A
 request is never acknowledged while clk_core or clk_host is in reset; it
 waits, and is performed once both are out of reset.
 

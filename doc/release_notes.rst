@@ -84,13 +84,14 @@ Effect and workaround: a host reset during a register write can leave any
 configuration register changed. After a host reset, software must write every
 configuration register and CONTROL again.
 
-Fix: from the layouts of releases 1.4 and 1.5 in section "Register port mend",
-and in release 1.6, the word is loaded only on the edge that registers a
-request and held until the next one, which a host reset puts off to the fifth
-clk_host edge after its assertion (low_power/host_hold.patch). The write then
-takes effect as asked or not at all, and no other register changes (``make
-host-reset-bench``). Releases 1.0 to 1.3 are frozen and keep the fault, which
-``make host-reset-fault`` shows on release 1.0: 1,132 of 2,352 trials fail.
+Fix: from the layouts of releases 1.4 and 1.5 in section "Releases 1.4 and 1.5
+with the register port mend", and in release 1.6, the word is loaded only on
+the edge that registers a request and held until the next one, which a host
+reset puts off to the fifth clk_host edge after its assertion
+(low_power/host_hold.patch). The write then takes effect as asked or not at
+all, and no other register changes (``make host-reset-bench``). Releases 1.0
+to 1.3 are frozen and keep the fault, which ``make host-reset-fault`` shows on
+release 1.0: 1,132 of 2,352 trials fail.
 
 Releases 1.4 and 1.5 with the register port mend
 ------------------------------------------------
