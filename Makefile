@@ -141,13 +141,13 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route.md5
 	$(call layout_stage,flow/detail_route.tcl,$(LOGS)/5_2_route.log)
 
 # ECO on the routed wires: antennas, hold, slew and load
-$(STAMPS)/eco.md5: flow/eco.tcl $(FLOW_COMMON) $(TIMED) $(HOOKS) $(BUILD)/5_2_route.odb FORCE
+$(STAMPS)/eco.md5: flow/eco.tcl flow/fill.tcl $(FLOW_COMMON) $(TIMED) $(HOOKS) $(BUILD)/5_2_route.odb FORCE
 	$(stamp)
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.md5
 	$(call layout_stage,flow/eco.tcl,$(LOGS)/5_3_eco.log)
 
 # Fill and final database
-$(STAMPS)/final.md5: flow/final.tcl $(FLOW_COMMON) $(TIMED) $(HOOKS) $(BUILD)/5_3_eco.odb FORCE
+$(STAMPS)/final.md5: flow/final.tcl flow/fill.tcl $(FLOW_COMMON) $(TIMED) $(HOOKS) $(BUILD)/5_3_eco.odb FORCE
 	$(stamp)
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/final.md5
 	$(call layout_stage,flow/final.tcl,$(LOGS)/6_final.log)

@@ -1,5 +1,6 @@
 # ECO on the routed database: antennas, then hold, slew and load on extracted wires
 source flow/views.tcl
+source flow/fill.tcl
 set_thread_count $eco_threads
 read_db $build_dir/5_2_route.odb
 set block [ord::get_db_block]
@@ -163,17 +164,26 @@ proc repair_antennas_by_diodes {} {
 
 # Timing on extracted wires
 # Each corner is extracted with the kit's rules for it and read into the scenes of every mode.
+# Where a level sets eco_fill_judgement, the wires are extracted beside the metal fill that the
+# final stage draws, as sign-off reads them, and the fill is taken out again at once, so that
+# edits and reroutes never meet it.
 source flow/scenes.tcl
 set modes [dict keys $mode_sdcs]
 set spef $build_dir/5_3_eco.spef
 proc extract_corners {} {
-    global corner_rc modes spef
+    global corner_rc modes spef block eco_fill_judgement metal_fill
+    set fill [expr {$eco_fill_judgement && $metal_fill}]
+    if {$fill} { draw_metal_fill }
     dict for {corner rc} $corner_rc {
         extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
         write_spef $spef
         foreach mode $modes { read_spef -corner ${mode}_$corner $spef }
     }
     file delete $spef
+    if {$fill} {
+        foreach shape [$block getFills] { odb::dbFill_destroy $shape }
+        if {[llength [$block getFills]]} { error "metal fill is left in the ECO stage's database" }
+    }
 }
 
 # The modes hold scan_en by case analysis, under which its tree has no slew, and sign-off
@@ -195,7 +205,7 @@ proc scan_enable_free {free} {
 
 # Slack of every scene, hold paths at ff, slew and load violators at ss
 proc timing_figures {name} {
-    global report modes
+    global report modes eco_judge_margin
     set figures {}
     foreach scene [sta::scenes] {
         set scene [$scene name]
@@ -214,7 +224,61 @@ proc timing_figures {name} {
     set fd [open $path]
     dict set figures electrical [regexp -all -line {\(VIOLATED\)\s*$} [read $fd]]
     close $fd
+    if {$eco_judge_margin > 0} { dict set figures electrical [margin_misses $name] }
     return $figures
+}
+
+# Slew and load within eco_judge_margin percent of their limits at ss
+# Every pin is listed with its limit, value and slack, and those with less slack than the
+# margin are counted and written to a file of their own. Pins on the clock trees' nets are
+# held to the limit itself: the stage's repair leaves the trees as they are.
+proc clock_net_pins {} {
+    global block
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            dict set pins [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] 1
+        }
+    }
+    if {![dict size $pins]} { error "no pin on a clock net" }
+    return $pins
+}
+
+proc margin_misses {name} {
+    global report modes eco_judge_margin
+    set clock_pins [clock_net_pins]
+    set path $report.$name.margin.rpt
+    scan_enable_free 1
+    report_check_types -max_slew -max_capacitance -max_count 1000000 \
+        -scenes [lmap mode $modes { string cat $mode _ss }] -digits 4 > $path.all
+    scan_enable_free 0
+    set fd [open $path.all]
+    set lines [split [read $fd] \n]
+    close $fd
+    file delete $path.all
+    set rows 0
+    set clock_rows 0
+    set misses {}
+    foreach line $lines {
+        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> pin limit value slack verdict]} {
+            incr rows
+            if {[dict exists $clock_pins $pin]} {
+                incr clock_rows
+                if {$verdict eq "VIOLATED"} { lappend misses $line }
+            } elseif {$slack < $limit * $eco_judge_margin / 100.0} {
+                lappend misses $line
+            }
+        }
+    }
+    if {!$rows} { error "no pin row was read from the slew and load report of $name" }
+    if {!$clock_rows} { error "no pin of a clock net was found in the slew and load report of $name" }
+    set fd [open $path w]
+    puts $fd "Pins with less than $eco_judge_margin% of their slew or load limit in hand at ss, or on a clock net\
+        over the limit ([llength $misses] of $rows rows, $clock_rows on clock nets)"
+    foreach line $misses { puts $fd $line }
+    close $fd
+    return [llength $misses]
 }
 
 proc timing_misses {figures} {
@@ -308,6 +372,8 @@ foreach {name pins} [list in $antennas_before out $antennas_after] {
     puts $fd "antenna_nets_$name [dict size $nets]"
     puts $fd "antenna_pins_$name [dict size $pins]"
 }
+puts $fd "fill_judgement $eco_fill_judgement"
+puts $fd "judge_margin_percent $eco_judge_margin"
 puts $fd "slew_load_violations_ss_in [dict get $before electrical]"
 puts $fd "slew_load_violations_ss_out [dict get $after electrical]"
 puts $fd "diodes_added [llength $diode_rows]"

@@ -161,6 +161,10 @@ set eco_timing_rounds 2
 set eco_hold_margin 0.02
 set eco_slew_margin 10
 set eco_cap_margin 10
+# The stage judges slew and load against their limits on wires extracted without the metal
+# fill, unless a level asks for the fill (1) and for a share of each limit in hand (percent).
+set eco_fill_judgement 0
+set eco_judge_margin 0
 
 # Level overrides
 # A level may set any of the stages' settings above again in a proc of this name.

@@ -65,10 +65,18 @@ set clock_main_axis x
 
 # The clk_core pin is 1.1 mm from the logic and 4.3 mm from the far end of the capture spine, and
 # at 900 um a trunk stage took 0.44 ns at ss, most of it in the buffer, so the stages run longer.
+#
+# Sign-off extracts the wires beside the final metal fill, which adds up to 11% to a slew in
+# this L, where long wires climb the column gaps beside the reference memories, and it reads
+# about 6% above the ECO stage's extraction. So the ECO stage judges this level's slew and load
+# beside the fill and keeps 8% of each limit in hand, with rounds to spare.
 proc level_overrides {} {
-    global clock_trunk_reach clock_leaf_step
+    global clock_trunk_reach clock_leaf_step eco_fill_judgement eco_judge_margin eco_timing_rounds
     set clock_trunk_reach 1300
     set clock_leaf_step 0.30
+    set eco_fill_judgement 1
+    set eco_judge_margin 8
+    set eco_timing_rounds 4
 }
 # A head, or a bank gate with its head, whose trunk would need another stage for its last
 # 700 um or less stands back along the trunk, and drives the rest of the way itself.
