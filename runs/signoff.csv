@@ -91,16 +91,16 @@ clpc_rf_hold,timed_endpoints,44964
 clpc_rf_hold,wire_length_um,2.04759e+06
 clpc_sram1k,bench_search_cycles,13586
 clpc_sram1k,bench_update_cycles,39689
-clpc_sram1k,cell_area_um2,520759
+clpc_sram1k,cell_area_um2,533764
 clpc_sram1k,core_area_um2,1.08016e+07
 clpc_sram1k,die_area_um2,1.09419e+07
 clpc_sram1k,excepted_endpoints,256
 clpc_sram1k,exceptions,17
-clpc_sram1k,hold_slack_ns,0.074119
+clpc_sram1k,hold_slack_ns,0.082348
 clpc_sram1k,max_delays_ns,12.207
 clpc_sram1k,period_ns,12.207
-clpc_sram1k,power_mw,128.9
-clpc_sram1k,setup_slack_ns,0.907281
-clpc_sram1k,synth_cells,36983
-clpc_sram1k,timed_endpoints,46201
-clpc_sram1k,wire_length_um,2.19455e+06
+clpc_sram1k,power_mw,129.363
+clpc_sram1k,setup_slack_ns,0.267613
+clpc_sram1k,synth_cells,37387
+clpc_sram1k,timed_endpoints,46222
+clpc_sram1k,wire_length_um,2.14304e+06
