@@ -5,8 +5,8 @@ These notes are for the chip team that places CLPC. The ports, registers and
 reset behaviour are in the interface document, and the function and budgets
 in the specification.
 
-Release 1.6 (in development)
-----------------------------
+Release 1.6
+-----------
 
 Release 1.6 is release 1.4's function with the kit's 1 KB SRAM, the level
 ``clpc_sram1k``: sixteen sky130_sram_1kbyte_1rw1r_32x256_8 macros, two behind
@@ -23,10 +23,10 @@ pin along its edge is the pin placer's, as in every release. The layout's
 views are written by ``make sram1k-layout`` into ``build/clpc_sram1k/views``.
 
 The SRAMs draw 6 mW each in the sign-off's power figure, 96 mW for the
-sixteen, so the block's power in the func workload at tt is about 129 mW on
-the first layout, of which the design's own part is about 33 mW (release
-1.4: 29.7 mW). The release has no release run yet; its figures will be given
-here from that run.
+sixteen, so the block's power in the func workload at tt is 129.4 mW in the
+release run of 2e5a6e9, of which the design's own part is about 33 mW
+(release 1.4: 29.7 mW). That run's sign-off gives SIGNOFF PASS; its figures
+are in run record "Derivative with other memories", section "Release run".
 
 Release 1.5
 -----------

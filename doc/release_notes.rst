@@ -6,16 +6,16 @@ configuration in signoff/ and its own layout. Release 1.0 is the level
 ``clpc``, release 1.1 the ECO level ``clpc_rf_hold``, release 1.2 the
 derivative ``clpc_compact``, release 1.3 the metal-only change
 ``clpc_new_result``, release 1.4 the power recovery ``clpc_low_power`` and
-release 1.5 the faster speed grade ``clpc_fast``. Release 1.6, the 1 KB SRAM
-``clpc_sram1k``, is in development.
+release 1.5 the faster speed grade ``clpc_fast`` and release 1.6 the 1 KB
+SRAM ``clpc_sram1k``.
 Every figure below comes from ``make signoff`` run from a clean checkout of
 the commit that its section names, and from our own checks on the same
 layout.
 
-**Releases 1.4 and 1.5 are signed off** in their layouts with the register
-port mend (section "Releases 1.4 and 1.5 with the register port mend"): the
-whole sign-off of each gives SIGNOFF PASS and every script of our own passes
-on both. **Releases 1.0 to 1.3 are not signed off**, and keep erratum E2.
+**Releases 1.4, 1.5 and 1.6 are signed off** in their layouts with the
+register port mend (section "Releases 1.4 and 1.5 with the register port
+mend"): the whole sign-off of each gives SIGNOFF PASS and every script of our
+own passes on all three. **Releases 1.0 to 1.3 are not signed off**, and keep erratum E2.
 The whole sign-off of each of those four levels ends in SIGNOFF OPEN: every
 check passes except the mutant score, 25 of 30 caught against 26 needed,
 whose five survivors change nothing that the specification lets the pins
@@ -26,7 +26,8 @@ which since release 1.4 reads each level's sign-off parasitics, misses the
 0.4 ns core-DFE match by 0.005 ns on releases 1.2 and 1.3; every other
 script of our own passes on every level.
 
-The verdicts of releases 1.4 and 1.5 come from the release run of e26cb1c.
+The verdicts of releases 1.4 and 1.5 come from the release run of e26cb1c,
+and that of release 1.6 from the release run of its chain at 2e5a6e9.
 Those of releases 1.0 to 1.3 come from the release run of 3c682ec, ``make
 signoff`` from a clean checkout of all six levels with the renewed testbench, which adds a
 radio turned by a quarter and an energy order against a DFE reset (run record
@@ -168,10 +169,16 @@ The mended sources pass ``make host-reset-bench`` on releases 1.4, 1.5 and
 same patch (``make low-power-equiv-release``). Release 1.4's clk_core skew
 and core-DFE match now lie within 0.01 ns of their limits on our check.
 
-Release 1.6 is laid out with the mend in development only. Its sign-off's
-slack and clock groups pass on that layout (setup +0.276 ns, hold +0.082 ns),
-but the electrical group fails on three pins of the ring's write data to
-ref_ram2 at 0.514 ns against the 0.5 ns slew limit. It has no release run.
+Release 1.6's release run is ``make signoff SIGNOFF_CHAINS=sram1k-signoff
+DEF_CHECK_LEVELS=clpc_sram1k`` from a clean checkout of 2e5a6e9: SIGNOFF PASS
+with 30 passed, every script of our own passing, and its final DEF
+(cd4c254daad80afcc8a54b7e783a885b) equal to its record. Setup is +0.268 ns at
+ss, hold +0.082 ns at ff, the worst slew 0.484 ns against 0.5 ns, the mutant
+score 27 of 30 (19 of 20 in control) and power 129.4 mW in the func workload
+at tt. Its ECO stage judges slew and load beside the metal fill, with 8% of
+each limit in hand (run record "Derivative with other memories", section
+"Release run"). The final DEFs of releases 1.0 to 1.5 were rebuilt unchanged
+with that flow.
 
 Release 1.0
 -----------

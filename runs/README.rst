@@ -362,3 +362,37 @@ by title in its last column, give the paths, causes and fixes.
      - -
      - -
      - Register port: a host reset in a request's first cycle
+   * - release 1.6 with the register port mend, rebuilt from 66b62e0 in an
+       empty build folder: electrical fails on three pins (0.514 ns), as before
+     - sign-off (slack, electrical)
+     - +0.276
+     - 0
+     - +0.082 (ff)
+     - 0
+     - -
+     - -
+     - -
+     - Derivative with other memories
+   * - release 1.6, ECO stage judging slew and load beside the metal fill
+       with 8% in hand, development build of cc39011: slack and electrical
+       pass
+     - sign-off (slack, electrical)
+     - +0.268
+     - 0
+     - +0.082 (ff)
+     - 0
+     - -
+     - -
+     - -
+     - Derivative with other memories
+   * - release 1.6, release run of 2e5a6e9 (its chain alone), SIGNOFF PASS
+       (30 passed)
+     - sign-off
+     - +0.268
+     - 0
+     - +0.082 (ff)
+     - 0
+     - 0
+     - 37,387 (synthesis)
+     - 533,764
+     - Derivative with other memories

@@ -1,5 +1,5 @@
 Register port: a host reset in a request's first cycle
-=====================================================
+======================================================
 
 The register port's word registers (we_held, addr_held, wdata_held) loaded
 the host pins on every clk_host edge where no request was held. A host reset
@@ -120,7 +120,9 @@ moved enough on every level to need a look:
 * Release 1.6's ECO stage left three pins of the ring's write data to
   ref_ram2, which routes round the reference block, at 0.437 ns before fill
   on our extraction, 0.486 ns after fill and 0.514 ns on the sign-off's,
-  over the 0.5 ns limit. This is open (section "Release run").
+  over the 0.5 ns limit. The ECO stage now judges that level beside the
+  metal fill (run record "Derivative with other memories", section "Release
+  run").
 * Release 1.5 routed clean as it was.
 
 .. list-table:: Development layouts, sign-off's slack and electrical groups
@@ -204,7 +206,8 @@ group fails on the three pins above. Two mends were tried in the flow and
 dropped: a repair round in the ECO stage for slews within 20% of the limit
 (1,937 pins, whose repair left new buffers at up to 1.0 ns and failed the
 stage), and a 20% slew margin at global route (the ECO stage then failed the
-same way). The level stays in development.
+same way). The level's mend and release run are in run record "Derivative
+with other memories", section "Release run".
 
 The unchanged sources of releases 1.0, 1.1 and 1.3 were run again through
 the sign-off's mutant check at version 1.6d: the same draw and survivors, 25

@@ -297,11 +297,123 @@ bench can catch them. The command did not prove them equivalent in its time
 limit; they would take a 'tool:' row if a release draw left them. Release
 1.4's seeds with the testbench alone gave 22 and 26 of 30.
 
+Release run
+-----------
+
+With the register port mend (run record "Register port: a host reset in a
+request's first cycle") the level's layout failed the sign-off's electrical
+group on three pins, rebuilt from 66b62e0 in an empty build folder (final
+DEF 0a43bce74e48cb01b7866c1d1579808a)::
+
+    slew/func/ss_100C_1v60: 3 pins over; worst load_slew2235/A 0.5136 ns (at most 0.5)
+
+The three pins are the loads of one bit of the ring's write data to ref_ram2
+and ref_ram3 (net2224, 0.25 pF, driven by a bufbuf_16 in the column gap east
+of ref_ram2's lower macro). The router took that net round the macro, 1,673 um
+of wire for 360 um between driver and loads. Read from the ECO stage's
+database with ``signoff run --only slack,electrical`` and a probe of our own
+(not kept):
+
+=========================================  ==============
+extraction of the loads' slew at ss        slew (ns)
+=========================================  ==============
+ECO stage, before fill (its judgement)     0.437
+the same extraction with the metal fill    0.486
+sign-off's                                 0.514
+=========================================  ==============
+
+Beside the fill, 53 pins read over 0.45 ns on the stage's extraction, against
+one without it. The ECO stage now draws the fill for each of its extractions
+where a level asks (flow/fill.tcl holds the fill that the final stage draws),
+and takes it out before any edit or reroute; release 1.6 asks, and keeps 8% of
+each slew and load limit in hand for the 6% by which sign-off's extraction
+read above the stage's here. Pins of clock nets, which the stage does not
+repair, keep the limit itself: beside the fill the stage read the capture
+spine's leaves at 0.480 ns and sign-off 0.484 ns. The first run without that
+exception stopped after its four rounds on 16 such pins. With it the stage
+found 63 pins within the margin, and none after three rounds, adding 79 cells
+and resizing 33 (build/clpc_sram1k/reports/5_3_eco.rpt). The other levels
+keep both settings off, and their final DEFs were rebuilt to their record.
+
+The sign-off's record was renewed from that layout (``--record`` on the
+groups size, placement, routing, slack, exceptions, constrained and power),
+since the last row came from the layout before the mend and before the level
+cut its free-register branches along x. Then ``make signoff
+SIGNOFF_CHAINS=sram1k-signoff DEF_CHECK_LEVELS=clpc_sram1k`` from a clean
+checkout of 2e5a6e9, empty build/ and HOME, 8 threads, 37 minutes::
+
+    SIGNOFF PASS clpc_sram1k: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    build/clpc_sram1k/6_final.def: OK
+
+Every script of our own passed in that run (``make sram1k-checks`` on the
+sign-off's parasitics), and the final DEF equals the record
+(cd4c254daad80afcc8a54b7e783a885b).
+
+.. list-table:: Release run of 2e5a6e9
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.6
+   * - setup at ss, func
+     - >= 0
+     - +0.268 ns (u_ref_ram3.u_macro1's read, launched on the falling edge,
+       into u_mem.ring_read[3][0])
+   * - hold at ff, every mode
+     - >= 0
+     - +0.082 ns; hold-fix cells 1,002, 1.14% of cell area (limit 8%)
+   * - worst slew at ss in func (a probe of ours on the run's parasitics)
+     - 0.5 ns
+     - 0.484 ns at the capture spine's clock leaves, 0.470 ns on data
+   * - clk_core insertion (max, mean) and skew at ss (our check)
+     - 3.5 ns, 0.6 ns
+     - 3.371, 3.050 ns; 0.513 ns
+   * - clk_fb insertion at ss
+     - 3.0 ns
+     - 2.554 ns
+   * - core-DFE match at the crossing flops, ss
+     - 0.4 ns
+     - 0.267 ns (82 paths; tt 0.116, ff 0.072)
+   * - static IR drop
+     - 3%
+     - 11.1 mV (0.61%)
+   * - DRC with density, LVS, antenna
+     - clean
+     - clean
+   * - utilization over the L, placed
+     - 40 to 50%
+     - 44.4%
+   * - scan chains
+     - within 5% of their mean
+     - 8 chains of 917 or 918 flops, 0.08%
+   * - spare cells
+     - about 1% of cell area
+     - 510 in 34 groups, 0.84%, 68 spare flops all on chains
+   * - update latency
+     - 40,960 cycles
+     - 39,689
+   * - mutants
+     - 85%
+     - 27 of 30, 19 of 20 in control (survivors 19, 21, 22; control 97)
+   * - power in the func workload at tt
+     - recorded
+     - 129.4 mW
+
+.. image:: sram1k-release-layout.png
+   :width: 600
+
+The routed layout of the release run at 3 um a pixel (``make sram1k-image``,
+final DEF cd4c254daad80afcc8a54b7e783a885b).
+
 What failed or went unchecked
 -----------------------------
 
-* No release run of the level yet, and no README column; the verdict above is
-  the development build's.
+* The README's table of targets has no column for the level; its figures
+  are those of section "Release run".
+* The ECO stage's 8% margin rests on the gap between its extraction and
+  sign-off's on this layout, measured on one net; a net that sign-off reads
+  more than 8% above the stage could still break the limit. Only the
+  sign-off's electrical group guards that.
 * The clk_core insertion was met by planning the trunks around the plan's
   floorplan (C1), not by a change of the floorplan; the trees cost 320 delay
   cells and 2.27 mW more than release 1.4's.

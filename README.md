@@ -20,10 +20,10 @@ banks, and draws 77.7 mW against 96.8 mW. Release 1.5 (`clpc_fast`) is a
 faster speed grade of release 1.4: clk_core at 122.88 MHz (the PLL divided by
 2, 2:1 to clk_dfe) in release 1.2's outline, with pipeline stages in six units
 and the cycle constants that stand for a time set by the grade. Release 1.6
-(`clpc_sram1k`), in development, builds release 1.4's function with sixteen
+(`clpc_sram1k`) builds release 1.4's function with sixteen
 256 x 32 macros (sky130_sram_1kbyte_1rw1r_32x256_8), two behind each memory,
 in a new L at 45% (specification, "1 KB SRAM (release 1.6)"; run record
-"Derivative with other memories"). It has no release run and no verdict yet.
+"Derivative with other memories").
 
 Releases 1.4 and 1.5 are laid out again with the register port mend: the
 word of a register request is loaded only on the clk_host edge that
@@ -34,14 +34,17 @@ takes the mend with release 1.4's sources. Releases 1.0 to 1.3 are frozen and
 keep the fault. The first layouts of releases 1.4 and 1.5, without the mend,
 are rebuilt by `make signoff` at e174108.
 
-**Releases 1.4 and 1.5 are signed off** with the mend: the whole sign-off of
-each gives SIGNOFF PASS, and every script of our own passes on both. Releases 1.0 to 1.3
+**Releases 1.4, 1.5 and 1.6 are signed off** with the mend: the whole
+sign-off of each gives SIGNOFF PASS, and every script of our own passes on
+all three. Releases 1.0 to 1.3
 are not signed off: each level's whole sign-off ends in SIGNOFF OPEN for the
 mutant score alone, and our clock check misses on 1.2 and 1.3 by 0.005 ns.
 
 The verdicts and columns of releases 1.4 and 1.5 come from the release run of
 e26cb1c (`make signoff` of their two chains from a clean checkout, 71
-minutes; both final DEFs equal their record). Those of releases 1.0 to 1.3
+minutes; both final DEFs equal their record), and release 1.6's verdict from
+the release run of its chain at 2e5a6e9 (37 minutes, its final DEF equal to
+its record). Those of releases 1.0 to 1.3
 come from the release run of 3c682ec, the first with the renewed testbench, which adds a radio turned by a quarter
 at a weak loop gain and the energy floor against a DFE reset (run record
 "Testbench: the turned radio"). With it release 1.5 catches 26 of 30 mutants
@@ -93,6 +96,7 @@ records its figures in runs/signoff.csv:
 | 1.3 | 353fa0e (levels 1.0 to 1.2 at e43a5a3) | 353fa0e (final DEF b2b8ddcedee84748de18b0549cac523d) | run record "New-result flag in metal only" |
 | 1.4 | 3409c23, all five levels in one run; with the register port mend at e26cb1c | e26cb1c (final DEF cd9c0ac5853c093c4f22dd22ca646f81; before the mend c2fc9ffc29a99d14f0759b0bb7d91e63, at e174108) | run records "Power recovery" and "Register port: a host reset in a request's first cycle" |
 | 1.5 | 8eeeac9, all six levels in one run; again at 3c682ec with the renewed testbench; with the register port mend at e26cb1c | e26cb1c (final DEF 9223517757e4edf6cdaf58bcffac9d75; before the mend 8daffe8682938c55c32dbef068b071cb, at e174108) | run records "Faster speed grade", "Testbench: the turned radio" and "Register port: a host reset in a request's first cycle" |
+| 1.6 | 2e5a6e9, its chain alone | 2e5a6e9 (final DEF cd4c254daad80afcc8a54b7e783a885b) | run record "Derivative with other memories", section "Release run" |
 
 Closed on every level: timing in all three modes at ss, tt and ff, the clock
 trees, DRC, LVS, antenna, the static IR drop, the scan chains, the bench and
@@ -116,12 +120,13 @@ passes on 1.5 in the 2:1 frame. Power is 89.3 mW, recorded without a bound.
 On release 1.4 the clk_core skew (0.591 ns) and the core-DFE match (0.399 ns)
 now lie within 0.01 ns of their limits on our check.
 
-Release 1.6 is laid out with the mend in development only: on that layout
-the sign-off's slack and clock groups pass, and its electrical group fails on
-three pins of the ring's write data to ref_ram2 (0.514 ns against 0.5 ns at
-ss), routed round the reference block. Two mends tried in the flow made the
-ECO stage's own buffers worse and were dropped (run record "Register port: a
-host reset in a request's first cycle").
+Release 1.6 passes every check of the sign-off and every script of our own
+in its release run: setup +0.268 ns at ss, hold +0.082 ns at ff, the worst
+slew 0.484 ns against 0.5 ns, 27 of 30 mutants, 129.4 mW. Its ECO stage judges
+slew and load beside the metal fill, keeping 8% of each limit in hand, since
+sign-off reads the wires beside that fill. Its figures stand in run record
+"Derivative with other memories", section "Release run", and not in the table
+above.
 
 Open on releases 1.0 to 1.3: erratum E2, which they keep, and the mutant score. The five survivors change nothing
 that the specification lets the pins show, and the checkers of `make rules`
@@ -176,12 +181,12 @@ versions.
 | `make fast-edges`, `make fast-edges-test` | the new-result flag's edge cases on release 1.5's RTL in the 2:1 frame, and their hand-made faults |
 | `make met4-trace` | met4 beside reference SRAMs 3 and 0, by unit and kind, in releases 1.2, 1.4 and 1.5 |
 | `make congestion` | signal wire usage per gcell and layer of a routed DEF |
-| `make sram1k-layout`, `make sram1k-signoff` | release 1.6 in build/clpc_sram1k, about 3 minutes; its sign-off and our own checks |
+| `make sram1k-layout`, `make sram1k-signoff` | release 1.6 in build/clpc_sram1k, about 6 minutes; its sign-off and our own checks |
 | `make sram1k-diff`, `make sram1k-wrapper-bench`, `make sram1k-wrapper-faults` | release 1.6's sources against release 1.4's (only the wrapper may differ); the wrapper's own bench and its hand-made faults |
 | `make sram1k-face-gcells`, `make sram1k-test-face-gcells` | met3 and met4 at global route along every SRAM pin face of release 1.6, with a map, and that check failing on crowded routes |
 | `make host-reset-bench`, `make host-reset-fault` | a host reset inside the first clk_host cycle of a register write, swept over the clk_core phase, on releases 1.4 to 1.6 (must pass) and on release 1.0, which keeps erratum E2 (must fail) |
 | `make signoff` | every level from a clean checkout, each with its sign-off and our own checks, in five chains, two at a time; `SIGNOFF_CHAINS` and `DEF_CHECK_LEVELS` pick chains and the final DEFs compared |
-| `make signoff-delivered` | the chains of releases 1.4, 1.5 and 1.6 alone; release 1.6 has no recorded final DEF yet, so its comparison fails there. Releases 1.4 and 1.5 took 71 minutes side by side |
+| `make signoff-delivered` | the chains of releases 1.4, 1.5 and 1.6 alone, and the comparison of their final DEFs with the record. Releases 1.4 and 1.5 took 71 minutes side by side |
 | `make image` | pictures of the placed and routed layouts |
 
 Release 1.0's sources and layout scripts are in rtl/, tb/, model/,
