@@ -269,6 +269,8 @@ proc margin_misses {name} {
             } elseif {$slack < $limit * $eco_judge_margin / 100.0} {
                 lappend misses $line
             }
+        } elseif {[regexp {\((MET|VIOLATED)\)} $line]} {
+            error "a row of the slew and load report of $name was not read: $line"
         }
     }
     if {!$rows} { error "no pin row was read from the slew and load report of $name" }

@@ -414,6 +414,9 @@ What failed or went unchecked
   sign-off's on this layout, measured on one net; a net that sign-off reads
   more than 8% above the stage could still break the limit. Only the
   sign-off's electrical group guards that.
+* The stage's judgement was seen to fail on real input (the run that stopped
+  on 16 clock pins), but its guards against a report that it cannot read (no
+  row, no clock pin, a row it does not parse) were not tried on a bad report.
 * The clk_core insertion was met by planning the trunks around the plan's
   floorplan (C1), not by a change of the floorplan; the trees cost 320 delay
   cells and 2.27 mW more than release 1.4's.
