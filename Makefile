@@ -551,6 +551,12 @@ test-face-gcells: $(BUILD)/5_1_global_route.odb $(SRAM_LEF)
 ci:
 	scripts/ci.sh
 
+# The ECO stage's margin judgement on made-up reports: what it must count, and the reports that
+# it must refuse
+test-eco-margin: tests/eco_margin_test.tcl flow/eco.tcl
+	tclsh tests/eco_margin_test.tcl $(BUILD)/tests/eco_margin
+.PHONY: test-eco-margin
+
 clean:
 	rm -rf $(BUILD)
 

@@ -415,8 +415,11 @@ What failed or went unchecked
   more than 8% above the stage could still break the limit. Only the
   sign-off's electrical group guards that.
 * The stage's judgement was seen to fail on real input (the run that stopped
-  on 16 clock pins), but its guards against a report that it cannot read (no
-  row, no clock pin, a row it does not parse) were not tried on a bad report.
+  on 16 clock pins). ``make test-eco-margin`` (in CI) runs it on made-up
+  reports, and fails with the guard against a row it cannot read taken out,
+  with clock pins judged by the margin, or with the margin left out (tried
+  once each on a scratch copy). It stands in for the timer and the
+  database, so it does not show that the real report keeps one row a line.
 * The clk_core insertion was met by planning the trunks around the plan's
   floorplan (C1), not by a change of the floorplan; the trees cost 320 delay
   cells and 2.27 mW more than release 1.4's.

@@ -29,6 +29,7 @@ step rules make rules RULES_OUT=build/ci/rules
 step flow make ci-flow
 step equiv make equiv
 step early make early EARLY_OUT=build/ci/early
+step eco-margin-test make test-eco-margin
 
 # Release 1.1: the patched sources of the ECO level
 step eco-src make eco-src

@@ -156,14 +156,14 @@ in the CLPC release notes, one section per release.
 ## Use
 
 The flow needs the sky130 kit (`PDK_ROOT`), OpenROAD, Yosys, Verilator,
-KLayout, Python 3 with numpy and pytest, and the sign-off command `signoff`,
+KLayout, Python 3 with numpy and pytest, tclsh, and the sign-off command `signoff`,
 which the project needs but does not contain. The tool notes in tools/ name the
 synthesis, place-and-route, simulation and equivalence tools and their
 versions.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, the case files' check, the sign-off function group (lock, design, bench, coverage, mutants), the testbench with its bound rules, the flow through placement and scan stitching with the floorplan and scan chain checks and the scan crossing list, the equivalence proof, and the early sign-off on the placed DEF; then for releases 1.1 and 1.3 the patched sources and model, design, bench, bound rules and hand-made faults, 1.1's edge cases and mutant survivors, 1.2's placement, chains and spare table, 1.3's metal-only change with the sign-off's frozen check and its edge cases, 1.4's patched sources, model, bench, bound rules, hand-made fault, edge cases and flow through placement with its checks, and 1.5's patched sources, model, bench, bound rules, hand-made faults, its own bench and the survivors' bench with their faults, the testbench's faults on 1.0, 1.4 and 1.5, the table scripts' tests and flow through placement with its checks, and 1.6's patched sources and their diff, model, bench, bound rules, the wrapper's bench and faults, flow through placement with its checks and the early sign-off, and the host reset bench on releases 1.4 to 1.6 and its failure on release 1.0; 49.5 minutes for 2082405 from a clean clone on an idle machine of this session (the longest steps: the function group 330 s, release 1.3's layout 311 s, the two early sign-offs 238 s and 192 s), against 1,301 s for e174108 in its landing check on the machine before |
+| `make ci` | the test command: model checks, the case files' check, the sign-off function group (lock, design, bench, coverage, mutants), the testbench with its bound rules, the flow through placement and scan stitching with the floorplan and scan chain checks and the scan crossing list, the equivalence proof, and the early sign-off on the placed DEF, the ECO stage's margin judgement test; then for releases 1.1 and 1.3 the patched sources and model, design, bench, bound rules and hand-made faults, 1.1's edge cases and mutant survivors, 1.2's placement, chains and spare table, 1.3's metal-only change with the sign-off's frozen check and its edge cases, 1.4's patched sources, model, bench, bound rules, hand-made fault, edge cases and flow through placement with its checks, and 1.5's patched sources, model, bench, bound rules, hand-made faults, its own bench and the survivors' bench with their faults, the testbench's faults on 1.0, 1.4 and 1.5, the table scripts' tests and flow through placement with its checks, and 1.6's patched sources and their diff, model, bench, bound rules, the wrapper's bench and faults, flow through placement with its checks and the early sign-off, and the host reset bench on releases 1.4 to 1.6 and its failure on release 1.0; 49.5 minutes for 2082405 from a clean clone on an idle machine of this session (the longest steps: the function group 330 s, release 1.3's layout 311 s, the two early sign-offs 238 s and 192 s), against 1,301 s for e174108 in its landing check on the machine before |
 | `make rules` | the testbench with its rules bound into the units; about 25 s |
 | `make gds views` | release 1.0 to GDS and views in build/clpc/views |
 | `make eco-layout` | release 1.1 in build/rf_hold; about 6 minutes after release 1.0 |
@@ -187,6 +187,7 @@ versions.
 | `make host-reset-bench`, `make host-reset-fault` | a host reset inside the first clk_host cycle of a register write, swept over the clk_core phase, on releases 1.4 to 1.6 (must pass) and on release 1.0, which keeps erratum E2 (must fail) |
 | `make signoff` | every level from a clean checkout, each with its sign-off and our own checks, in five chains, two at a time; `SIGNOFF_CHAINS` and `DEF_CHECK_LEVELS` pick chains and the final DEFs compared |
 | `make signoff-delivered` | the chains of releases 1.4, 1.5 and 1.6 alone, and the comparison of their final DEFs with the record. Releases 1.4 and 1.5 took 71 minutes side by side |
+| `make test-eco-margin` | the ECO stage's judgement of slew and load within a margin of their limits, on made-up reports: what it must count, and the reports without rows, without a clock pin or with a row it cannot read, which it must refuse |
 | `make image` | pictures of the placed and routed layouts |
 
 Release 1.0's sources and layout scripts are in rtl/, tb/, model/,
