@@ -763,8 +763,9 @@ work and fixed in it; C1 was found at the trial.
        falling edge has the 4.069 ns low phase.
      - misstates a budget
      - the budget is 4.069 ns less clock-to-output and the mux
-     - the trial's worst read path at global route: +1.938 ns at ss; the
-       sign-off's slack group on the layout, setup +0.907 ns overall
+     - the trial's worst read path at global route: +1.938 ns at ss; in the
+       release run of 2e5a6e9 the worst setup path is a read,
+       u_ref_ram3.u_macro1 to u_mem.ring_read[3][0], at +0.268 ns
      - closed
    * - M5
      - The SDCs' SRAM derates, the case analysis on port 1's clock and the
@@ -794,7 +795,7 @@ work and fixed in it; C1 was found at the trial.
        spines, longer trunk stages, heads standing back along their trunks,
        a root buffer, leaf balancing (specification, "Clock plan")
      - the tree estimate (3.18 ns, 0.30 ns skew); our clock check on the
-       sign-off's parasitics: clk_core 3.128 ns and 0.368 ns, clk_fb 2.773
-       ns, core-DFE match 0.232 ns
+       sign-off's parasitics in the release run of 2e5a6e9: clk_core 3.371
+       ns and 0.513 ns, clk_fb 2.554 ns, core-DFE match 0.267 ns
      - closed
 
