@@ -28,6 +28,8 @@ script of our own passes on every level.
 
 The verdicts of releases 1.4 and 1.5 come from the release run of e26cb1c,
 and that of release 1.6 from the release run of its chain at 2e5a6e9.
+``make signoff-delivered`` from a clean checkout of a2d5c32 gave SIGNOFF
+PASS on all three again, with every final DEF equal to its record.
 Those of releases 1.0 to 1.3 come from the release run of 3c682ec, ``make
 signoff`` from a clean checkout of all six levels with the renewed testbench, which adds a
 radio turned by a quarter and an energy order against a DFE reset (run record

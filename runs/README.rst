@@ -396,3 +396,15 @@ by title in its last column, give the paths, causes and fixes.
      - 37,387 (synthesis)
      - 533,764
      - Derivative with other memories
+   * - releases 1.4, 1.5 and 1.6, make signoff-delivered of a2d5c32 from a
+       clean checkout, SIGNOFF PASS on each (30 passed), final DEFs equal
+       their record
+     - sign-off
+     - as recorded
+     - 0
+     - as recorded
+     - -
+     - 0
+     - as recorded
+     - as recorded
+     - Derivative with other memories

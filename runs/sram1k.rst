@@ -349,6 +349,18 @@ Every script of our own passed in that run (``make sram1k-checks`` on the
 sign-off's parasitics), and the final DEF equals the record
 (cd4c254daad80afcc8a54b7e783a885b).
 
+Then ``make signoff-delivered`` from a clean checkout of a2d5c32 (with the
+ECO stage's test and these records), empty build/ and HOME, two chains at a
+time, 60 minutes, gave the same verdict on all three delivered levels, with
+every script of our own passing::
+
+    SIGNOFF PASS clpc_low_power: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS clpc_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS clpc_sram1k: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    build/clpc_low_power/6_final.def: OK
+    build/clpc_fast/6_final.def: OK
+    build/clpc_sram1k/6_final.def: OK
+
 .. list-table:: Release run of 2e5a6e9
    :header-rows: 1
 

@@ -44,7 +44,9 @@ The verdicts and columns of releases 1.4 and 1.5 come from the release run of
 e26cb1c (`make signoff` of their two chains from a clean checkout, 71
 minutes; both final DEFs equal their record), and release 1.6's verdict from
 the release run of its chain at 2e5a6e9 (37 minutes, its final DEF equal to
-its record). Those of releases 1.0 to 1.3
+its record). `make signoff-delivered` from a clean checkout of a2d5c32 (60
+minutes) gave SIGNOFF PASS on all three again, with every script of our own
+passing and the three final DEFs equal to their record. Those of releases 1.0 to 1.3
 come from the release run of 3c682ec, the first with the renewed testbench, which adds a radio turned by a quarter
 at a weak loop gain and the energy floor against a DFE reset (run record
 "Testbench: the turned radio"). With it release 1.5 catches 26 of 30 mutants
@@ -163,7 +165,7 @@ versions.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, the case files' check, the sign-off function group (lock, design, bench, coverage, mutants), the testbench with its bound rules, the flow through placement and scan stitching with the floorplan and scan chain checks and the scan crossing list, the equivalence proof, and the early sign-off on the placed DEF, the ECO stage's margin judgement test; then for releases 1.1 and 1.3 the patched sources and model, design, bench, bound rules and hand-made faults, 1.1's edge cases and mutant survivors, 1.2's placement, chains and spare table, 1.3's metal-only change with the sign-off's frozen check and its edge cases, 1.4's patched sources, model, bench, bound rules, hand-made fault, edge cases and flow through placement with its checks, and 1.5's patched sources, model, bench, bound rules, hand-made faults, its own bench and the survivors' bench with their faults, the testbench's faults on 1.0, 1.4 and 1.5, the table scripts' tests and flow through placement with its checks, and 1.6's patched sources and their diff, model, bench, bound rules, the wrapper's bench and faults, flow through placement with its checks and the early sign-off, and the host reset bench on releases 1.4 to 1.6 and its failure on release 1.0; 49.5 minutes for 2082405 from a clean clone on an idle machine of this session (the longest steps: the function group 330 s, release 1.3's layout 311 s, the two early sign-offs 238 s and 192 s), against 1,301 s for e174108 in its landing check on the machine before |
+| `make ci` | the test command: model checks, the case files' check, the sign-off function group (lock, design, bench, coverage, mutants), the testbench with its bound rules, the flow through placement and scan stitching with the floorplan and scan chain checks and the scan crossing list, the equivalence proof, and the early sign-off on the placed DEF, the ECO stage's margin judgement test; then for releases 1.1 and 1.3 the patched sources and model, design, bench, bound rules and hand-made faults, 1.1's edge cases and mutant survivors, 1.2's placement, chains and spare table, 1.3's metal-only change with the sign-off's frozen check and its edge cases, 1.4's patched sources, model, bench, bound rules, hand-made fault, edge cases and flow through placement with its checks, and 1.5's patched sources, model, bench, bound rules, hand-made faults, its own bench and the survivors' bench with their faults, the testbench's faults on 1.0, 1.4 and 1.5, the table scripts' tests and flow through placement with its checks, and 1.6's patched sources and their diff, model, bench, bound rules, the wrapper's bench and faults, flow through placement with its checks and the early sign-off, and the host reset bench on releases 1.4 to 1.6 and its failure on release 1.0; 21.8 minutes for 0c78a8f from a clean clone on an idle machine of this session, 61 of 61 steps (the longest: the function group 150 s, release 1.3's layout 142 s, release 1.6's early sign-off 101 s), against 49.5 minutes for 2082405 on the machine of an earlier session |
 | `make rules` | the testbench with its rules bound into the units; about 25 s |
 | `make gds views` | release 1.0 to GDS and views in build/clpc/views |
 | `make eco-layout` | release 1.1 in build/rf_hold; about 6 minutes after release 1.0 |
@@ -186,7 +188,7 @@ versions.
 | `make sram1k-face-gcells`, `make sram1k-test-face-gcells` | met3 and met4 at global route along every SRAM pin face of release 1.6, with a map, and that check failing on crowded routes |
 | `make host-reset-bench`, `make host-reset-fault` | a host reset inside the first clk_host cycle of a register write, swept over the clk_core phase, on releases 1.4 to 1.6 (must pass) and on release 1.0, which keeps erratum E2 (must fail) |
 | `make signoff` | every level from a clean checkout, each with its sign-off and our own checks, in five chains, two at a time; `SIGNOFF_CHAINS` and `DEF_CHECK_LEVELS` pick chains and the final DEFs compared |
-| `make signoff-delivered` | the chains of releases 1.4, 1.5 and 1.6 alone, and the comparison of their final DEFs with the record. Releases 1.4 and 1.5 took 71 minutes side by side |
+| `make signoff-delivered` | the chains of releases 1.4, 1.5 and 1.6 alone, and the comparison of their final DEFs with the record: 60 minutes for a2d5c32, two chains at a time |
 | `make test-eco-margin` | the ECO stage's judgement of slew and load within a margin of their limits, on made-up reports: what it must count, and the reports without rows, without a clock pin or with a row it cannot read, which it must refuse |
 | `make image` | pictures of the placed and routed layouts |
 
