@@ -408,3 +408,16 @@ by title in its last column, give the paths, causes and fixes.
      - as recorded
      - as recorded
      - Derivative with other memories
+   * - releases 1.0 to 1.3, the other two chains of make signoff of a2d5c32
+       from a clean checkout: SIGNOFF OPEN on each for the mutant row alone,
+       the clock check's listed 0.405 ns on 1.2 and 1.3, final DEFs equal
+       their record
+     - sign-off
+     - as recorded
+     - 0
+     - as recorded
+     - -
+     - 0
+     - as recorded
+     - as recorded
+     - Derivative with other memories

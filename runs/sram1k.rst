@@ -361,6 +361,14 @@ every script of our own passing::
     build/clpc_fast/6_final.def: OK
     build/clpc_sram1k/6_final.def: OK
 
+The other two chains of ``make signoff`` from a clean checkout of a2d5c32
+(releases 1.0 and 1.1, releases 1.2 and 1.3; 87 minutes) gave SIGNOFF OPEN on
+each of those four levels for the mutant row alone (25 of 30, the same
+survivors), our clock check's listed 0.405 ns core-DFE match on releases 1.2
+and 1.3, every other script of our own passing, and all four final DEFs equal
+to their record. Every miss of ``make signoff`` at a2d5c32 is on the pending
+list.
+
 .. list-table:: Release run of 2e5a6e9
    :header-rows: 1
 
